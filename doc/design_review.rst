@@ -1,0 +1,163 @@
+=======================
+Getxo-ETE Design Review
+=======================
+
+The plan was reviewed before design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. Findings 1 to 11 come from that review. Cases 12 to 15 are further
+failing cases that the specification closes. All fixes are part of *Getxo-ETE
+Specification* and *Getxo-ETE Interface*.
+
+The last column names the testbench run or flow check that covers each case.
+It says what will show the fix, not that the run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A pupil of radius 30 at (300, 700) has F = 79,388 against A = C = 1
+       in image-centred coordinates. One shared 16-bit exponent truncates A
+       and C to 0, the conic becomes a line and every hypothesis is
+       rejected. Any pupil more than about 181 px from the image centre
+       fails, and a centred one keeps only two to four bits of shape.
+     - breaks function
+     - Conic fits use frame-centred coordinates from the pupil box, scaled
+       by 2^-s. The lanes apply the shifts by s, and the result carries cx,
+       cy and s.
+     - ``test=ordinary``, pupils small and large at the centre and the four
+       corners, bit exact against the model
+   * - 2
+     - Frames back to back. Frame f + 1 starts compaction only after all of
+       frame f's scoring, so its result leaves about 36,000 cycles after its
+       last point. Its lid solve also meets the solver while the solver
+       still holds frame f's 5x5 system.
+     - breaks a target
+     - The ``pt_tlast`` beat is held until the previous result has entered
+       the holding register, so frames never overlap in processing.
+     - ``test=workload``, largest latency over back-to-back worst-case
+       frames
+   * - 3
+     - ``res_tready`` is held low while frame 0 waits in the holding
+       register. Frames 1 and 2 are still taken and scored, so frame 1's
+       result is overwritten or ``res_tdata`` changes under ``res_tvalid``.
+     - breaks function
+     - As in 2. A long hold on ``res_tready`` reaches ``pt_tready``.
+     - ``test=backpressure``
+   * - 4
+     - The kit's SRAM model drives ``rd_out`` unknown on every edge without
+       ``ce_in``. A stall that holds the chip enable while a word is in
+       flight turns that word into X or a random value.
+     - breaks function
+     - Each read is captured on the next edge, and a one-word skid register
+       after the bank mux catches the word in flight.
+     - ``test=stalls,seed=1`` and ``test=stalls,seed=2`` in RTL and in gate
+       simulation with the kit's model
+   * - 5
+     - Software dumps the 1,024-word point window during scoring. Each read
+       stalls the broadcast and adds 1,024 cycles (20,214 in total). A window
+       read during compaction also drops a survivor write.
+     - breaks a target
+     - Window reads never stall. A point-window read waits for a free bank,
+       and a hypothesis-window read has the lowest priority.
+     - ``test=window``
+   * - 6
+     - Five lanes. A pass lasts about 1,061 cycles, but the solver needs
+       5 x 240 = 1,200 for the next five hypotheses, so scoring waits on the
+       solver and the frame takes about 17,800 cycles against a limit of
+       16,685.
+     - breaks a target at an accepted lane count
+     - The solver budget is 200 cycles a hypothesis. The limit is
+       3,424 + 66,304/L with ceil(64/L) passes, and a lane count is accepted
+       only when its measured latency closes.
+     - ``test=workload`` at the chosen lane count
+   * - 7
+     - The 240-cycle 5x5 solve had no derivation. Plain elimination needs 15
+       divides, and at 17 cycles each the divider alone takes 255 cycles,
+       which makes four lanes solver-bound at about 21,600 cycles.
+     - breaks a target
+     - One reciprocal per pivot (five divides), computed while the
+       multiplier does the stage updates. The schedule is written out in the
+       specification.
+     - Measured schedule in the specification, then ``test=workload``
+   * - 8
+     - A frame without upper-lid points gives an all-zero 3x3 system, and
+       the divider is asked to divide by zero. Compaction then tests against
+       arbitrary curves and can flag a blink on an open eye.
+     - breaks function
+     - A zero pivot marks the lid invalid and an invalid lid bounds nothing.
+       Beat 1 carries the valid flags, and a reciprocal of zero is defined as
+       zero.
+     - ``test=ordinary``, frames with no upper lid, no lower lid, lid points
+       in two columns and 1,024 pupil points
+   * - 9
+     - ``rst_n`` alone clears the core side of a toggle crossing while the
+       register side keeps its copy, so the next window read returns stale
+       data at once. A short reset between two ``axil_clk`` edges leaves a
+       window read unanswered.
+     - breaks function
+     - Crossings use quasi-static levels or a four-phase handshake. Each
+       side sees the other's reset as a level, and an open window read ends
+       with SLVERR. Each reset lasts at least four ``axil_clk`` cycles, ports
+       accept nothing in reset and clock gates are open during reset.
+     - ``test=resets``
+   * - 10
+     - The blink threshold is 3 and a frame has 3 survivors. Every draw of
+       five repeats a point, all 64 systems are singular, and the selector
+       reports hypothesis 0, which was rejected or left from an earlier
+       frame.
+     - breaks function
+     - A blink is flagged below the larger of the threshold and five. The
+       selector takes only accepted hypotheses, and beat 0 has a found flag.
+     - ``test=ordinary``, frames with 0, 4 and 5 survivors and a blink
+       threshold below five
+   * - 11
+     - Channels of 14 um between facing macros lose a 2 um halo on each
+       side, leaving 10 um rows that get no taps. The hold buffers for macro
+       pins up to 41 um along the macro then have no legal place.
+     - breaks the tap rule
+     - Channels are at least 18 um between macro edges, and the macro row
+       starts at the west core edge.
+     - Floorplan check in CI and ``signoff run --early`` on the placed
+       database
+   * - 12
+     - An eyelid with three points in two columns gives a singular 3x3
+       system, but rounding leaves its last pivot at one LSB and it passes
+       the zero-pivot test. The fitted curve cuts through the pupil and the
+       frame is flagged as a blink.
+     - breaks function
+     - Ingest sets a lid's ``cols3`` flag only when its points hold three
+       distinct x values, and a lid without it is invalid.
+     - ``test=ordinary``, lid points in two columns
+   * - 13
+     - With few survivors a pass is far shorter than a hypothesis, so
+       scoring overtakes the solver and loads hypothesis words that have not
+       been written in this frame.
+     - breaks function
+     - A pass starts only when all its hypotheses have been written and
+       prefetched.
+     - ``test=ordinary``, frames with 5 survivors, and ``test=stalls``
+   * - 14
+     - A frame of more than 1,024 points overruns the raw buffer, overwrites
+       earlier points, and the point count and the sums outgrow their
+       widths.
+     - breaks function
+     - Points from index 1,024 on are dropped from the buffer, the sums and
+       the box, beats are taken until ``pt_tlast``, and beat 1 and STATUS
+       report overflow.
+     - ``test=overflow``
+   * - 15
+     - Result beat 0 with cx and cy needs 145 bits (96 for the coefficients,
+       8 for X, 11 for the count, 6 for the index, 3 for s, 1 for found and
+       20 for the centre).
+     - breaks function
+     - cx and cy move to beat 1, and both beats are given as bit tables in
+       the interface.
+     - All runs compare both beats bit for bit with the model, first
+       of all ``test=ordinary``

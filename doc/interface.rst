@@ -1,0 +1,646 @@
+===================
+Getxo-ETE Interface
+===================
+
+Getxo-ETE takes a frame of edge points on a 64-bit AXI4-Stream and returns one
+two-beat result per frame on a 128-bit stream. Both streams, the result
+holding register and the interrupt belong to the core clock ``clk``. An
+AXI4-Lite slave on ``axil_clk`` holds the configuration and status registers
+and two read-only windows onto the compacted buffer and the hypothesis SRAM.
+The arithmetic behind each field is defined in *Getxo-ETE Specification*,
+section Arithmetic.
+
+
+Ports
+=====
+
+The parameter ``NUM_LANES`` (default 4, legal 3 to 5) changes no port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 8 12 46
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 889 ps
+   * - ``axil_clk``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by two, edge aligned
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, synchronous
+   * - ``axil_rst_n``
+     - in
+     - 1
+     - ``axil_clk``
+     - register-side reset, active low, synchronous
+   * - ``pt_tdata``
+     - in
+     - 64
+     - ``clk``
+     - two points, the first in bits 31:0
+   * - ``pt_tvalid``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``pt_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a frame
+   * - ``pt_tready``
+     - out
+     - 1
+     - ``clk``
+     - from a register
+   * - ``res_tdata``
+     - out
+     - 128
+     - ``clk``
+     - from the result holding register
+   * - ``res_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - from a register
+   * - ``res_tlast``
+     - out
+     - 1
+     - ``clk``
+     - from a register, high on beat 1
+   * - ``res_tready``
+     - in
+     - 1
+     - ``clk``
+     -
+   * - ``s_axil_awaddr``
+     - in
+     - 14
+     - ``axil_clk``
+     - byte address
+   * - ``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_bready``,
+       ``s_axil_arvalid``, ``s_axil_rready``
+     - in
+     - 1
+     - ``axil_clk``
+     -
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``axil_clk``
+     -
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``axil_clk``
+     - byte strobes
+   * - ``s_axil_araddr``
+     - in
+     - 14
+     - ``axil_clk``
+     - byte address
+   * - ``s_axil_awready``, ``s_axil_wready``, ``s_axil_bvalid``,
+       ``s_axil_arready``, ``s_axil_rvalid``
+     - out
+     - 1
+     - ``axil_clk``
+     - from registers
+   * - ``s_axil_bresp``, ``s_axil_rresp``
+     - out
+     - 2
+     - ``axil_clk``
+     - from registers
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``axil_clk``
+     - from a register
+   * - ``irq``
+     - out
+     - 1
+     - ``clk``
+     - frame-done interrupt, from a core register
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - test enable of all clock gates, 0 in function
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs, tied to 0 in the RTL and driven by the stitched
+       netlist
+
+
+Clocks
+======
+
+``clk`` runs at 889 ps. ``axil_clk`` is ``clk`` divided by two and edge
+aligned, so each rising edge of ``axil_clk`` coincides with a rising edge of
+``clk``, and one more ``clk`` rising edge falls between two ``axil_clk`` rising
+edges. The two clocks are synchronous and all paths between them are timed. In
+the ``shift`` mode both clocks run at 5.0 ns.
+
+
+Point stream
+============
+
+Each beat carries two points, point 2b in bits 31:0 and point 2b + 1 in bits
+63:32 of beat b. Points are numbered in arrival order from 0, and class 3
+points take a number like any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 9:0
+     - x (pixels, unsigned)
+   * - 19:10
+     - y (pixels, unsigned, growing downward)
+   * - 21:20
+     - class: 0 pupil, 1 upper lid, 2 lower lid, 3 no point
+   * - 31:22
+     - reserved, ignored
+
+A frame is the run of beats up to and including the one with ``pt_tlast``. A
+frame may be a single beat. A frame holds at most 1,024 points (512 beats) for
+processing. Points with an index of 1,024 or more are dropped (not stored,
+summed or counted in the pupil box) and set the frame's overflow flag. Beats
+keep being accepted until ``pt_tlast``.
+
+``pt_tready`` is low in these cases:
+
+* while the core is in reset
+* while the raw buffer holds a frame that compaction has not finished reading
+* for a beat with ``pt_tlast``, while the result of the previous frame has not
+  yet entered the result holding register
+
+The third case means that the beats of frame f + 1 can be taken while frame f
+is still being scored, but frame f + 1 does not start until the result of
+frame f is ready to leave. The latency target is given in *Getxo-ETE
+Specification*, section Latency budget.
+
+
+Result stream
+=============
+
+Each frame, a blink included, gives two beats in frame order. Beat 0 has
+``res_tlast`` low and beat 1 has it high. A new result enters the holding
+register only after both beats of the previous one have been taken.
+
+Beat 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - M_A of the best hypothesis
+   * - 31:16
+     - M_B
+   * - 47:32
+     - M_C
+   * - 63:48
+     - M_D
+   * - 79:64
+     - M_E
+   * - 95:80
+     - M_F
+   * - 103:96
+     - X, 8 bits signed
+   * - 114:104
+     - inlier count
+   * - 120:115
+     - hypothesis index
+   * - 123:121
+     - s
+   * - 124
+     - found
+   * - 127:125
+     - 0
+
+When found is 0 the coefficients, X, count and index are 0. The field s is
+reported for each frame.
+
+Beat 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 9:0
+     - cx
+   * - 19:10
+     - cy
+   * - 35:20
+     - upper lid a_q
+   * - 51:36
+     - upper lid b_q
+   * - 67:52
+     - upper lid c_q
+   * - 83:68
+     - lower lid a_q
+   * - 99:84
+     - lower lid b_q
+   * - 115:100
+     - lower lid c_q
+   * - 116
+     - upper lid valid
+   * - 117
+     - lower lid valid
+   * - 118
+     - blink
+   * - 119
+     - overflow (more than 1,024 points in the frame)
+   * - 127:120
+     - frame number, 8 bits, wrapping
+
+The frame number counts the frames processed since the last core reset, from
+0. Its bit 0 is the frame parity used in the hypothesis SRAM address.
+
+
+Register access
+===============
+
+The AXI4-Lite slave decodes a 14-bit byte address with 32-bit data. Address
+bits 1:0 are ignored.
+
+* Write address and write data may arrive in either order or together. The
+  write takes place when both have been taken.
+* A byte of a register is written only where its ``s_axil_wstrb`` bit is 1.
+* A new write is not accepted while a write response is pending, and a new
+  read is not accepted while a read response is pending.
+* Responses are OKAY (0b00). The only error is SLVERR (0b10) with
+  ``s_axil_rdata`` 0 on a window read that is accepted while the core is in
+  reset, or that is still open when the core enters reset.
+* Reads of unmapped addresses return 0. Writes to read-only, window and
+  unmapped addresses are ignored. Both are answered with OKAY.
+* Reserved register bits read 0 and ignore writes.
+* Window reads take a varying number of cycles because they wait for a free
+  memory cycle.
+
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 12 16 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ID
+     - RO
+     - 0x4554_4501
+     - identification
+   * - 0x0004
+     - CONFIG
+     - RW
+     - 0x0005_0004
+     - [7:0] margin (px), [26:16] blink_threshold
+   * - 0x0008
+     - THRESHOLD
+     - RW
+     - 0x0000_0400
+     - [15:0] thr_frac
+   * - 0x000C
+     - SEED
+     - RW
+     - 0x0000_ACE1
+     - [15:0] LFSR seed
+   * - 0x0010
+     - IRQ_ENABLE
+     - RW
+     - 0x0000_0000
+     - [0] frame done
+   * - 0x0014
+     - IRQ_STATUS
+     - RO, W1C
+     - 0x0000_0000
+     - [0] frame done pending, cleared by writing 1
+   * - 0x0018
+     - STATUS
+     - RO
+     - see below
+     - core status
+   * - 0x2000 to 0x2FFF
+     - HYP_WINDOW
+     - RO
+     -
+     - hypothesis SRAM
+   * - 0x3000 to 0x3FFF
+     - PTS_WINDOW
+     - RO
+     -
+     - compacted buffer
+
+CONFIG, THRESHOLD and SEED are captured by the core at each frame start. With
+the reset values the margin is 4 px, the blink threshold 5, thr_frac 1,024
+(T is abs(M_F) / 4, rounded down) and the seed 0xACE1.
+
+STATUS reflects the core. A core reset sets it to 0x0000_0000, apart from bit
+9, which reads 1 while the core is in reset. Bits 7:0 and 10 to 12 change in
+the cycle a result enters the holding register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 7:0
+     - frames done, the frame number of the last result plus 1, wrapping
+   * - 8
+     - core busy, from frame start until the frame's result enters the
+       holding register
+   * - 9
+     - core in reset
+   * - 10
+     - blink of the last result
+   * - 11
+     - found of the last result
+   * - 12
+     - overflow of the last result
+   * - 31:13
+     - 0
+
+
+Read windows
+============
+
+Hypothesis window
+-----------------
+
+HYP_WINDOW maps the 256 words of the hypothesis SRAM. A word address is
+{frame parity, score flag, index}, and a word is read as four 32-bit parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Address bits
+     - Meaning
+   * - 11
+     - frame parity (bit 0 of the frame number)
+   * - 10
+     - 0 for the hypothesis word, 1 for the score word
+   * - 9:4
+     - hypothesis index, 0 to 63
+   * - 3:2
+     - part, 0 for bits 31:0 up to 3 for bits 127:96
+
+Hypothesis word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 15:0
+     - M_A
+   * - 31:16
+     - M_B
+   * - 47:32
+     - M_C
+   * - 63:48
+     - M_D
+   * - 79:64
+     - M_E
+   * - 95:80
+     - M_F
+   * - 103:96
+     - X, 8 bits signed
+   * - 123:104
+     - T, 20 bits unsigned
+   * - 124
+     - accepted
+   * - 127:125
+     - 0
+
+The score word is written by the pass controller once the hypothesis has
+been scored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 10:0
+     - inlier count
+   * - 11
+     - accepted
+   * - 127:12
+     - 0
+
+Frame f writes the words of parity f mod 2 and no others. They hold their
+values from the moment frame f's result enters the holding register until
+frame f + 2 writes its first hypothesis. A blink frame writes no word. A word
+that has not been written since power-up is undefined.
+
+Point window
+------------
+
+PTS_WINDOW maps compacted point i to offset 0x3000 + 4i, for i from 0 to
+1,023.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 10:0
+     - u = x - cx, 11 bits signed
+   * - 15:11
+     - 0
+   * - 26:16
+     - v = y - cy, 11 bits signed
+   * - 31:27
+     - 0
+
+Points 0 to N - 1 of frame f hold their values from the moment frame f's
+result enters the holding register until the compaction of frame f + 1 writes
+its first survivor. Points from N on are undefined.
+
+
+Interrupt
+=========
+
+The frame-done flag, pending, is a core register. It is set when a result
+enters the holding register, at the ``clk`` edge after which beat 0 of that
+result is first on ``res_tdata`` with ``res_tvalid`` high, or at the next
+``clk`` edge. ``irq`` is a core register holding pending AND IRQ_ENABLE[0]. It
+changes at the same edge as pending, and one ``clk`` cycle after
+IRQ_ENABLE[0].
+
+A write of 1 to IRQ_STATUS[0] (with ``s_axil_wstrb[0]`` set) clears pending at
+one ``clk`` edge, the clear edge. It lies after the edge at which the write's
+address and data have both been taken, and no later than the first ``clk``
+edge after ``s_axil_bvalid`` rises. The clear acts once, although the request
+behind it is held for a whole ``axil_clk`` cycle. When a result sets pending
+at the clear edge, the set wins and pending stays 1. A result that sets it at
+any later edge is kept, and one that set it before the clear edge is cleared.
+
+A core reset clears pending. A register-side reset returns IRQ_ENABLE to 0, so
+``irq`` falls, but keeps pending, which can be read in IRQ_STATUS once the
+register side is out of reset.
+
+
+Resets
+======
+
+Each reset input is active low and sampled by a register at entry, so it acts
+one cycle after the edge that first samples it low. ``rst_n`` must be sampled
+low at eight consecutive ``clk`` rising edges, and ``axil_rst_n`` at four
+consecutive ``axil_clk`` rising edges. Both lengths are four ``axil_clk``
+cycles, which lets the other domain see the registered reset and clears all
+handshakes between the clocks. Shorter resets are not supported.
+
+Cycles that accept transfers
+----------------------------
+
+Edges are counted in the clock of the domain being reset. E0 is the first edge
+that samples the reset input low, and E1 the first later edge that samples it
+high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Behaviour
+   * - up to E0
+     - Transfers complete normally. A transfer that completes at E0 is then
+       cleared by the reset together with the state it went into.
+   * - E0 + 1
+     - The registered reset acts. A beat or AXI transfer presented in the
+       cycle in which the reset input is first seen low, which would complete
+       at this edge, is not accepted, even when its ready output is still
+       high. An output transfer (result beat or AXI response) that completes
+       at this edge delivers the data it presented.
+   * - E0 + 1 to E1 + 1
+     - The domain's ready and valid outputs are low after each of these
+       edges: ``pt_tready`` and ``res_tvalid`` in the core, and
+       ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+       ``s_axil_bvalid`` and ``s_axil_rvalid`` on the register side.
+   * - E1 + 2
+     - The first edge at which a transfer can complete. Ready and valid
+       outputs can rise at E1 + 1 at the earliest.
+
+An input transfer that completes at edge E is therefore accepted only when the
+reset input was sampled high at E - 1. A result whose second beat has not
+completed by E0 + 1 is abandoned, and the receiver must discard a lone beat 0.
+
+Core reset alone
+----------------
+
+* The frame being received, the frame in process and all results not yet sent
+  are discarded. The frame number and the frame parity restart at 0.
+* pending is cleared and ``irq`` falls. STATUS reads 0 apart from bit 9.
+* The register side keeps working and the registers keep their values. A frame
+  that starts after the reset captures them.
+* A window read accepted while the core is in reset, or open when it enters
+  reset, ends with SLVERR and ``s_axil_rdata`` 0. After the reset the window
+  contents are undefined until rewritten.
+
+Register-side reset alone
+-------------------------
+
+* CONFIG, THRESHOLD, SEED and IRQ_ENABLE return to their reset values, and
+  ``irq`` falls. pending is kept.
+* Open AXI4-Lite transactions end without a response. The core drops a window
+  request that it was serving.
+* The core keeps running. A frame in process keeps the configuration it
+  captured. A frame that starts during the reset or later captures the reset
+  values unless they are written again first.
+
+When both resets are asserted together, each domain behaves as above, and the
+two may be released in either order.
+
+
+Conflicts
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Point-window read against the broadcast, solver sample reads or
+       compaction writes on the compacted buffer
+     - The window read waits for a cycle in which its bank is neither read by
+       the broadcast or the solver nor written by compaction. It never stalls
+       scoring or compaction. It returns the word stored in the cycle it is
+       served, so a point that compaction writes around that time reads as
+       old or new (order free).
+   * - Hypothesis-window read against solver writes and the pass controller
+     - The window read has the lowest priority and waits behind solver
+       writes, prefetch reads and score writes. A word written around the
+       time it is served reads as old or new (order free).
+   * - Register write in mid-frame
+     - A frame uses the configuration it captured at its start. A write whose
+       response (``s_axil_bvalid`` and ``s_axil_bready``) completed before the
+       edge that accepts the frame's ``pt_tlast`` beat applies to that frame. A write whose address and data
+       are both taken at or after the ninth ``clk`` edge after that edge
+       applies only to later frames.
+       Between the two, the frame takes either value.
+   * - Interrupt set and clear at one edge
+     - Set wins, as described under Interrupt.
+   * - STATUS read as a result enters the holding register
+     - Old or new value (order free).
+   * - A read and a write on AXI4-Lite at the same time
+     - Served in either order. A read of the register being written returns
+       the old or the new value.
+   * - Transfer in the cycle in which a reset input is first seen low
+     - Not accepted, as given under Resets.
+   * - Window read accepted within two ``axil_clk`` cycles after the core
+       leaves reset
+     - SLVERR, or OKAY with undefined window data (order free).
+   * - Frame of more than 1,024 points
+     - Points from index 1,024 on are dropped and the frame is processed with
+       its first 1,024. Beats are accepted until ``pt_tlast``. Beat 1 and
+       STATUS report overflow.
+   * - Frame with ``pt_tlast`` on its first beat
+     - A legal frame of two points, processed like any other.
+   * - Frames back to back
+     - The beats of frame f + 1 are accepted once compaction of frame f has
+       read the raw buffer. Its ``pt_tlast`` beat waits until the result of
+       frame f has entered the holding register. Frames never overlap in
+       processing, and the latency of each counts from its own ``pt_tlast``
+       beat.
+   * - ``res_tready`` held low
+     - Beat 0 of frame f stays in the holding register. Frame f + 1 is still
+       processed, and its result waits in the selector. The ``pt_tlast`` beat
+       of frame f + 2 is then held, so the point stream stops. No result is
+       lost or reordered.

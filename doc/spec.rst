@@ -1,0 +1,911 @@
+=======================
+Getxo-ETE Specification
+=======================
+
+Getxo-ETE fits an ellipse to the pupil in one eye-camera frame. It first fits
+the upper and lower eyelids as parabolas, keeps the pupil points that lie
+between them by a set margin, and then scores 64 random five-point conics
+against those points. The best conic, both eyelid curves and a blink flag leave
+as one two-beat result per frame.
+
+The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner
+(0.63 V, 100 C). It holds about 50,000 placed cells and nine SRAM macros. The
+headset processor places two instances, one per eye camera. What is seen at the
+ports and registers, including the result and memory word formats, is given in
+*Getxo-ETE Interface*.
+
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Core clock ``clk``
+     - 889 ps at SS, 0.63 V, 100 C
+   * - Setup and hold
+     - met in ``func`` and ``shift`` at SS with 5% OCV, hold also at FF
+   * - Starting utilization
+     - 54%, which fixes the outline at RTL freeze
+   * - SLVT cells
+     - at most 28% of all cells
+   * - Static IR drop
+     - at most 3% of the supply on each rail
+   * - Frame latency
+     - 3,424 + 66,304/L cycles, rounded down
+   * - Point read to inlier decision
+     - at most 9 cycles without stalls
+   * - Stall
+     - one register, reaching every lane and pipeline enable in the next
+       cycle, with no timing exception
+   * - Stalled runs
+     - results identical to an unstalled run
+
+L is the lane count, the parameter ``NUM_LANES`` (default 4, legal 3 to 5).
+
+
+Frame flow
+==========
+
+A frame is a run of point-stream beats ending with ``pt_tlast``. Frames never
+overlap in processing, so each frame starts on an idle solver and scoring
+array.
+
+#. Ingest accepts two points per beat and numbers them in arrival order.
+   Points with an index below 1,024 are written to the raw buffer. Class 3
+   points take a buffer entry but count in no sum or box. Ingest accumulates
+   the least-squares sums of both eyelids and the bounding box of the pupil
+   points. Points from index 1,024 on are dropped and set the frame's overflow
+   flag.
+#. Ingest hands the sums to the solver at most nine cycles after the edge
+   that accepts the ``pt_tlast`` beat (one cycle and a drain of up to eight).
+   This is the frame start, and the configuration (margin, blink threshold,
+   inlier threshold fraction, LFSR seed) is captured at this moment.
+#. The solver solves the upper lid, then the lower lid, and derives the frame
+   centre and scale from the box.
+#. Compaction reads the raw points in order, one per cycle, and writes the
+   pupil points that lie between the valid lid curves to the compacted buffer.
+   Once the last raw point has been read, the raw buffer is free and ingest
+   may take the next frame's beats.
+#. With N survivors, the frame is a blink when N < max(blink_threshold, 5). A
+   blink frame skips hypotheses and scoring.
+#. The solver builds hypotheses 0 to 63 in order and writes each to the
+   hypothesis SRAM.
+#. Scoring runs ceil(64/L) passes. Pass p holds hypotheses pL to pL + L - 1,
+   and lanes whose index would be 64 or more stay empty. In each pass each
+   compacted point is broadcast once to all lanes.
+#. The selector picks the best accepted hypothesis and sends the result as two
+   beats.
+
+Ingest holds the ``pt_tlast`` beat of frame f + 1 until the result of frame f
+has entered the result holding register. A long hold on ``res_tready``
+therefore reaches the point stream instead of overwriting a result.
+
+
+Units
+=====
+
+The cell counts are plan estimates. They will be replaced by the synthesized
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 45 15
+
+   * - Unit
+     - Module
+     - Content
+     - Cells
+   * - Top
+     - ``getxo_ete``
+     - port registers, reset registers, wiring
+     - 500
+   * - Ingest
+     - ``ete_ingest``
+     - stream skid buffer, raw buffer writes, 2 x 5 multipliers (u², u³, u⁴,
+       uv, u²v), 16 accumulators, column flags, pupil box
+     - 10,000
+   * - Point buffer (x2)
+     - ``ete_point_buffer``
+     - four SRAM wrappers, bank decode, read mux, port arbitration
+     - 700 each
+   * - Compaction
+     - ``ete_compact``
+     - lid evaluation in Horner form, margin compare, survivor count
+     - 5,000
+   * - Solver
+     - ``ete_solver``
+     - sequencer, matrix registers, one pipelined multiplier, one radix-4
+       divider, LFSR, normalizer
+     - 11,000
+   * - Pass controller
+     - ``ete_pass_ctrl``
+     - passes, drain count, hypothesis prefetch, ``stall_q``, hypothesis SRAM
+       arbiter
+     - 800
+   * - Scoring lane (x L)
+     - ``ete_lane``
+     - coefficient registers, five multipliers, compare, inlier counter
+     - 5,000 each
+   * - Selector
+     - ``ete_select``
+     - best count, result holding register, two-beat output
+     - 1,500
+   * - Registers
+     - ``ete_csr``
+     - AXI4-Lite slave, configuration, status, interrupt, read windows
+     - 1,500
+   * - Wrappers
+     - ``ete_sram_256x32``, ``ete_sram_256x128``, ``ete_clock_gate``
+     - SRAM macros and clock gates
+     -
+
+At four lanes the estimates add to about 51,000 cells. ``NUM_LANES`` is set
+after the first synthesis to the value whose placed-cell count comes nearest
+50,000, provided its measured latency closes.
+
+
+Number formats
+==============
+
+Points carry 10-bit x and y. The eyelid fits use image-centred coordinates.
+The conic fits use frame-centred coordinates scaled by 2^-s, because a pupil
+far from the image centre otherwise leaves the quadratic coefficients with one
+or two bits after normalization. The result carries cx, cy and s so that a
+consumer can map the conic back to image pixels.
+
+Integers in the definitions below are unbounded. The RTL picks widths that
+cannot overflow for the stated input ranges and matches the reference model
+bit for bit. ``>>`` on a signed integer is an arithmetic shift (floor toward
+minus infinity), and ``trunc_div(a, b)`` truncates toward zero.
+
+The solver works in a float format called sfloat. A value is m x 2^e with m a
+24-bit and e a 12-bit two's complement integer. A normalized sfloat is either
+(0, 0) or has m in [2^22, 2^23) or in [-2^23, -2^22).
+
+
+Arithmetic
+==========
+
+Float operations
+----------------
+
+Float results are normalized by ``norm``. ``from_int(M, E)`` is
+``norm(M, E)``, and ``from_int(M)`` means an exponent of 0.
+
+::
+
+    def nbits(M):
+        return (M if M >= 0 else ~M).bit_length() + 1
+
+    def norm(M, E):
+        if M == 0:
+            return (0, 0)
+        k = nbits(M) - 24
+        m = M >> k if k >= 0 else M << -k
+        return (m, E + k)
+
+    def fmul(a, b):
+        return norm(a.m * b.m, a.e + b.e)
+
+    def fsub(a, b):                         # a - b
+        if b.m == 0:
+            return a
+        if a.m == 0:
+            return norm(-b.m, b.e)
+        if a.e >= b.e:
+            d = min(a.e - b.e, 31)
+            return norm((a.m << 3) - ((b.m << 3) >> d), a.e - 3)
+        d = min(b.e - a.e, 31)
+        return norm(((a.m << 3) >> d) - (b.m << 3), b.e - 3)
+
+    def frecip(a):
+        if a.m == 0:
+            return (0, 0)
+        q = trunc_div(2**46, a.m)           # |q| in (2^23, 2^24]
+        return norm(q, -46 - a.e)
+
+    def mag_gt(a, b):                       # |a| > |b|
+        if a.m == 0:
+            return False
+        if b.m == 0:
+            return True
+        if a.e != b.e:
+            return a.e > b.e
+        return abs(a.m) > abs(b.m)
+
+``fsub`` aligns with three guard bits and caps the alignment shift at 31. The
+exponent from ``norm`` stays in [-2048, 2047] for all inputs the design
+accepts, and the model asserts this. ``frecip`` of zero returns zero because
+the solver has already marked such a system singular.
+
+Linear solve
+------------
+
+A system of size n (3 for a lid, 5 for a conic) is an augmented matrix
+``a[0..n-1][0..n]`` of sfloats, with rows addressed through a permutation. The
+elimination is division-free with partial pivoting, and the back substitution
+uses one reciprocal per pivot.
+
+::
+
+    singular = False
+    for k in range(n):
+        p = k
+        for i in range(k + 1, n):
+            if mag_gt(a[i][k], a[p][k]):    # strict, so the first largest wins
+                p = i
+        if a[p][k].m == 0:
+            singular = True
+            break
+        swap rows k and p
+        r[k] = frecip(a[k][k])
+        for i in range(k + 1, n):
+            for j in range(k + 1, n + 1):
+                a[i][j] = fsub(fmul(a[k][k], a[i][j]), fmul(a[i][k], a[k][j]))
+
+    if not singular:
+        for k in range(n - 1, -1, -1):
+            acc = a[k][n]
+            for j in range(k + 1, n):       # increasing j
+                acc = fsub(acc, fmul(a[k][j], x[j]))
+            x[k] = fmul(acc, r[k])
+
+Eyelid fits
+-----------
+
+Each lid is fitted as v = a u² + b u + c in image-centred coordinates
+u = x - 512 and v = y - 512, both in [-512, 511]. Class 1 points form the
+upper lid and class 2 points the lower lid, counting only points with an index
+below 1,024. Image y grows downward, so the upper lid has the smaller y.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 35 50
+
+   * - Sum
+     - Definition
+     - Width
+   * - S0
+     - number of points
+     - 11 bits unsigned
+   * - S1
+     - sum of u
+     - 21 bits signed
+   * - S2
+     - sum of u²
+     - 29 bits unsigned
+   * - S3
+     - sum of u³
+     - 38 bits signed
+   * - S4
+     - sum of u⁴
+     - 47 bits unsigned
+   * - T0
+     - sum of v
+     - 21 bits signed
+   * - T1
+     - sum of u v
+     - 30 bits signed
+   * - T2
+     - sum of u² v
+     - 39 bits signed
+
+The system below is solved with each entry taken as ``from_int(value)``, and
+gives x = [a, b, c].
+
+::
+
+    [ S4  S3  S2 | T2 ]
+    [ S3  S2  S1 | T1 ]
+    [ S2  S1  S0 | T0 ]
+
+Each lid also has a ``cols3`` flag. Ingest keeps the first two distinct x
+values among the lid's points and sets ``cols3`` when a point with a third
+value arrives. Three points in two columns give a singular system that
+rounding can leave with a pivot of one LSB, so the zero-pivot test alone is not
+enough. With ``cols3`` set, a system that reaches the solver is always regular
+in exact arithmetic.
+
+The solution is converted to 16-bit signed fixed point::
+
+    def to_fixed(f, F):
+        t = f.e + F
+        q = f.m << t if t >= 0 else f.m >> -t
+        return q, not (-32768 <= q <= 32767)    # value, saturated
+
+    a_q, a_saturated = to_fixed(a, 20)
+    b_q, b_saturated = to_fixed(b, 12)
+    c_q, c_saturated = to_fixed(c, 5)
+
+A right shift of more than 63 gives 0 or -1, as the floor does. A lid is valid
+when ``cols3`` is set, the system is not singular and none of a_q, b_q and c_q
+saturated. An invalid lid reports a_q = b_q = c_q = 0 and bounds nothing.
+
+Compaction
+----------
+
+The lid curve at a pupil point is evaluated in Horner form, with u and v
+image-centred as above::
+
+    lid(u) = (((a_q * u) + (b_q << 8)) * u + (c_q << 15)) >> 20
+
+A pupil point among the first 1,024 survives when both tests hold:
+
+* the upper lid is invalid, or v - lid_up(u) >= margin
+* the lower lid is invalid, or lid_lo(u) - v >= margin
+
+The margin is an 8-bit unsigned configuration value in pixels. Compaction reads
+every stored raw point in index order and writes survivors to compacted indices
+0 to N - 1 in raw order. A survivor is stored in frame-centred coordinates u =
+x - cx and v = y - cy, which are used from here on.
+
+Frame centre and scale
+----------------------
+
+The box is taken over class 0 points with an index below 1,024.
+
+* cx = (xmin + xmax) >> 1 and cy = (ymin + ymax) >> 1
+* ext = max(xmax - cx, cx - xmin, ymax - cy, cy - ymin)
+* s is the smallest integer s >= 0 with ext < 2^(s+4), so s is in 0 to 6
+
+A frame without pupil points has cx = cy = 512 and s = 0. Its N is 0, so it is
+a blink. A compacted point has abs(u) and abs(v) at most ext, which is
+below 2^(s+4), and u and v fit 11 bits signed.
+
+LFSR sampling
+-------------
+
+The sampler is a 16-bit Galois LFSR with the tap mask 0xB400::
+
+    step(r) = (r >> 1) ^ (0xB400 if r & 1 else 0)
+
+It is loaded with the configured seed at each frame start, and a seed of 0 is
+replaced by 0xACE1. The state never carries over from one frame to the next.
+Each draw advances the state by 16 steps and then takes
+idx = (state * N) >> 16. Hypothesis h uses draws 5h to 5h + 4, in order, as
+its points P0 to P4. Duplicate points are allowed. They make the system
+singular, and the hypothesis is rejected.
+
+Conic hypotheses
+----------------
+
+For each sampled point (u, v), us = ``from_int(u, -s)`` and
+vs = ``from_int(v, -s)``. Row i of the 5x5 system is::
+
+    [ fmul(us, us)  fmul(us, vs)  fmul(vs, vs)  us  vs | one ]
+
+with one = ``from_int(1)``. The solve gives [A, B, C, D, E], and
+F = ``from_int(-1)``. The conic is A u'² + B u'v' + C v'² + D u' + E v' + F = 0
+in the scaled coordinates u' = u / 2^s and v' = v / 2^s.
+
+The six coefficients are normalized to one exponent. F is never zero, so X is
+always defined::
+
+    X = max(c.e for c in (A, B, C, D, E, F) if c.m != 0) + 8
+    M_c = c.m >> (X - c.e) if c.m != 0 else 0     # shift of 8 or more
+
+Right shifts above 63 give 0 or -1, and each M_c fits 16 bits signed. A
+hypothesis is rejected (accepted = 0) when the system is singular, when X is
+outside [-128, 127], or when M_B * M_B - 4 * M_A * M_C >= 0, computed on the
+integer mantissas. The inlier threshold of an accepted hypothesis is::
+
+    T = min((abs(M_F) * thr_frac) >> 12, 2**20 - 1)
+
+where thr_frac is the 16-bit configuration value. A rejected hypothesis is
+still written, with all fields other than accepted set to 0.
+
+Scoring
+-------
+
+Each lane evaluates the algebraic distance of each compacted point in Horner
+form::
+
+    t1 = ((M_A * u + M_B * v) >> s) + M_D
+    t2 = ((M_C * v) >> s) + M_E
+    d  = ((t1 * u + t2 * v) >> s) + M_F
+    inlier = accepted and abs(d) <= T
+
+With abs(u) and abs(v) below 2^(s+4) and abs(M_c) at most 2^15, abs(t1) and
+abs(t2) stay below 2^21 and abs(d) below 2^27. The inlier count of a
+hypothesis fits 11 bits.
+
+Selection
+---------
+
+The best hypothesis has the highest count among the accepted ones, and the
+lower index wins a tie. An accepted hypothesis with a count of 0 can still be
+the best. The frame has found = 1 when it is not a blink and at least one
+hypothesis was accepted. The result beats are laid out in *Getxo-ETE
+Interface*, section Result stream.
+
+
+Solver cycle schedule
+=====================
+
+The solver has one pipelined multiplier and one divider. No solver product is
+wider than 24 x 24 bits (``fmul``). The divider computes ``r[k]`` as
+soon as pivot k is chosen and runs while the multiplier does the stage k
+updates, which hides most of the divider time of a conic solve. The
+multiplier work of one hypothesis is about 118 products.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Step
+     - Products
+     - Reciprocals
+   * - sample indices, (state * N) >> 16
+     - 5
+     -
+   * - row products us², us vs, vs²
+     - 15
+     -
+   * - elimination stages 0 to 4
+     - 40 + 24 + 12 + 4 + 0
+     - 5
+   * - back substitution
+     - 10 + 5
+     -
+   * - ellipse test, M_B² and M_A M_C
+     - 2
+     -
+   * - threshold, abs(M_F) * thr_frac
+     - 1
+     -
+   * - total
+     - 118
+     - 5
+
+The budget is 200 cycles for a hypothesis and 300 cycles for both lid solves,
+which take 22 products and three reciprocals each. Stage 3 has only four
+products and stage 4 none, so ``r[3]`` and ``r[4]`` have little multiplier
+work to hide behind. The back substitution is also a chain of dependent
+``fsub`` steps. These two places set the length of the schedule.
+
+Measured schedule
+-----------------
+
+The figures below will come from the solver's own simulation of a worst-case
+frame, counted from the frame start. Until then the plan figures above apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Phase
+     - First cycle
+     - Cycles
+   * - upper lid solve and conversion
+     - not measured
+     - not measured
+   * - lower lid solve and conversion
+     - not measured
+     - not measured
+   * - sampling and row products
+     - not measured
+     - not measured
+   * - elimination stages 0 to 4
+     - not measured
+     - not measured
+   * - back substitution
+     - not measured
+     - not measured
+   * - normalization, ellipse test, threshold, SRAM write
+     - not measured
+     - not measured
+   * - one hypothesis, total
+     - not measured
+     - not measured
+
+
+Scoring pipeline and stall
+==========================
+
+A pass p starts only when the solver has written all its hypotheses
+(``hyp_written`` is at least min(64, (p + 1)L)) and the pass controller has
+prefetched them. With few survivors a pass is much shorter than
+a hypothesis, and without this rule scoring would load words that the solver
+has not yet written.
+
+The pipeline counts edges from the read-address register at edge 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Edge
+     - Register
+     - Content
+   * - 0
+     - read address
+     - compacted-buffer bank and word, chip enable
+   * - 1
+     - SRAM
+     - macro access (218 ps)
+   * - 2
+     - broadcast
+     - bank mux output, one copy per lane placed at that lane
+   * - 3, 4
+     - P1, P2
+     - M_A u, M_B v, M_C v
+   * - 5
+     - S1
+     - t1 and t2
+   * - 6, 7
+     - P3, P4
+     - t1 u, t2 v
+   * - 8
+     - decision
+     - d compared with T, inlier bit registered
+
+A point's inlier decision is registered eight cycles after its read, inside the
+limit of nine. Synthesis must keep the per-lane broadcast copies, so that no
+single register drives the multipliers of every lane.
+
+The stall is one register, ``stall_q``, in the pass controller. The solver
+raises ``sample_next`` in the cycle before its registered sample request, and
+while scoring runs the pass controller registers it into ``stall_q``. The stall
+and the solver's read therefore fall in the same cycle. In the
+stall cycle the solver's read takes the bank, and every pipeline register of
+the broadcast path and the lanes, the inlier counters, the drain counter and
+the broadcast chip enables hold. The kit's SRAM model drives ``rd_out``
+unknown on every edge without ``ce_in``, so a one-word skid register after the
+bank mux catches the word in flight when the stall begins, and the broadcast
+takes it from there.
+
+The lane registers sit behind clock gates whose enables include ``~stall_q``.
+Each gate is forced open while its domain is in reset, so the synchronous
+reset reaches the registers behind it. The pass controller counts its fixed
+drain only in cycles without a stall and then swaps in the next hypotheses
+from the prefetch registers, so the latency cannot grow.
+
+
+Memories
+========
+
+All nine SRAMs are single-port kit macros behind wrappers. Point i of a buffer
+lives in bank i mod 4 at word i div 4. Each read is captured on the edge right
+after its access, and nothing relies on ``rd_out`` holding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Content
+   * - ``u_raw_buffer/u_bank0..3/u_macro``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - raw points of the frame being received
+   * - ``u_compact_buffer/u_bank0..3/u_macro``
+     - ``fakeram7_256x32``
+     - 8.36 x 42.0
+     - survivors in frame-centred form
+   * - ``u_pass_ctrl/u_hyp_sram/u_macro``
+     - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - hypothesis and score words, two frames
+
+The hypothesis SRAM address is {frame parity, score flag, index}, so the read
+window can show the last finished frame while the next one runs. The macros
+have only a typical Liberty view (218 ps access). Sign-off derates them by 10%,
+and figures that rest on them are estimates.
+
+The compacted buffer has one write port and three read ports. The solver's
+sample reads have priority over the broadcast, and the stall covers the lost
+cycle. Window reads come last. The hypothesis SRAM is arbitrated by the pass
+controller with solver writes first, then its own prefetch reads and score
+writes, then window reads.
+
+Ownership by phase
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 27 27 27
+
+   * - Phase of frame f
+     - Raw buffer
+     - Compacted buffer
+     - Hypothesis SRAM
+   * - receiving
+     - ingest writes frame f
+     - frame f - 1 survivors, window only
+     - window only
+   * - lid solves
+     - held for compaction
+     - window only
+     - window only
+   * - compaction
+     - compaction reads, then free
+     - compaction writes
+     - window only
+   * - hypotheses
+     - ingest may write frame f + 1
+     - solver reads samples
+     - solver writes parity f mod 2
+   * - scoring
+     - ingest may write frame f + 1
+     - broadcast reads, solver reads samples
+     - solver writes, pass controller prefetches and writes scores
+   * - selection and output
+     - ingest may write frame f + 1
+     - window only
+     - window only
+
+Window reads may happen in every phase and never stall scoring. The outcome of
+each conflict is listed in *Getxo-ETE Interface*, section Conflicts.
+
+
+Latency budget
+==============
+
+Latency is counted in ``clk`` cycles from the edge that accepts the
+``pt_tlast`` beat to the edge that completes the second result beat, with
+``res_tready`` held high. The plan budget for 1,024 points that all survive,
+64 hypotheses and four lanes is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Phase
+     - Cycles
+   * - ingest drain
+     - 8
+   * - two eyelid solves
+     - 300
+   * - compaction
+     - 1,040
+   * - first four hypotheses, 200 each
+     - 800
+   * - 16 passes of 1,024 points, drain and swap (1,036 each)
+     - 16,576
+   * - stalls for sample reads, 5 x 60
+     - 300
+   * - selection and two result beats
+     - 6
+   * - total
+     - 19,030
+
+The scoring share of 16,576 cycles scales with 4/L and the other 3,424 cycles
+do not, which gives the latency target. The passes themselves take
+ceil(64/L) x 1,036 cycles, and at three lanes the rounding up is absorbed by
+the fixed share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - L
+     - Passes
+     - Plan total
+     - Limit
+   * - 3
+     - 22
+     - 25,051
+     - 25,525
+   * - 4
+     - 16
+     - 19,030
+     - 20,000
+   * - 5
+     - 13
+     - 16,117
+     - 16,685
+
+The solver must stay ahead of the passes, so a hypothesis must take 200 cycles
+or fewer at all lane counts. At five lanes the next five hypotheses (1,000
+cycles) must be ready within one pass of about 1,061 cycles including its
+stalls. A lane count is accepted only when the workload run measures a
+latency within that lane count's limit. If the budget runs short, compaction
+at two points per cycle is the first fallback.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 22 22
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk``
+     - 0.889 ns
+     - 5.0 ns
+     - 27 ps
+     - 8 ps
+   * - ``axil_clk``
+     - 1.778 ns
+     - 5.0 ns
+     - 53 ps
+     - 8 ps
+
+``axil_clk`` is ``clk`` divided by two in the SoC clock controller, and its
+rising edges coincide with every other rising edge of ``clk``. Paths between
+the clocks are synchronous and fully timed. A signal from ``ete_csr`` into the
+core is held for at least one ``axil_clk`` cycle. A core event that the
+register side must see is held as a level until it is acknowledged, because
+``axil_clk`` samples only every other core edge. Window reads use a
+four-phase request and acknowledge.
+
+Each clock has its own active-low synchronous reset, ``rst_n`` for the core
+and ``axil_rst_n`` for the register side. Each is registered at entry, and the
+registered ``rst`` and ``axil_rst`` are active high. There is no asynchronous
+reset in the design. Only control registers are reset, and no output depends
+on a datapath register before it has been written. Each side sees the other's
+reset as a registered level, so a reset of one domain alone leaves the other
+working. The reset lengths, the cycles that accept transfers and the effect of
+each reset alone are specified in *Getxo-ETE Interface*, section Resets.
+
+The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1,
+both clocks at 200 MHz). Scan is full, in eight chains stitched after
+synthesis. The chain that holds the ``axil_clk`` registers passes into core
+registers through a lockup latch. Clock gates take ``scan_en`` on their test
+enable.
+
+
+Floorplan
+=========
+
+The core area is the cell and macro area at synthesis divided by 0.54, with a
+3:2 outline whose long edge faces north. With the plan estimate of 6,600 um²
+of cells, the area comes out as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - eight ``fakeram7_256x32``
+     - 8 x 8.36 x 42.0 = 2,809.0 um²
+   * - one ``fakeram_256x128``
+     - 16.72 x 84.0 = 1,404.5 um²
+   * - macros
+     - 4,213.4 um²
+   * - cells (plan estimate)
+     - 6,600 um²
+   * - core area
+     - (6,600 + 4,213.4) / 0.54 = 20,024.9 um²
+   * - width
+     - sqrt(1.5 x 20,024.9) = 173.3 um
+   * - height
+     - 173.3 / 1.5 = 115.5 um
+   * - on the 0.054 um site and 0.27 um row grid
+     - 173.34 x 115.56 um (3,210 sites, 428 rows)
+
+These figures will be replaced by the synthesized areas at RTL freeze, when the
+outline is frozen with the RTL.
+
+Macro placement follows the data flow from the north pins down to the solver.
+
+* The eight 256x32 macros form one row flush with the north and west core
+  edges, 42 um deep. They make four facing pairs, with the west macro of each
+  pair mirrored (MY) so that the pins of both face the channel between them.
+* From west to east the pairs are raw banks 0 and 1, raw banks 2 and 3,
+  compacted banks 0 and 1, and compacted banks 2 and 3.
+* Each channel is at least 18 um between macro edges. With a 2 um halo on
+  each macro, its rows are at least 14 um long, which is enough for taps and
+  for the hold buffers that the macro inputs need. The macro pins run up to
+  41 um along the channel side, so those buffers must sit inside the
+  channel.
+* One pair is 8.36 + 18 + 8.36 = 34.72 um wide, and the row is
+  4 x 34.72 = 138.9 um long. About 34 um of the north edge stays east of the
+  row.
+* The hypothesis SRAM is flush with the east and south core edges, pins facing
+  west towards the lanes and the solver. It spans 84 um of the 115.6 um height
+  and stays clear of the macro row, which ends 17.7 um west of it.
+* Each macro gets a 2 um placement halo. The channel mouths get partial
+  blockages if global routing overflows there.
+
+Standard cells are placed by unit as follows.
+
+* Ingest sits under the raw pairs, with the point-stream pins above it.
+  Compaction sits under the boundary between the raw and compacted pairs.
+* The bank mux and the broadcast copies sit under the compacted pairs. The
+  lanes fill the centre and east of the die below the macro row, one lane a
+  column.
+* The selector and the result registers sit east of the macro row, under the
+  result pins and above the hypothesis SRAM.
+* The solver takes the south centre, and ``ete_csr`` the south-west corner
+  near the AXI4-Lite pins.
+
+We expect congestion along the north edge, where 198 pins meet the macro row
+and its channels. The north pins are on M5 and route over the macros, which
+block only M1 to M4.
+
+
+Power grid and clock tree
+=========================
+
+Signals route on M1 to M7. The grid uses the M1 and M2 rails, M5 and M6 straps
+over the whole core, sparse M7 straps for the via stack, and M8 and M9 straps
+that carry only power. The block's supply pins are its M9 straps. Each SRAM
+gets M5 straps over its M4 supply pins.
+
+Static IR drop is judged at the typical corner with all SRAMs read in each
+cycle, at 2 mW for a 256x32 and 4 mW for the 256x128. The limit of 3% applies
+to each rail.
+
+Both clocks enter at the south edge. The ``clk`` tree is built to a set
+insertion-delay target, with the SRAM clock pins hung on the register tree.
+The ``axil_clk`` tree is balanced to it so that the crossing paths need little
+hold repair. Synthesis maps to RVT and LVT cells, and repair may use SLVT
+within the 28% limit.
+
+
+Verification plan
+=================
+
+The reference model in ``model/`` is written in Python from this document. It
+generates case sets in ``tests/cases/``, each a run of frames sent back to
+back with one configuration, together with the expected result beats and, for
+some sets, the expected window contents. A set starts right after a core
+reset, so its frame numbers start at 0.
+
+The top-level testbench in ``tb/`` is self-checking and written from this
+document and *Getxo-ETE Interface*. It drives only the ports and compares each
+result beat bit for bit with the model. The runs are below. Each is named by
+its plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Worst-case frames (1,024 points that all survive) back to back with
+       ``res_tready`` high. The run prints ``FIGURE latency_cycles N`` with the
+       largest latency over all frames, and its activity is used for power.
+   * - ``test=ordinary``
+     - Pupils at the centre and the four corners, small and large. Frames with
+       no upper lid, no lower lid, lid points in two columns and 1,024 pupil
+       points. Frames with 0, 4 and 5 survivors, and a set with the blink
+       threshold below five.
+   * - ``test=stalls,seed=1`` and ``test=stalls,seed=2``
+     - Seeded random frames with random gaps on ``pt_tvalid``, random
+       ``res_tready`` and random register reads. Varying survivor counts move
+       the solver's sample reads, and with them the stalls, across the scoring
+       pipeline. The model has no timing, so a match with it is a match with
+       an unstalled run.
+   * - ``test=backpressure``
+     - ``res_tready`` held low for three frame times. All results must arrive
+       in order and equal to the model, with ``res_tdata`` stable while it
+       waits.
+   * - ``test=window``
+     - Both windows read throughout compaction and scoring. Results and
+       window contents must equal the model and the latency must stay within
+       the limit.
+   * - ``test=resets``
+     - Each reset alone at its minimum length, in mid-frame, in mid window
+       read and in each cycle of a transfer between the clocks, followed by an
+       access in the first cycle after it ends. Both resets together after a
+       random stretch of traffic.
+   * - ``test=overflow``
+     - A frame of more than 1,024 points and a frame whose first beat has
+       ``pt_tlast``.
+   * - ``test=registers``
+     - Reset values, access types, ``wstrb``, unmapped addresses, interrupt
+       set and clear in one cycle, and ``IRQ_ENABLE`` across a register-side
+       reset.
+
+The sign-off command repeats all runs on the synthesized and the final netlist
+and measures coverage and mutants. The project's own scripts add a scan shift
+simulation through each chain, a short four-state simulation in which no
+control output is unknown after reset, and a floorplan check in CI that holds
+the placed design to the utilization, keep-outs, pin sides, macro orientation,
+chains and routing layers above. The last netlist of the CI flow is proved
+equivalent to the RTL.
