@@ -23,26 +23,70 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "axil_clk", "period_ns": 1.778, "target_ns": 1.778}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "axil_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "axil_rst_n", "active": "low", "sync": true}
+    {
+      "port": "axil_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "getxo_ete_tb",
-    "files": ["tb/getxo_ete_tb.sv"],
+    "files": [
+      "tb/getxo_ete_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": null,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=ordinary",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=backpressure",
+      "+test=window",
+      "+test=resets",
+      "+test=overflow",
+      "+test=registers"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ete_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/getxo_ete_func.sdc"]},
-  "goal": {"figure": "latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/getxo_ete_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

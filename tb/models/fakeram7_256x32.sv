@@ -1,0 +1,39 @@
+module fakeram7_256x32 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [31:0] wd_in,
+  output logic [31:0] rd_out
+);
+
+  logic [31:0] memory [0:255];
+
+  initial begin
+    for (int i = 0; i < 256; i++) memory[i] = $urandom;
+    rd_out = $urandom;
+  end
+
+  // Read data is valid only on the edge right after an access. Any edge
+  // without ce_in gives a fresh random word, so that nothing can rely on
+  // rd_out holding.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1) begin
+      if ($isunknown({we_in, addr_in})) begin
+        for (int i = 0; i < 256; i++) memory[i] <= 'x;
+        rd_out <= 'x;
+      end
+      else begin
+        rd_out <= memory[addr_in];
+        if (we_in) memory[addr_in] <= wd_in;
+      end
+    end
+    else if (ce_in === 1'b0) begin
+      rd_out <= $urandom;
+    end
+    else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
