@@ -1,0 +1,117 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from gate_netlist import Graph, Netlist, NetlistError, pin_directions
+
+BROADCAST_PATH = ["read_valid_q", "read_index_q", "next_index_q", "data_valid_q", "skid_u_q", "skid_v_q",
+                  "skid_full_q", "drain_q"]
+EXCEPTION = re.compile(r"\b(set_false_path|set_multicycle_path|set_max_delay)\b")
+
+
+def fail(reason):
+    print(f"check_stall_reach: FAIL: {reason}")
+    sys.exit(1)
+
+
+# REGISTER NAMES
+def register_name(instance):
+    head, _, leaf = instance.rpartition(".")
+    return head, re.split(r"[\[$]", leaf, maxsplit=1)[0]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Reach of stall_q over the lane and broadcast registers")
+    parser.add_argument("netlist", help="flat gate-level Verilog")
+    parser.add_argument("--sdc", nargs="*", default=None, help="constraint files (default constraints/*.sdc)")
+    parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
+    args = parser.parse_args()
+
+    # CONSTRAINTS
+    sdc_files = args.sdc if args.sdc is not None else sorted(glob.glob("constraints/*.sdc"))
+    if not sdc_files:
+        fail("no constraint files to search")
+    for path in sdc_files:
+        try:
+            with open(path) as handle:
+                text = handle.read().replace("\\\n", " ")
+        except OSError as error:
+            fail(f"cannot read {path}: {error.strerror}")
+        for line in text.splitlines():
+            command = line.split("#", 1)[0]
+            if EXCEPTION.search(command) and "stall" in command.lower():
+                fail(f"{path} names the stall in a timing exception: {command.strip()}")
+
+    # NETLIST
+    try:
+        with open(args.netlist) as handle:
+            graph = Graph(Netlist(handle.read()), pin_directions(args.lef_dir))
+    except OSError as error:
+        fail(f"cannot read {args.netlist}: {error.strerror}")
+    except NetlistError as error:
+        fail(str(error))
+
+    registers = [name for name, master in graph.master.items() if re.match(r"^(DFF|SDF|ASYNC)", master)]
+    stall = [name for name in registers if register_name(name) == ("u_pass_ctrl", "stall_q")]
+    if not stall:
+        fail("no register u_pass_ctrl.stall_q in the netlist")
+    stall_nets = [net for name in stall for pin, net in graph.pins[name].items() if graph.driver.get(net) == (name, pin)]
+    reach = graph.forward_cone(stall_nets)
+
+    # REACH PER REGISTER
+    counts = defaultdict(lambda: {"gated": 0, "d_cone": 0, "missed": []})
+    for name in registers:
+        head, base = register_name(name)
+        if name in stall or not head.startswith("u_pass_ctrl"):
+            continue
+        if ".u_lane" in head or head.startswith("u_lane"):
+            group = "lane"
+        elif head == "u_pass_ctrl" and base in BROADCAST_PATH:
+            group = "broadcast"
+        else:
+            group = "other"
+        pins = graph.pins[name]
+        gates = graph.clock_gates(pins.get("CLK"))
+        if any(graph.pins[gate].get("ENA") in reach for gate in gates):
+            counts[group]["gated"] += 1
+        elif pins.get("D") in reach:
+            counts[group]["d_cone"] += 1
+        else:
+            counts[group]["missed"].append(name)
+
+    lanes = counts["lane"]
+    broadcast = counts["broadcast"]
+    other = counts["other"]
+    print(f"stall register {', '.join(stall)} reaches {len(reach)} nets in one cycle")
+    for label, group in (("lane", lanes), ("broadcast", broadcast), ("other pass-controller", other)):
+        print(f"{label} registers: {group['gated']} behind a gated clock, {group['d_cone']} by the D input, "
+              f"{len(group['missed'])} not reached")
+    print(f"FIGURE stall_lane_registers {lanes['gated'] + lanes['d_cone']}")
+    print(f"FIGURE stall_broadcast_registers {broadcast['gated'] + broadcast['d_cone']}")
+
+    banks = [f"u_compact_buffer.u_bank{bank}.u_macro" for bank in range(4)]
+    enables_reached = sum(1 for bank in banks if graph.pins.get(bank, {}).get("ce_in") in reach)
+    print(f"compacted banks whose chip enable sees the stall: {enables_reached} of {len(banks)}")
+
+    if lanes["gated"] + lanes["d_cone"] + len(lanes["missed"]) == 0:
+        fail("no lane registers under u_pass_ctrl")
+    found = {register_name(name)[1] for name in registers if register_name(name)[0] == "u_pass_ctrl"}
+    absent = [base for base in BROADCAST_PATH if base not in found]
+    if absent:
+        fail(f"broadcast registers missing from the netlist: {', '.join(absent)}")
+    missed = lanes["missed"] + broadcast["missed"]
+    if missed:
+        fail(f"{len(missed)} registers do not see stall_q within one cycle, first {missed[0]}")
+    if enables_reached != len(banks):
+        fail(f"only {enables_reached} of {len(banks)} compacted-buffer chip enables see stall_q")
+    print("check_stall_reach: PASS")
+
+
+if __name__ == "__main__":
+    main()
