@@ -1,0 +1,89 @@
+global sram_clock_nets
+set block [ord::get_db_block]
+
+# The net above a clock net once its buffers and inverters are passed.
+proc tree_root {net} {
+  while {1} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return $net
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# SRAM CLOCK PINS
+# Each SRAM gets a clock buffer of its own, a copy of the leaf buffer of the nearest register on its old
+# clock, fed from the same net. The SRAM then sees the register latency, and its clock pin (25 fF, as
+# much as some fifty flops) loads no register leaf.
+set index 0
+dict for {name net_name} $sram_clock_nets {
+  set sram [$block findInst $name]
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    if {[[tree_root $leaf] getName] ne $net_name} {
+      continue
+    }
+    lassign [$inst getLocation] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf for the clock of $name"
+  }
+  set leaf_buffer ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_buffer [$iterm getInst]
+    }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    error "the leaf net [$best getName] of $name has no buffer to copy"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$sram getBBox]
+  set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3 : 3}]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [expr {$x + $outward * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+global_connect
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min
