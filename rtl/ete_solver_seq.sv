@@ -138,7 +138,8 @@ module ete_solver_seq
   logic             singular_q;
   logic [4:0][2:0]  perm_q;
   logic [29:0]      ready_q;
-  sfloat_t          matrix_q [5][6];   // read view of the gated entries
+  sfloat_t          matrix_q [8][8];   // read view of the gated entries, padded to 2^n
+  logic [7:0][2:0]  perm_view;        // permutation padded to 2^n entries
 
   gen_t             gen_q;
   logic [2:0]       gen_k_q;
@@ -316,12 +317,17 @@ module ete_solver_seq
   // PERMUTATION
   // The op after a pivot step is decoded in the same cycle, so it sees the swapped order.
   logic [4:0][2:0] perm_next;
+  logic [7:0][2:0] perm_next_view;
+
+  // Reads by a 3-bit index go through views padded to eight entries, so that no read passes an array end.
+  assign perm_view = {3'd7, 3'd6, 3'd5, perm_q};
+  assign perm_next_view = {3'd7, 3'd6, 3'd5, perm_next};
 
   always_comb begin
     perm_next = perm_q;
     if (begin_now) begin
-      perm_next[op_q.k] = perm_q[best_row_q];
-      perm_next[best_row_q] = perm_q[op_q.k];
+      perm_next[op_q.k] = perm_view[best_row_q];
+      perm_next[best_row_q] = perm_view[op_q.k];
     end
   end
 
@@ -404,9 +410,9 @@ module ete_solver_seq
       GEN_UPDATE_FIRST, GEN_UPDATE_REST: begin
         gen_op.kind = OP_UPDATE;
         gen_op.k = gen_k_q;
-        gen_op.read_x = '{row: perm_next[gen_i_q], col: gen_j_q};
-        gen_op.second_x = '{row: perm_next[gen_k_q], col: gen_j_q};
-        gen_op.second_y = '{row: perm_next[gen_i_q], col: gen_k_q};
+        gen_op.read_x = '{row: perm_next_view[gen_i_q], col: gen_j_q};
+        gen_op.second_x = '{row: perm_next_view[gen_k_q], col: gen_j_q};
+        gen_op.second_y = '{row: perm_next_view[gen_i_q], col: gen_k_q};
         gen_op.dest = gen_op.read_x;
         gen_op.candidate = gen_q == GEN_UPDATE_FIRST;
         gen_op.logical = gen_i_q;
@@ -435,8 +441,8 @@ module ete_solver_seq
       GEN_SOLVE: begin
         gen_op.kind = OP_SOLVE;
         gen_op.k = gen_k_q;
-        gen_op.read_x = '{row: perm_next[gen_k_q], col: size_q};
-        gen_op.read_y = '{row: perm_next[gen_k_q], col: gen_k_q};
+        gen_op.read_x = '{row: perm_next_view[gen_k_q], col: size_q};
+        gen_op.read_y = '{row: perm_next_view[gen_k_q], col: gen_k_q};
         gen_op.dest = gen_op.read_x;
         gen_op.mask = entry_bit(gen_op.read_x) | entry_bit(gen_op.read_y);
         if (gen_k_q == 3'd0) begin
@@ -451,8 +457,8 @@ module ete_solver_seq
       // Products with the newest x run down from row k so the one on the critical chain goes first.
       GEN_PRODUCT: begin
         gen_op.kind = OP_PRODUCT;
-        gen_op.read_x = '{row: perm_next[gen_i_q], col: gen_k_q + 3'd1};
-        gen_op.read_y = '{row: perm_next[gen_k_q + 3'd1], col: size_q};
+        gen_op.read_x = '{row: perm_next_view[gen_i_q], col: gen_k_q + 3'd1};
+        gen_op.read_y = '{row: perm_next_view[gen_k_q + 3'd1], col: size_q};
         gen_op.dest = gen_op.read_x;
         gen_op.mask = entry_bit(gen_op.read_x) | entry_bit(gen_op.read_y);
         if (gen_i_q != 3'd0) begin
@@ -465,8 +471,8 @@ module ete_solver_seq
 
       GEN_ACCUMULATE: begin
         gen_op.kind = OP_ACCUMULATE;
-        gen_op.read_x = '{row: perm_next[gen_k_q], col: size_q};
-        gen_op.read_y = '{row: perm_next[gen_k_q], col: gen_j_q};
+        gen_op.read_x = '{row: perm_next_view[gen_k_q], col: size_q};
+        gen_op.read_y = '{row: perm_next_view[gen_k_q], col: gen_j_q};
         gen_op.dest = gen_op.read_x;
         gen_op.mask = entry_bit(gen_op.read_x) | entry_bit(gen_op.read_y);
         if (gen_j_q != last) begin
@@ -654,7 +660,7 @@ module ete_solver_seq
   // A pivot found while the previous reciprocal is still running waits in one pending slot.
   address_t begin_dest;
 
-  assign begin_dest = '{row: perm_q[best_row_q], col: op_q.k};
+  assign begin_dest = '{row: perm_view[best_row_q], col: op_q.k};
   assign divide_start = (pending_q | begin_now) & divide_ready;
   assign divide_operand = pending_q ? pending_value_q : best_q;
 
@@ -735,6 +741,15 @@ module ete_solver_seq
       end
 
       assign matrix_q[row][col] = entry_q;
+    end
+  end
+
+  // READ VIEW PADDING
+  for (genvar row = 0; row < 8; row++) begin : g_pad_row
+    for (genvar col = 0; col < 8; col++) begin : g_pad_col
+      if (row >= 5 || col >= 6) begin : g_zero
+        assign matrix_q[row][col] = '0;
+      end
     end
   end
 
