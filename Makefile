@@ -138,10 +138,13 @@ report: gds
 	$(call report_stage,6_final,propagated,extracted,FF)
 	@grep -H -E "^(wns|tns|worst slack|cells)" $(BUILD)/reports/*.txt
 
+# The small picture in doc/ is the one that the README shows.
 image: gds
 	@mkdir -p $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/final/$(DESIGN).def \
 	  IMAGE_RESOLUTION=0.1 IMAGE_FILE=$(BUILD)/reports/$(DESIGN).png openroad -exit -no_init flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/final/$(DESIGN).def \
+	  IMAGE_RESOLUTION=0.35 IMAGE_FILE=doc/layout.png openroad -exit -no_init flow/layout_image.tcl
 
 # HAND-OFF VIEWS
 # The timing models are written from constraints without the port drivers, which would otherwise be

@@ -1,0 +1,80 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command on the full design at four lanes.
+Slacks are at the SS corner unless noted; hold is the worst over the corners that the run
+timed. Area is the standard-cell area without macros. Records of the runs that decided
+something are linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - synth1
+     - before ``d9a1adc``
+     - synthesis
+     - -145 (ideal clocks)
+     - -29,669
+     - n/a
+     - n/a
+     - n/a
+     - 49,996
+     - 11,087 with macros
+     - `sizing <r01_sizing.rst>`_
+   * - flow1
+     - before ``d9a1adc``
+     - GDS, own scan simulation
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - `scan enable of the solver gates <r02_scan_enable.rst>`_
+   * - flow2
+     - ``d9a1adc``
+     - GDS, sign-off clocks
+     - +31.8
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 (router)
+     - 55,021
+     - 7,987
+     - `SRAM clock pins <r03_sram_clock.rst>`_
+   * - flow3
+     - ``ea5484d``
+     - GDS, equivalence
+     - +28.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (router)
+     - 55,335
+     - 8,023
+     - `equivalence with x in the reference <r04_equivalence.rst>`_
+   * - full1
+     - ``ea5484d``
+     - full sign-off run
+     - +28.4
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 55,335
+     - 8,023
+     - `first full sign-off <r05_full_signoff.rst>`_
+
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
+sign-off command's ``record`` check compares with each new run.

@@ -1,0 +1,80 @@
+# Getxo-ETE
+
+Getxo-ETE fits an ellipse to the pupil in one eye-camera frame. It takes the frame's edge
+points on a 64-bit AXI4-Stream, fits the upper and lower eyelids as parabolas, keeps the
+pupil points that lie between them, scores 64 random five-point conics against those points
+in four parallel lanes, and sends the best ellipse, both eyelid curves and a blink flag as
+two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.125 GHz (SS, 0.63 V,
+100 C) with nine SRAMs; the headset's eye-tracking processor places one copy per eye camera.
+
+![Routed layout](doc/layout.png)
+
+The picture is written by `make image` from the routed layout.
+
+## Status
+
+**Not signed off.** The last full sign-off run (`full1`, see [runs](runs/README.rst)) passed
+26 checks and failed `rtl`, `structure` and `record`. `structure` has passed since
+(listed latch, constant output and unread inputs); `rtl` and `record` are open and stand in
+[signoff/pending](signoff/pending). The figures below come from that run, on the layout of
+commit `ea5484d`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +28.4 ps (func, SS) | full1 |
+| Hold slack, both modes, every corner | >= 0 | +8.0 ps (FF) | full1 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full1 (bench `workload`) |
+| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks1) |
+| Static IR drop per rail | <= 3% | 2.28% | full1 |
+| SLVT share of cells | <= 28% | 6.8% | `make check-slvt` (checks1) |
+| Starting utilization | 54% | 54.1% | `make check-util` (checks1) |
+| Final utilization (cells, taps, macros) | | 59.4% | full1 |
+| Placed cells | about 50,000 | 55,335 (50,602 synthesized) | full1 |
+| DRC, LVS, routing | clean | clean (0 router violations) | full1 |
+| Coverage, lines and branches | >= 90% | 99.9%, 99.5% | full1 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full1 |
+| North pins in the recorded order | exact | 198 in order | `make check-pins` |
+| Scan shift through all 8 chains | every chain | 8 of 8 | `make check-scan` |
+| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` |
+| Power, workload run | | 66.4 mW (48.5 mW SRAM, estimate) | full1 |
+
+Figures that rest on the SRAMs are estimates, because the kit gives them only a typical
+timing view and no layout. The design is one flat level, so there is no flat timing across a
+hierarchy to add.
+
+## Using it
+
+| Command | What it does |
+|---|---|
+| `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks |
+| `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/`: GDS, abstract LEF, Liberty at SS and FF, scan netlist and chain file, SPEF, SDC |
+| `make signoff` | Rebuilds the layout and the views from a clean checkout, runs the sign-off command and the own checks (`scripts/checks.mk`) |
+| `make report`, `make image` | Stage timing reports and the layout picture |
+| `python3 model/gen_cases.py` | Rewrites the test cases in `tests/cases/` from the reference model |
+
+`build/` may be a link to a cache folder; every stage reruns when the content of its inputs
+changes.
+
+## Required tools
+
+- `signoff`, the machine's sign-off command, configured in `signoff/getxo_ete.toml`. Only its
+  SIGNOFF PASS counts as signed off.
+- OpenROAD-flow-scripts with the asap7 platform (`$FLOW_HOME`), OpenROAD, Verilator, KLayout,
+  Python 3.
+- The synthesis, layout, simulation and equivalence tools named in [tools/](tools/README.rst),
+  with their versions and the step that each runs.
+
+## Layout of the repository
+
+| Folder | Content |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | Top-level self-checking testbench and its behavioural macro models |
+| `model/` | Bit-exact reference model, case generator and the model's tests |
+| `tests/` | Generated cases, the latency and four-state benches and their models |
+| `constraints/` | SDC of the `func` and `shift` modes |
+| `flow/` | Floorplan, pins, power grid, scan, clock tree and stage scripts |
+| `scripts/` | Own checks, CI steps |
+| `signoff/` | Sign-off configuration, locked limits and open items |
+| `doc/` | Specification, interface, design review, integration notes |
+| `runs/` | Table of runs and records of the runs that decided something |
