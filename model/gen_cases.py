@@ -120,9 +120,35 @@ def pad_to(rng, words, count):
     return words + [filler(rng) for _ in range(count - len(words))]
 
 
+def circle_points(a, b):
+    radius_squared = a * a + b * b
+    reach = math.isqrt(radius_squared) + 1
+    return [(u, v) for u in range(a - reach, a + reach + 1) for v in range(b - reach, b + reach + 1)
+            if (u - a) ** 2 + (v - b) ** 2 == radius_squared]
+
+
+def edge_centred_words(a, b, x, y):
+    # Lattice points of a circle through the origin, plus one pupil outlier on each axis so
+    # that the pupil box is centred on (x, y), which then lies on the circle.
+    points = circle_points(a, b)
+    low_u = min(u for u, _ in points)
+    high_u = max(u for u, _ in points)
+    low_v = min(v for _, v in points)
+    high_v = max(v for _, v in points)
+    span_u = max(-low_u, high_u)
+    span_v = max(-low_v, high_v)
+    points.append((-span_u, 0) if high_u > -low_u else (span_u, 0))
+    points.append((0, -span_v) if high_v > -low_v else (0, span_v))
+    words = [model.point_word(x + u, y + v, model.CLASS_PUPIL) for u, v in points]
+    if len(words) % 2:
+        words.append(model.point_word(0, 0, model.CLASS_NONE))
+    return words
+
+
 # CASE SETS
 
-CaseSet = namedtuple("CaseSet", "name purpose config frames window truth")
+CaseSet = namedtuple("CaseSet", "name purpose config frames window truth checks",
+                     defaults=(None,))
 
 
 def ordinary_set():
@@ -331,8 +357,133 @@ def window_set():
                    frames, True, truth)
 
 
+def pupil_first(words):
+    for index, word in enumerate(words):
+        if model.point_fields(word)[2] == model.CLASS_PUPIL:
+            return [word] + words[:index] + words[index + 1:]
+    return words
+
+
+def extremes_set():
+    rng = random.Random(909)
+    config = model.DEFAULT_CONFIG
+    frames = []
+    truth = []
+    checks = []
+
+    # lower lid points in two columns only, which rounding leaves with a regular system
+    pupil = Pupil(520.0, 500.0, 40.0, 32.0, 0.2, 100, 0.5)
+    words = eye_words(rng, eye(pupil, Lid(520.0, 455.0, 0.003, 110.0, 30, 0.6), None, 6))
+    for column, count in ((429, 8), (637, 3)):
+        words += [model.point_word(column, 592 + rng.randrange(-3, 4), model.CLASS_LOWER)
+                  for _ in range(count)]
+    rng.shuffle(words)
+    frames.append(pad_even(rng, pupil_first(words)))
+    truth.append(pupil)
+    checks.append("two_column_lower")
+
+    # upper lid in three columns whose sum of u^4 is exactly 2^38
+    pupil = Pupil(560.0, 560.0, 40.0, 32.0, -0.3, 100, 0.5)
+    words = eye_words(rng, eye(pupil, None, Lid(560.0, 640.0, 0.003, 110.0, 30, 0.6), 6))
+    for column, count, row in ((0, 3, 300), (768, 16, 440), (512, 6, 470)):
+        words += [model.point_word(column, row + rng.randrange(-2, 3), model.CLASS_UPPER)
+                  for _ in range(count)]
+    rng.shuffle(words)
+    frames.append(pad_even(rng, words))
+    truth.append(pupil)
+    checks.append("upper_s4")
+
+    # flat upper lid on the image centre row, which solves to three exact zeros
+    pupil = Pupil(510.0, 580.0, 30.0, 24.0, 0.0, 80, 0.5)
+    words = eye_words(rng, eye(pupil, None, Lid(510.0, 650.0, 0.003, 100.0, 30, 0.6), 4))
+    words += [model.point_word(rng.randrange(400, 621), 512, model.CLASS_UPPER) for _ in range(20)]
+    rng.shuffle(words)
+    frames.append(pad_even(rng, words))
+    truth.append(pupil)
+    checks.append("flat_upper")
+
+    # pupil box extent between 256 and 511 (s = 5)
+    pupil = Pupil(512.0, 512.0, 300.0, 250.0, 0.2, 200, 0.6)
+    frames.append(pad_even(rng, eye_words(rng, eye(pupil, outliers=4))))
+    truth.append(pupil)
+    checks.append("scale_5")
+
+    # 1,024 points, so that each pass runs while the solver writes the next hypotheses, with
+    # the best hypothesis in the last lane
+    pupil = Pupil(480.0, 540.0, 80.0, 64.0, 0.4, 900, 0.8)
+    words = eye_words(random.Random(1111), eye(pupil, outliers=124))
+    random.Random(19).shuffle(words)
+    frames.append(words)
+    truth.append(pupil)
+    checks.append("full_lane3")
+
+    # eight collinear pupil points, so that no hypothesis is accepted
+    frames.append([model.point_word(400 + 10 * k, 450 + 6 * k, model.CLASS_PUPIL) for k in range(8)])
+    truth.append(None)
+    checks.append("none_accepted")
+
+    # Frame centre on the pupil edge. F is then small against the other coefficients and X
+    # comes out at 0 or above. The point orders are chosen so that the best hypothesis falls
+    # in each of the four lanes in turn.
+    for lane, (a, b, order, x, y) in enumerate(((9, 8, 161, 300, 340), (9, 8, 116, 700, 300),
+                                                (7, 6, 161, 320, 720), (10, 5, 113, 690, 700))):
+        words = edge_centred_words(a, b, x, y)
+        random.Random(order).shuffle(words)
+        frames.append(words)
+        truth.append(None)
+        checks.append("edge_centre_lane%d" % lane)
+
+    return CaseSet("extremes", "lower lid in two columns, upper lid with S4 = 2^38, flat upper "
+                   "lid on the centre row, scale 5, 1,024 points with the best hypothesis in lane "
+                   "3, collinear pupil points, and frame centres on the pupil edge with the best "
+                   "hypothesis in each lane", config, frames, False, truth, checks)
+
+
+def check_extremes(results, checks):
+    for result, check in zip(results, checks):
+        upper = result["upper"]
+        lower = result["lower"]
+        if check == "two_column_lower":
+            forced = model.lid_fit(result["lower_sums"]._replace(cols3=True))
+            assert not lower.valid and forced.valid, check
+        elif check == "upper_s4":
+            assert result["upper_sums"].s4 == 1 << 38 and upper.valid, check
+        elif check == "flat_upper":
+            assert upper.valid and (upper.a_q, upper.b_q, upper.c_q) == (0, 0, 0), check
+        elif check == "scale_5":
+            assert result["geometry"].s == 5 and result["found"], check
+        elif check == "full_lane3":
+            assert len(result["survivors"]) == 1024 and result["best"][2] % 4 == 3, check
+        elif check == "none_accepted":
+            assert not result["blink"] and not result["found"], check
+        else:
+            best = result["best"]
+            lane = int(check[-1])
+            assert best is not None and best[2] % 4 == lane and 0 <= best[0].exponent < 32, check
+
+
+def scores_set():
+    rng = random.Random(1010)
+    frames = []
+    truth = []
+    for x, y, major, minor in ((470.0, 520.0, 150.0, 120.0), (530.0, 500.0, 280.0, 230.0)):
+        pupil = Pupil(x, y, major, minor, rng.uniform(-1.0, 1.0), 240, 0.3)
+        frames.append(pad_even(rng, eye_words(rng, eye(pupil, outliers=12, fillers=2))))
+        truth.append(pupil)
+
+    # 1,024 points, whose passes are long enough to meet the solver's hypothesis writes
+    pupil = Pupil(480.0, 540.0, 80.0, 64.0, 0.4, 900, 0.8)
+    frames.append(eye_words(rng, eye(pupil, outliers=124)))
+    truth.append(pupil)
+
+    config = model.Config(margin=4, blink_threshold=5, thr_frac=0x20, seed=0x2468)
+    return CaseSet("scores", "two large pupils with little noise and a small inlier threshold, "
+                   "so that many distances fall at the edges of the inlier window, and a frame "
+                   "of 1,024 points", config, frames, True, truth)
+
+
 CASE_SETS = (ordinary_set, corners_set, worst_set, degenerate_set, survivors_set,
-             lowblink_set, overflow_set, window_set)
+             lowblink_set, overflow_set, window_set, extremes_set, scores_set)
 
 
 # FILES
@@ -496,6 +647,8 @@ def main(arguments=None):
     for build in CASE_SETS:
         case_set = build()
         beats, results = write_set(options.out, case_set)
+        if case_set.checks is not None:
+            check_extremes(results, case_set.checks)
         registers = ["0x%08X" % value for value in model.config_registers(case_set.config)]
         set_rows.append([case_set.name, len(case_set.frames), len(beats)] + registers
                         + [case_set.purpose[0].upper() + case_set.purpose[1:]])

@@ -821,21 +821,22 @@ module getxo_ete_tb;
   endtask
 
   task automatic test_sets(input bit stalls);
-    string names [0:4];
+    string names [0:5];
 
     names[0] = "ordinary";
     names[1] = "corners";
     names[2] = "degenerate";
     names[3] = "survivors";
     names[4] = "lowblink";
+    names[5] = "extremes";
     if (stalls) begin
       stream_gap_percent = 30;
       result_mode = 1;
       result_ready_percent = 40;
       axil_random = 1'b1;
     end
-    for (int i = 0; i <= 5; i++) begin
-      if (i < 5) begin
+    for (int i = 0; i <= 6; i++) begin
+      if (i < 6) begin
         load_set(names[i]);
       end
       else begin
@@ -886,8 +887,7 @@ module getxo_ete_tb;
     stream_on = 1'b0;
   endtask
 
-  task automatic test_window();
-    string name;
+  task automatic check_window_set(input string name);
     int frames;
     int points;
     int position;
@@ -898,8 +898,6 @@ module getxo_ete_tb;
     logic [1:0] response;
     bit aborted;
 
-    name = "window";
-    void'($value$plusargs("window_set=%s", name));
     load_set(name);
     if (!set_has_window) begin
       fail($sformatf("set %s has no window file", name));
@@ -949,11 +947,25 @@ module getxo_ete_tb;
       for (int i = 0; i < 320; i++) check_hypothesis_window(frames - 1, i);
     stream_on = 1'b0;
 
-    $display("window: %0d reads during compaction, %0d of %0d point dumps finished during scoring, latency %0d",
-             compaction_reads, scoring_dumps, frames, latency_max);
-    if (compaction_reads == 0) fail("no window read fell in a compaction");
-    if (scoring_dumps == 0) fail("no window dump fell in a scoring phase");
+    $display("window set %s: %0d reads during compaction, %0d of %0d point dumps finished during scoring, latency %0d",
+             name, compaction_reads, scoring_dumps, frames, latency_max);
+    if (compaction_reads == 0) fail($sformatf("set %s: no window read fell in a compaction", name));
+    if (scoring_dumps == 0) fail($sformatf("set %s: no window dump fell in a scoring phase", name));
     if (latency_max > LATENCY_LIMIT) fail($sformatf("latency %0d cycles over the limit of %0d with window reads", latency_max, LATENCY_LIMIT));
+  endtask
+
+  // The second set has a small inlier threshold, so that its score words also check the
+  // edges of every lane's distance window.
+  task automatic test_window();
+    string name;
+
+    if ($value$plusargs("window_set=%s", name)) begin
+      check_window_set(name);
+    end
+    else begin
+      check_window_set("window");
+      check_window_set("scores");
+    end
   endtask
 
   task automatic test_resets();
@@ -1305,6 +1317,26 @@ module getxo_ete_tb;
     if (outcome_set == 0 || outcome_clear == 0) fail("the clear sweep did not straddle the result");
     stream_on = 1'b0;
     reg_expect(ADDR_STATUS, 32'h0000_0428, "STATUS after 40 frames");
+
+    // Configuration written after the frame start. Every field changes, and each change on
+    // its own would alter the result (a blink threshold of 2047 turns the frame into a blink).
+    load_set("window");
+    reset_core(CORE_RESET_CYCLES);
+    configure_set();
+    stream_on = 1'b1;
+    for (int frame = 0; frame < frame_total; frame++) begin
+      stream_frames_allowed = frame + 1;
+      wait (stream_frame > frame);
+      while (cycle < tlast_cycle[frame] + 10) @(negedge clk);
+      reg_write(ADDR_CONFIG, 32'h07FF_00FF);
+      reg_write(ADDR_THRESHOLD, ~set_threshold & THRESHOLD_MASK);
+      reg_write(ADDR_SEED, set_seed ^ 32'h0000_5A5A);
+      if (result_seen_index >= 2 * frame)
+        fail($sformatf("frame %0d: configuration writes ended after the result", frame));
+      wait_frames(frame + 1);
+      configure_set();
+    end
+    stream_on = 1'b0;
   endtask
 
   // MAIN
