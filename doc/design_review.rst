@@ -9,8 +9,12 @@ hazards. Findings 1 to 11 come from that review. Cases 12 to 15 are further
 failing cases that the specification closes. All fixes are part of *Getxo-ETE
 Specification* and *Getxo-ETE Interface*.
 
-The last column names the testbench run or flow check that covers each case.
-It says what will show the fix, not that the run has passed.
+The last column names what exercises each case in the built design: a
+testbench run by its plusargs, an own check by its make target, a sign-off
+check by its name, or a run by its name in the table of runs. A case set named
+in parentheses is one of the sets in ``tests/cases/`` that the run plays. All
+nine testbench runs passed on the RTL (check ``bench``) and on the synthesized
+and final netlists (check ``gatesim``) in run full1.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +24,7 @@ It says what will show the fix, not that the run has passed.
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - 1
      - A pupil of radius 30 at (300, 700) has F = 79,388 against A = C = 1
        in image-centred coordinates. One shared 16-bit exponent truncates A
@@ -31,8 +35,8 @@ It says what will show the fix, not that the run has passed.
      - Conic fits use frame-centred coordinates from the pupil box, scaled
        by 2^-s. The lanes apply the shifts by s, and the result carries cx,
        cy and s.
-     - ``test=ordinary``, pupils small and large at the centre and the four
-       corners, bit exact against the model
+     - ``test=ordinary`` (set corners, pupils small and large at the centre
+       and near the four corners), bit exact against the model
    * - 2
      - Frames back to back. Frame f + 1 starts compaction only after all of
        frame f's scoring, so its result leaves about 36,000 cycles after its
@@ -41,8 +45,8 @@ It says what will show the fix, not that the run has passed.
      - breaks a target
      - The ``pt_tlast`` beat is held until the previous result has entered
        the holding register, so frames never overlap in processing.
-     - ``test=workload``, largest latency over back-to-back worst-case
-       frames
+     - ``test=workload``, largest latency over three back-to-back
+       worst-case frames (18,763 cycles in full1)
    * - 3
      - ``res_tready`` is held low while frame 0 waits in the holding
        register. Frames 1 and 2 are still taken and scored, so frame 1's
@@ -57,8 +61,9 @@ It says what will show the fix, not that the run has passed.
      - breaks function
      - Each read is captured on the next edge, and a one-word skid register
        after the bank mux catches the word in flight.
-     - ``test=stalls,seed=1`` and ``test=stalls,seed=2`` in RTL and in gate
-       simulation with the kit's model
+     - ``test=stalls,seed=1`` and ``test=stalls,seed=2`` on the RTL (check
+       ``bench``) and on both netlists (check ``gatesim``, with the kit's
+       SRAM model)
    * - 5
      - Software dumps the 1,024-word point window during scoring. Each read
        stalls the broadcast and adds 1,024 cycles (20,214 in total). A window
@@ -76,7 +81,8 @@ It says what will show the fix, not that the run has passed.
      - The solver budget is 200 cycles a hypothesis. The limit is
        3,424 + 66,304/L with ceil(64/L) passes, and a lane count is accepted
        only when its measured latency closes.
-     - ``test=workload`` at the chosen lane count
+     - ``test=workload`` at four lanes in full1. Three and five lanes were
+       measured only in run synth1, with a scratch bench.
    * - 7
      - The 240-cycle 5x5 solve had no derivation. Plain elimination needs 15
        divides, and at 17 cycles each the divider alone takes 255 cycles,
@@ -85,7 +91,8 @@ It says what will show the fix, not that the run has passed.
      - One reciprocal per pivot (five divides), computed while the
        multiplier does the stage updates. The schedule is written out in the
        specification.
-     - Measured schedule in the specification, then ``test=workload``
+     - Run synth1 (184 cycles a typical hypothesis, 193 at most) and
+       ``test=workload`` in full1
    * - 8
      - A frame without upper-lid points gives an all-zero 3x3 system, and
        the divider is asked to divide by zero. Compaction then tests against
@@ -94,8 +101,9 @@ It says what will show the fix, not that the run has passed.
      - A zero pivot marks the lid invalid and an invalid lid bounds nothing.
        Beat 1 carries the valid flags, and a reciprocal of zero is defined as
        zero.
-     - ``test=ordinary``, frames with no upper lid, no lower lid, lid points
-       in two columns and 1,024 pupil points
+     - ``test=ordinary`` (set degenerate, frames with no upper lid, no lower
+       lid, upper lid points in two columns and 1,024 pupil points without
+       lids)
    * - 9
      - ``rst_n`` alone clears the core side of a toggle crossing while the
        register side keeps its copy, so the next window read returns stale
@@ -106,7 +114,10 @@ It says what will show the fix, not that the run has passed.
        side sees the other's reset as a level, and an open window read ends
        with SLVERR. Each reset lasts at least four ``axil_clk`` cycles, ports
        accept nothing in reset and clock gates are open during reset.
-     - ``test=resets``
+     - ``test=resets``, each reset at its minimum length, with a window read
+       open and an access right after it, and ``make check-xprop`` for the
+       registers behind clock gates. A reset shorter than the minimum is not
+       supported and not covered.
    * - 10
      - The blink threshold is 3 and a frame has 3 survivors. Every draw of
        five repeats a point, all 64 systems are singular, and the selector
@@ -115,8 +126,8 @@ It says what will show the fix, not that the run has passed.
      - breaks function
      - A blink is flagged below the larger of the threshold and five. The
        selector takes only accepted hypotheses, and beat 0 has a found flag.
-     - ``test=ordinary``, frames with 0, 4 and 5 survivors and a blink
-       threshold below five
+     - ``test=ordinary`` (set survivors with 0, 4 and 5 survivors, and set
+       lowblink with a blink threshold of 3 and 3 and 4 survivors)
    * - 11
      - Channels of 14 um between facing macros lose a 2 um halo on each
        side, leaving 10 um rows that get no taps. The hold buffers for macro
@@ -124,8 +135,8 @@ It says what will show the fix, not that the run has passed.
      - breaks the tap rule
      - Channels are at least 18 um between macro edges, and the macro row
        starts at the west core edge.
-     - Floorplan check in CI and ``signoff run --early`` on the placed
-       database
+     - ``make floorplan-check`` (channels of at least 18 um, 2 um halos),
+       ``make early`` and check ``placement`` in full1 (taps)
    * - 12
      - An eyelid with three points in two columns gives a singular 3x3
        system, but rounding leaves its last pivot at one LSB and it passes
@@ -134,7 +145,8 @@ It says what will show the fix, not that the run has passed.
      - breaks function
      - Ingest sets a lid's ``cols3`` flag only when its points hold three
        distinct x values, and a lid without it is invalid.
-     - ``test=ordinary``, lid points in two columns
+     - ``test=ordinary`` (set degenerate, three upper lid points in two
+       columns, and set extremes, lower lid in two columns)
    * - 13
      - With few survivors a pass is far shorter than a hypothesis, so
        scoring overtakes the solver and loads hypothesis words that have not
@@ -142,7 +154,8 @@ It says what will show the fix, not that the run has passed.
      - breaks function
      - A pass starts only when all its hypotheses have been written and
        prefetched.
-     - ``test=ordinary``, frames with 5 survivors, and ``test=stalls``
+     - ``test=ordinary`` (set survivors, 4 and 5 survivors),
+       ``test=stalls,seed=1`` and ``test=stalls,seed=2``
    * - 14
      - A frame of more than 1,024 points overruns the raw buffer, overwrites
        earlier points, and the point count and the sums outgrow their
@@ -151,7 +164,8 @@ It says what will show the fix, not that the run has passed.
      - Points from index 1,024 on are dropped from the buffer, the sums and
        the box, beats are taken until ``pt_tlast``, and beat 1 and STATUS
        report overflow.
-     - ``test=overflow``
+     - ``test=overflow`` (a frame of 513 beats, then one of a single beat),
+       with beat 1 and STATUS checked
    * - 15
      - Result beat 0 with cx and cy needs 145 bits (96 for the coefficients,
        8 for X, 11 for the count, 6 for the index, 3 for s, 1 for found and
@@ -159,5 +173,5 @@ It says what will show the fix, not that the run has passed.
      - breaks function
      - cx and cy move to beat 1, and both beats are given as bit tables in
        the interface.
-     - All runs compare both beats bit for bit with the model, first
-       of all ``test=ordinary``
+     - Every run that plays a case set compares both beats bit for bit with
+       the model, first of all ``test=ordinary``

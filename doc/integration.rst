@@ -8,39 +8,55 @@ instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
 
-The outline is a 3:2 rectangle whose long north edge abuts the camera front
-end. Its size is fixed at RTL freeze and derived in *Getxo-ETE Specification*,
-section Floorplan. The port behaviour is specified in *Getxo-ETE Interface*.
+The outline is a 3:2 rectangle of 182.60 x 121.74 um whose long north edge
+abuts the camera front end. Its size is derived in *Getxo-ETE
+Specification*, section Floorplan. The port behaviour is specified in
+*Getxo-ETE Interface*.
 
 
 Pins
 ====
 
+The pins are placed by ``flow/pins.tcl``. Each is a 0.024 x 0.4 um shape on
+the die edge, and pins stand on whole tracks of the 48 nm M4 and M5 pitch,
+evenly spread over the stretch of edge given below.
+
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 10 30
+   :widths: 12 40 8 8 32
 
    * - Edge
      - Ports
      - Pins
-     - Layer and placement
+     - Layer
+     - Placement
    * - north
      - ``pt_tdata[63:0]``, ``pt_tvalid``, ``pt_tlast``, ``pt_tready``,
        ``res_tdata[127:0]``, ``res_tvalid``, ``res_tlast``, ``res_tready``
      - 198
-     - M5, in the front end's order below
+     - M5
+     - x = 2.41 to 172.62 um, 0.864 um apart, in the front end's order below
    * - west
-     - the ``s_axil_*`` ports, ``irq``
+     - the ``s_axil_*`` ports in the order awaddr, awvalid, awready, wdata,
+       wstrb, wvalid, wready, bresp, bvalid, bready, araddr, arvalid,
+       arready, rdata, rresp, rvalid, rready, then ``irq``
      - 111
-     - M4, below the macro row
+     - M4
+     - y = 2.32 to 70.96 um from south to north, 0.624 um apart, below the
+       macro row
    * - south
-     - ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``, ``scan_en``,
-       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``scan_in[7:0]``, ``scan_en``, ``rst_n``, ``clk``, ``axil_clk``,
+       ``axil_rst_n``, ``scan_out[7:0]``, from west to east
      - 21
-     - M5, clear of the hypothesis SRAM
+     - M5
+     - x = 42.30 to 154.62 um, 5.616 um apart, clear of the hypothesis SRAM
+       (``clk`` at 98.46 um, ``axil_clk`` at 104.08 um)
+
+Bus bits are placed from bit 0 upwards. The east edge has no pins. The supply
+pins are described under Power.
 
 The north pins are placed from west to east in this order, which is the front
-end's port order:
+end's port order (``flow/north_pin_order.txt``):
 
 #. ``pt_tdata[0]`` to ``pt_tdata[63]``
 #. ``pt_tvalid``, ``pt_tlast``, ``pt_tready``
@@ -49,7 +65,8 @@ end's port order:
 
 Both instances are placed in R0, so that the north edge faces the front end.
 A mirrored placement (MY) would reverse the pin order against the front end.
-The hand-off requires the placed north pins to match this order.
+The hand-off requires the placed north pins to match this order, which
+``make check-pins`` checks on the final layout.
 
 
 Clocks
@@ -62,6 +79,11 @@ synchronous, so the chip's clock tree must deliver both pins with matched
 insertion delay. The block's uncertainties are 27 ps (setup) on ``clk``,
 53 ps (setup) on ``axil_clk`` and 8 ps (hold) on both, and any skew between the
 two pins beyond that must be covered at chip level.
+
+The block's own trees are not balanced to each other. In run full1 the mean
+clock arrival at the registers at SS was 264 ps after the ``clk`` pin and
+137 ps after the ``axil_clk`` pin, and the crossings close inside the block
+with the pins aligned.
 
 In the ``shift`` mode (``scan_en`` at 1) both clocks run at 5.0 ns. Both
 clock pins are on the south edge, where the block's trees start.
@@ -109,7 +131,21 @@ met at FF. All minimum delays are 0.
      - ``clk``
      -
      - 445 ps
+   * - ``rst_n``
+     - ``clk``
+     - 444 ps
+     -
+   * - ``axil_rst_n``
+     - ``axil_clk``
+     - 889 ps
+     -
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 311 ps
+     - 356 ps
 
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pins, so the chip must add the latencies given under Clocks.
 The stream ports face the abutting front end. The AXI4-Lite ports cross the
 die from the fabric. All outputs come from registers.
 
@@ -132,14 +168,39 @@ netlist.
 Power
 =====
 
-The supply pins (VDD and VSS) are the block's M9 straps. M8 and M9 carry only
-power, and signals use M1 to M7. Inside the block the static IR drop is held
-to 3% of the supply on each rail, judged at the typical corner. The chip grid
-adds further drop on top of that, so the chip's limit must allow for the
-block's share.
+The supply pins are the block's M9 straps, 1.6 um wide at a 20 um pitch, nine
+for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
+M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
+clock tree.
 
-The IR analysis uses the SRAM powers below, with each macro read in each cycle.
-The macros have only a typical Liberty view, so these figures are estimates.
+Sign-off's power check gave 66.4 mW for the workload run (``test=workload``,
+``func`` mode, TT corner) in run full1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Group
+     - Power
+   * - SRAM macros
+     - 48.5 mW
+   * - registers
+     - 8.7 mW
+   * - combinational cells
+     - 5.7 mW
+   * - clock tree
+     - 3.6 mW
+   * - total
+     - 66.4 mW
+
+The SRAM figure is an estimate, because the macros have only a typical
+Liberty view. The activity comes from a simulation without cell delays, so
+glitch power is left out.
+
+The static IR drop is judged at the typical corner with the SRAM powers
+below, each macro read in each cycle, and ideal supplies at the M9 pins. The
+chip grid adds further drop on top of the block's, so the chip's limit must
+allow for the block's share.
 
 .. list-table::
    :header-rows: 1
@@ -158,35 +219,66 @@ The macros have only a typical Liberty view, so these figures are estimates.
      - 4 mW
      - 4 mW
 
-The power of the standard cells comes from the activity of the testbench's
-workload run.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Rail
+     - Drop
+     - Limit
+     - Worst point (full1)
+   * - VDD
+     - 1.95% (13.7 mV)
+     - 3%
+     - compacted bank 1
+   * - VSS
+     - 2.28% (16.0 mV)
+     - 3%
+     - compacted bank 1
 
 
 Hand-off views
 ==============
 
+``make views`` builds the layout if needed and writes the views below to
+``build/getxo_ete/views/``. The timing views and the parasitics are written
+from the final database with the ``func`` constraints, less the port drivers.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block, merged with the kit's cell and macro layouts
-   * - abstract LEF
-     - outline, pins and obstructions
-   * - Liberty, SS and FF
-     - timing model of the block's ports
-   * - netlist
-     - scan-inserted netlist with the chain definitions
-   * - SPEF
-     - parasitics extracted from the routed block
-   * - SDC
-     - block constraints for ``func`` and ``shift``
-   * - sign-off record
-     - the sign-off report of the release, including its open items
+   * - ``getxo_ete.gds``
+     - the routed block, merged with the kit's cell layouts. The kit has no
+       layout for the SRAM macros, so they are empty cells that the chip
+       must fill.
+   * - ``getxo_ete.lef``
+     - abstract with outline, pins and obstructions covering every layer
+       that the block uses
+   * - ``getxo_ete_ss.lib``, ``getxo_ete_ff.lib``
+     - timing models of the ports at SS and FF, each from its own session
+       with extracted parasitics
+   * - ``getxo_ete.v``
+     - final netlist with the scan chains stitched, without tap, filler and
+       decap cells
+   * - ``scan_chains.txt``
+     - for each chain its ports, flop count and the cells in shift order
+   * - ``getxo_ete.spef``
+     - parasitics extracted from the routed block in the SS session
+   * - ``getxo_ete_func.sdc``, ``getxo_ete_shift.sdc``
+     - block constraints of the ``func`` and ``shift`` modes
+   * - ``SS.log``, ``FF.log``
+     - the logs of the two sessions
+
+Every flop in a chain passes the inverse of its scan input on (from QN), as
+the chain file states. The constraint files take the mean clock arrival from
+the sign-off command's SDC helper, so they must be read where that helper is
+installed. The sign-off report is not a view. The sign-off command writes it
+to ``build/signoff/getxo_ete/report.json``, and the block is not signed off
+yet (see the README).
 
 Timing through the SRAM macros rests on their typical-only Liberty, derated by
 10% at sign-off. Liberty arcs that pass through a macro are therefore
-estimates. The Makefile builds all views from the repository and the
-installed tools.
+estimates.

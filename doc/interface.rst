@@ -188,17 +188,34 @@ processing. Points with an index of 1,024 or more are dropped (not stored,
 summed or counted in the pupil box) and set the frame's overflow flag. Beats
 keep being accepted until ``pt_tlast``.
 
-``pt_tready`` is low in these cases:
+``pt_tready`` is a register, and each accepted beat is first held in a single
+capture register. ``pt_tready`` is low after every ``clk`` edge at which one
+of these holds:
 
-* while the core is in reset
-* while the raw buffer holds a frame that compaction has not finished reading
-* for a beat with ``pt_tlast``, while the result of the previous frame has not
-  yet entered the result holding register
+* the core is in reset
+* the raw buffer holds a frame that compaction has not finished reading, or
+  the edge accepts a beat with ``pt_tlast``
 
-The third case means that the beats of frame f + 1 can be taken while frame f
-is still being scored, but frame f + 1 does not start until the result of
-frame f is ready to leave. The latency target is given in *Getxo-ETE
-Specification*, section Latency budget.
+Otherwise it depends on whether the previous frame's result is still waiting
+outside the result holding register. That is the case from the end of the
+previous frame's lid solves until its result enters the holding register.
+
+* With no result waiting, ``pt_tready`` is high after every edge, whether a
+  beat is offered or not.
+* With a result waiting, ``pt_tready`` is high after an edge only when a beat
+  without ``pt_tlast`` was waiting at that edge (``pt_tvalid`` high and not
+  accepted). It is high for one cycle, in which that beat is accepted, and
+  then falls again. Beats are therefore taken at most every other cycle, and
+  with no beat offered ``pt_tready`` stays low. A waiting beat with
+  ``pt_tlast`` keeps it low until the result has entered the holding
+  register.
+
+The source must keep a waiting beat unchanged, as AXI4-Stream requires,
+because the ready is raised for the beat that was seen waiting. The beats of
+frame f + 1 can thus be taken while frame f is still being scored, but frame
+f + 1 does not start until the result of frame f is ready to leave. The
+latency target is given in *Getxo-ETE Specification*, section Latency
+budget.
 
 
 Result stream
@@ -292,8 +309,19 @@ bits 1:0 are ignored.
 * Write address and write data may arrive in either order or together. The
   write takes place when both have been taken.
 * A byte of a register is written only where its ``s_axil_wstrb`` bit is 1.
-* A new write is not accepted while a write response is pending, and a new
-  read is not accepted while a read response is pending.
+* Transactions are served one at a time. From the edge that takes a read
+  address until the read response has been taken (and, for a window read,
+  the core has dropped its acknowledge), ``s_axil_awready`` and
+  ``s_axil_wready`` are low. From the edge that takes the first of a write's
+  address and data until its response has been taken, ``s_axil_arready`` is
+  low.
+* When the slave is idle, all three readies are high. A read address and a
+  write address offered in the same cycle are then both taken. With the
+  write data in the same cycle as well, the write takes effect in the next
+  ``axil_clk`` cycle, the read samples the register in that same cycle and
+  returns the value from before the write, and both responses are raised at
+  the same edge. Without it, the read is served first, and the write data is
+  taken only after the read response has been taken.
 * Responses are OKAY (0b00). The only error is SLVERR (0b10) with
   ``s_axil_rdata`` 0 on a window read that is accepted while the core is in
   reset, or that is still open when the core enters reset.
@@ -367,8 +395,9 @@ the reset values the margin is 4 px, the blink threshold 5, thr_frac 1,024
 (T is abs(M_F) / 4, rounded down) and the seed 0xACE1.
 
 STATUS reflects the core. A core reset sets it to 0x0000_0000, apart from bit
-9, which reads 1 while the core is in reset. Bits 7:0 and 10 to 12 change in
-the cycle a result enters the holding register.
+9, which reads 1 while the core is in reset. Bits 7:0 and 10 to 12 change at
+the ``clk`` edge after the one at which a result enters the holding register,
+the edge that also sets pending.
 
 .. list-table::
    :header-rows: 1
@@ -379,8 +408,8 @@ the cycle a result enters the holding register.
    * - 7:0
      - frames done, the frame number of the last result plus 1, wrapping
    * - 8
-     - core busy, from frame start until the frame's result enters the
-       holding register
+     - core busy, rises at the edge that accepts the frame's ``pt_tlast``
+       beat and falls with the update of bits 7:0 for that frame's result
    * - 9
      - core in reset
    * - 10
@@ -548,7 +577,7 @@ high.
        at this edge, is not accepted, even when its ready output is still
        high. An output transfer (result beat or AXI response) that completes
        at this edge delivers the data it presented.
-   * - E0 + 1 to E1 + 1
+   * - E0 + 1 to E1
      - The domain's ready and valid outputs are low after each of these
        edges: ``pt_tready`` and ``res_tvalid`` in the core, and
        ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
@@ -611,17 +640,19 @@ Conflicts
    * - Register write in mid-frame
      - A frame uses the configuration it captured at its start. A write whose
        response (``s_axil_bvalid`` and ``s_axil_bready``) completed before the
-       edge that accepts the frame's ``pt_tlast`` beat applies to that frame. A write whose address and data
-       are both taken at or after the ninth ``clk`` edge after that edge
-       applies only to later frames.
-       Between the two, the frame takes either value.
+       edge that accepts the frame's ``pt_tlast`` beat applies to that frame.
+       A write whose address and data are both taken at or after the ninth
+       ``clk`` edge after that edge applies only to later frames. Between the
+       two, the frame takes either value.
    * - Interrupt set and clear at one edge
      - Set wins, as described under Interrupt.
    * - STATUS read as a result enters the holding register
      - Old or new value (order free).
-   * - A read and a write on AXI4-Lite at the same time
-     - Served in either order. A read of the register being written returns
-       the old or the new value.
+   * - A read and a write on AXI4-Lite offered in the same cycle
+     - Both are taken when the slave is idle, and the read returns the value
+       from before the write, as described under Register access. Offered in
+       different cycles, the one taken first completes before the other is
+       taken.
    * - Transfer in the cycle in which a reset input is first seen low
      - Not accepted, as given under Resets.
    * - Window read accepted within two ``axil_clk`` cycles after the core
@@ -635,10 +666,10 @@ Conflicts
      - A legal frame of two points, processed like any other.
    * - Frames back to back
      - The beats of frame f + 1 are accepted once compaction of frame f has
-       read the raw buffer. Its ``pt_tlast`` beat waits until the result of
-       frame f has entered the holding register. Frames never overlap in
-       processing, and the latency of each counts from its own ``pt_tlast``
-       beat.
+       read the raw buffer, at most one every other cycle until the result of
+       frame f has entered the holding register. Its ``pt_tlast`` beat waits
+       until then. Frames never overlap in processing, and the latency of each
+       counts from its own ``pt_tlast`` beat.
    * - ``res_tready`` held low
      - Beat 0 of frame f stays in the holding register. Frame f + 1 is still
        processed, and its result waits in the selector. The ``pt_tlast`` beat

@@ -9,10 +9,11 @@ against those points. The best conic, both eyelid curves and a blink flag leave
 as one two-beat result per frame.
 
 The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner
-(0.63 V, 100 C). It holds about 50,000 placed cells and nine SRAM macros. The
-headset processor places two instances, one per eye camera. What is seen at the
-ports and registers, including the result and memory word formats, is given in
-*Getxo-ETE Interface*.
+(0.63 V, 100 C). It holds 50,602 synthesized cells (55,335 after placement,
+clock tree and repair) and nine SRAM macros. The headset processor places two
+instances, one per eye camera. What is seen at the ports and registers,
+including the result and memory word formats, is given in *Getxo-ETE
+Interface*.
 
 
 Targets
@@ -60,10 +61,10 @@ array.
    the least-squares sums of both eyelids and the bounding box of the pupil
    points. Points from index 1,024 on are dropped and set the frame's overflow
    flag.
-#. Ingest hands the sums to the solver at most nine cycles after the edge
-   that accepts the ``pt_tlast`` beat (one cycle and a drain of up to eight).
+#. Ingest raises ``sum_valid`` four cycles after the edge that accepts the
+   ``pt_tlast`` beat, and the idle solver takes the sums at the next edge.
    This is the frame start, and the configuration (margin, blink threshold,
-   inlier threshold fraction, LFSR seed) is captured at this moment.
+   inlier threshold fraction, LFSR seed) is captured at this edge.
 #. The solver solves the upper lid, then the lower lid, and derives the frame
    centre and scale from the box.
 #. Compaction reads the raw points in order, one per cycle, and writes the
@@ -88,64 +89,88 @@ therefore reaches the point stream instead of overwriting a result.
 Units
 =====
 
-The cell counts are plan estimates. They will be replaced by the synthesized
-figures.
+The plan estimates are set beside the cell counts of the first synthesis
+(run synth1, SS corner, RVT and LVT), in which each unit was also synthesized
+alone. The top and the register block were not synthesized alone.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 45 15
+   :widths: 16 20 40 12 12
 
    * - Unit
      - Module
      - Content
-     - Cells
+     - Plan
+     - Synthesized
    * - Top
      - ``getxo_ete``
      - port registers, reset registers, wiring
      - 500
+     - not alone
    * - Ingest
      - ``ete_ingest``
-     - stream skid buffer, raw buffer writes, 2 x 5 multipliers (u², u³, u⁴,
-       uv, u²v), 16 accumulators, column flags, pupil box
+     - stream ready and beat register, raw buffer writes, 2 x 5 multipliers
+       (u², u³, u⁴, uv, u²v), 16 accumulators, column flags, pupil box
      - 10,000
+     - 8,747
    * - Point buffer (x2)
      - ``ete_point_buffer``
      - four SRAM wrappers, bank decode, read mux, port arbitration
      - 700 each
+     - 636 each
    * - Compaction
      - ``ete_compact``
      - lid evaluation in Horner form, margin compare, survivor count
      - 5,000
+     - 2,995
    * - Solver
-     - ``ete_solver``
+     - ``ete_solver``, ``ete_solver_seq``
      - sequencer, matrix registers, one pipelined multiplier, one radix-4
-       divider, LFSR, normalizer
+       divider, LFSR, normalizers
      - 11,000
+     - 14,606
    * - Pass controller
      - ``ete_pass_ctrl``
      - passes, drain count, hypothesis prefetch, ``stall_q``, hypothesis SRAM
        arbiter
      - 800
+     - 18,942 with four lanes
    * - Scoring lane (x L)
      - ``ete_lane``
      - coefficient registers, five multipliers, compare, inlier counter
      - 5,000 each
+     - 4,146 each
    * - Selector
      - ``ete_select``
      - best count, result holding register, two-beat output
      - 1,500
+     - 1,739
    * - Registers
      - ``ete_csr``
      - AXI4-Lite slave, configuration, status, interrupt, read windows
      - 1,500
+     - not alone
    * - Wrappers
      - ``ete_sram_256x32``, ``ete_sram_256x128``, ``ete_clock_gate``
      - SRAM macros and clock gates
      -
+     -
 
-At four lanes the estimates add to about 51,000 cells. ``NUM_LANES`` is set
-after the first synthesis to the value whose placed-cell count comes nearest
-50,000, provided its measured latency closes.
+The flat synthesis at four lanes now gives 50,602 cells, 7,973 of them
+registers, against a plan of about 51,000. The flat count of synth1 exceeds
+the sum of the units by about 1,700 cells, which is left for the top and the
+register block.
+
+The solver is a third above its estimate. Its 5x6 matrix of sfloat entries
+alone takes 1,080 flip-flops, and each entry needs its own read and write
+multiplexers. Later every read by a 3-bit row index was routed through a view
+padded to eight entries with zeros, so that no read can fall outside the
+arrays. This added 606 cells to the flat count (49,996 in synth1) and changes
+no result.
+
+The lane count moves the size by about 4,500 cells a lane. Four lanes come
+nearest to 50,000, and all three legal counts close their latency limit
+(section Latency budget), so ``NUM_LANES`` stays at 4.
 
 
 Number formats
@@ -470,37 +495,92 @@ work to hide behind. The back substitution is also a chain of dependent
 Measured schedule
 -----------------
 
-The figures below will come from the solver's own simulation of a worst-case
-frame, counted from the frame start. Until then the plan figures above apply.
+The figures below come from the solver's own unit bench, which is not part of
+the repository. They are for a typical hypothesis and are counted in cycles
+from the first sample read. The multiplier is a 24 x 24 product in three
+stages, the subtractor has three stages, and the divider takes 14 cycles a
+reciprocal.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 46 18 14 22
 
-   * - Phase
-     - First cycle
+   * - Step
+     - Work
      - Cycles
-   * - upper lid solve and conversion
-     - not measured
-     - not measured
-   * - lower lid solve and conversion
-     - not measured
-     - not measured
-   * - sampling and row products
-     - not measured
-     - not measured
-   * - elimination stages 0 to 4
-     - not measured
-     - not measured
+     - Unit
+   * - sample indices, before the first read
+     - 5 products
+     - -3 to 0
+     - multiplier
+   * - sample reads and conversion to us, vs
+     - 5 reads
+     - 0 to 6
+     - read port B, two small normalizers
+   * - row products us², us vs, vs²
+     - 15 products
+     - 3 to 19
+     - multiplier
+   * - elimination stage 0
+     - 40 products
+     - 19 to 60
+     - multiplier
+   * - elimination stage 1
+     - 24 products
+     - 60 to 85
+     - multiplier
+   * - elimination stage 2
+     - 12 products
+     - 85 to 98
+     - multiplier
+   * - elimination stage 3
+     - 4 products
+     - 98 to 109
+     - multiplier
+   * - reciprocals r0 to r3, hidden behind the stages
+     - 4 reciprocals
+     - 19 to 111
+     - divider
+   * - reciprocal r4, on the critical path
+     - 1 reciprocal
+     - 111 to 124
+     - divider
    * - back substitution
-     - not measured
-     - not measured
-   * - normalization, ellipse test, threshold, SRAM write
-     - not measured
-     - not measured
-   * - one hypothesis, total
-     - not measured
-     - not measured
+     - 15 products, 10 chained subtractions
+     - 125 to 183
+     - multiplier, subtractor
+   * - shared exponent, mantissa shifts, M_B², M_A M_C, abs(M_F) thr_frac,
+       tests
+     -
+     - 185 to 192
+     -
+   * - hypothesis word written
+     -
+     - 193
+     - hypothesis SRAM
+
+The cycles per hypothesis are below, against the budget of 200.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Case
+     - Cycles
+   * - singular system, rejected early
+     - 91
+   * - typical
+     - 184
+   * - largest
+     - 193
+   * - both lid solves, ``sum_valid`` to ``compact_start``
+     - 163
+   * - both lid solves without lid points
+     - 35
+
+Reciprocal r4 and the chain of dependent subtractions in the back
+substitution set the length, as the plan expected. The lid solves fit well
+inside their budget of 300 cycles.
 
 
 Scoring pipeline and stall
@@ -708,6 +788,28 @@ stalls. A lane count is accepted only when the workload run measures a
 latency within that lane count's limit. If the budget runs short, compaction
 at two points per cycle is the first fallback.
 
+The measured worst latencies on the worst-case frames are below. The four-lane
+figure is the testbench's ``test=workload`` run in sign-off run full1. The
+other two come from run synth1, where a scratch bench set ``NUM_LANES``,
+because the top-level testbench overrides no parameter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - L
+     - Measured
+     - Limit
+   * - 3
+     - 24,770
+     - 25,525
+   * - 4
+     - 18,763
+     - 20,000
+   * - 5
+     - 15,857
+     - 16,685
+
 
 Clocks, resets and modes
 ========================
@@ -750,8 +852,8 @@ working. The reset lengths, the cycles that accept transfers and the effect of
 each reset alone are specified in *Getxo-ETE Interface*, section Resets.
 
 The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1,
-both clocks at 200 MHz). Scan is full, in eight chains stitched after
-synthesis. The chain that holds the ``axil_clk`` registers passes into core
+both clocks at 200 MHz). Scan is full, in eight chains stitched after global
+placement. The chain that holds the ``axil_clk`` registers passes into core
 registers through a lockup latch. Clock gates take ``scan_en`` on their test
 enable.
 
@@ -759,9 +861,10 @@ enable.
 Floorplan
 =========
 
-The core area is the cell and macro area at synthesis divided by 0.54, with a
-3:2 outline whose long edge faces north. With the plan estimate of 6,600 um²
-of cells, the area comes out as follows.
+The core is sized by the floorplan step from the synthesized netlist, with a
+utilization of 54% and a height-to-width ratio of 0.6667
+(``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO`` in ``flow/config.mk``). Macro
+areas are those of the LEF.
 
 .. list-table::
    :header-rows: 1
@@ -775,75 +878,153 @@ of cells, the area comes out as follows.
      - 16.72 x 84.0 = 1,404.5 um²
    * - macros
      - 4,213.4 um²
-   * - cells (plan estimate)
-     - 6,600 um²
-   * - core area
-     - (6,600 + 4,213.4) / 0.54 = 20,024.9 um²
+   * - synthesized cells
+     - 7,015.2 um²
+   * - core area wanted
+     - (7,015.2 + 4,213.4) / 0.54 = 20,793.8 um²
    * - width
-     - sqrt(1.5 x 20,024.9) = 173.3 um
+     - sqrt(20,793.8 / 0.6667) = 176.60 um
    * - height
-     - 173.3 / 1.5 = 115.5 um
-   * - on the 0.054 um site and 0.27 um row grid
-     - 173.34 x 115.56 um (3,210 sites, 428 rows)
+     - 0.6667 x 176.60 = 117.74 um
+   * - core on the 0.054 um site and 0.27 um row grid
+     - 176.58 x 117.45 um (3,270 sites, 435 rows), 20,739.3 um²
+   * - die, with margins of 3 um west and east and 2 um south and north
+     - 182.60 x 121.74 um
+   * - starting utilization
+     - 11,228.7 / 20,739.3 = 54.1%
 
-These figures will be replaced by the synthesized areas at RTL freeze, when the
-outline is frozen with the RTL.
+The core's lower-left corner is snapped from (3.0, 2.0) to (3.024, 2.160),
+which trims the core to whole sites and rows. After placement, clock tree,
+repair and taps the cells, taps and macros take 12,326 um², a final
+utilization of 59.4%.
 
 Macro placement follows the data flow from the north pins down to the solver.
+``flow/floorplan.tcl`` sets every macro origin on the 48 nm pitch of the M4
+pins, so that placement cannot push a macro out of the core.
 
-* The eight 256x32 macros form one row flush with the north and west core
-  edges, 42 um deep. They make four facing pairs, with the west macro of each
-  pair mirrored (MY) so that the pins of both face the channel between them.
+* The eight 256x32 macros form one row along the north core edge, starting
+  at the west core edge (x = 3.024 um). Their tops are at 119.568 um, 0.042 um
+  below the core edge because of the pin pitch. They make four facing pairs,
+  with the west macro of each pair mirrored (MY) so that the pins of both face
+  the channel between them.
 * From west to east the pairs are raw banks 0 and 1, raw banks 2 and 3,
-  compacted banks 0 and 1, and compacted banks 2 and 3.
-* Each channel is at least 18 um between macro edges. With a 2 um halo on
-  each macro, its rows are at least 14 um long, which is enough for taps and
-  for the hold buffers that the macro inputs need. The macro pins run up to
-  41 um along the channel side, so those buffers must sit inside the
-  channel.
-* One pair is 8.36 + 18 + 8.36 = 34.72 um wide, and the row is
-  4 x 34.72 = 138.9 um long. About 34 um of the north edge stays east of the
-  row.
-* The hypothesis SRAM is flush with the east and south core edges, pins facing
-  west towards the lanes and the solver. It spans 84 um of the 115.6 um height
-  and stays clear of the macro row, which ends 17.7 um west of it.
-* Each macro gets a 2 um placement halo. The channel mouths get partial
-  blockages if global routing overflows there.
+  compacted banks 0 and 1, and compacted banks 2 and 3. Neighbouring pairs
+  abut back to back.
+* Each channel is 18.036 um between macro edges (18 um rounded up to whole
+  sites). Rows are cut 2 um around every macro, so the rows in a channel are
+  14.036 um long, enough for taps and for the hold buffers of the macro pins.
+* One pair is 8.36 + 18.036 + 8.36 = 34.756 um wide, and the row ends at
+  x = 142.048 um, 139.0 um long. This leaves 37.6 um of the north edge east of
+  the row.
+* The hypothesis SRAM is flush with the east and south core edges, at
+  (162.884, 2.160) um in R0, so its pins face west towards the lanes and the
+  solver. It spans 84 um of the 117.45 um core height, and its west edge lies
+  20.8 um east of the end of the macro row.
 
-Standard cells are placed by unit as follows.
-
-* Ingest sits under the raw pairs, with the point-stream pins above it.
-  Compaction sits under the boundary between the raw and compacted pairs.
-* The bank mux and the broadcast copies sit under the compacted pairs. The
-  lanes fill the centre and east of the die below the macro row, one lane a
-  column.
-* The selector and the result registers sit east of the macro row, under the
-  result pins and above the hypothesis SRAM.
-* The solver takes the south centre, and ``ete_csr`` the south-west corner
-  near the AXI4-Lite pins.
-
-We expect congestion along the north edge, where 198 pins meet the macro row
-and its channels. The north pins are on M5 and route over the macros, which
-block only M1 to M4.
+No placement region or guide is set for the standard cells. Global placement
+is timing- and routability-driven. Global routing ended without overflow in
+every recorded layout run, so no blockage was needed at the channel mouths. The
+north pins are on M5 and route over the macros, which block only M1 to M4.
 
 
 Power grid and clock tree
 =========================
 
-Signals route on M1 to M7. The grid uses the M1 and M2 rails, M5 and M6 straps
-over the whole core, sparse M7 straps for the via stack, and M8 and M9 straps
-that carry only power. The block's supply pins are its M9 straps. Each SRAM
-gets M5 straps over its M4 supply pins.
+Signals route on M2 to M7, and M1 is used only for pin access. The grid is
+built by ``flow/pdn.tcl`` as below. M8 and M9 carry only power, and the M9
+straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 16 16 32
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+     - Note
+   * - M1, M2
+     - rails
+     - 0.018
+     - 0.54
+     - on the cell rows
+   * - M5
+     - core straps
+     - 0.12
+     - 5.4
+     - joined to M2 directly
+   * - M6
+     - core straps
+     - 0.288
+     - 5.4
+     -
+   * - M7
+     - core straps
+     - 0.544
+     - 21.6
+     - via cuts spread to 0.078 um
+   * - M8
+     - core straps
+     - 1.6
+     - 20.0
+     -
+   * - M9
+     - core straps, supply pins
+     - 1.6
+     - 20.0
+     - via cuts spread to 0.114 um
+   * - M5 over each SRAM
+     - SRAM straps
+     - 0.12
+     - 2.7
+     - across the macro's M4 supply bars, joined to M6
+
+The stock via arrays from M6 to M7 and from M8 to M9 break the kit's spacing
+rules, so their cuts are spread out. The platform gives M8 and M9 no
+resistance, and the final report sets them from the extraction rules so that
+the drop analysis can run.
 
 Static IR drop is judged at the typical corner with all SRAMs read in each
 cycle, at 2 mW for a 256x32 and 4 mW for the 256x128. The limit of 3% applies
 to each rail.
 
-Both clocks enter at the south edge. The ``clk`` tree is built to a set
-insertion-delay target, with the SRAM clock pins hung on the register tree.
-The ``axil_clk`` tree is balanced to it so that the crossing paths need little
-hold repair. Synthesis maps to RVT and LVT cells, and repair may use SLVT
-within the 28% limit.
+Both clocks enter at the south edge. The tree is built by the flow's stock
+clock-tree step, with two changes.
+
+* Before the tree is built, ``flow/cts_pre.tcl`` disconnects the clock pins of
+  the nine SRAMs. The tree builder would otherwise give them a macro tree of
+  their own, clocked well ahead of the registers.
+* After the tree is built, ``flow/cts_post.tcl`` finds for each SRAM the
+  nearest register on its old clock and copies that register's leaf buffer.
+  The copy is fed from the same net, drives only the SRAM clock pin and is
+  placed 3 um outside the macro beside that pin. The SRAM thus sees the
+  register latency, and its 25 fF clock pin loads no register leaf. The same
+  script then reads the constraints again, because the port budgets count from
+  the mean clock arrival, and repairs setup and then hold (10 ps margin).
+
+No insertion-delay target is set, and the ``axil_clk`` tree is not balanced
+to the ``clk`` tree. The paths between the clocks are timed and repaired like
+any other. Sign-off measured the tree as follows in run full1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - ``clk`` latency, mean at the registers, SS
+     - 264 ps
+   * - ``axil_clk`` latency, mean at the registers, SS
+     - 137 ps
+   * - clock skew
+     - 21.8 ps
+   * - port skew, ``clk`` at SS
+     - 14.4 ps
+   * - worst slew at a clock pin, TT
+     - 33.5 ps
+
+Synthesis maps to RVT and LVT cells, and repair may use SLVT within the 28%
+limit. The final layout has 6.8% SLVT cells.
 
 
 Verification plan
@@ -903,9 +1084,11 @@ its plusargs.
        reset.
 
 The sign-off command repeats all runs on the synthesized and the final netlist
-and measures coverage and mutants. The project's own scripts add a scan shift
-simulation through each chain, a short four-state simulation in which no
-control output is unknown after reset, and a floorplan check in CI that holds
-the placed design to the utilization, keep-outs, pin sides, macro orientation,
-chains and routing layers above. The last netlist of the CI flow is proved
-equivalent to the RTL.
+(check ``gatesim``) and measures coverage and mutants. The project's own
+checks add a scan shift simulation through each chain (``make check-scan``), a
+short four-state simulation in which no control output is unknown after reset
+(``make check-xprop``), and a floorplan check in CI (``make floorplan-check``)
+that holds the placed design to the utilization setting, outline, keep-outs,
+north pin order, macro orientation, chains and routing layers above. The
+placed netlist of the CI flow is proved equivalent to the RTL
+(``make equivalence``).
