@@ -212,7 +212,9 @@ module ete_ingest (
   logic signed [9:0]  s1_v [2];
   logic [18:0]        s1_u2 [2];
   logic signed [19:0] s1_uv [2];
-  logic               s1_hit [2][2];
+  // The hit flags keep the point index packed. Yosys stores a two-dimensional unpacked array
+  // with each lid's points reversed, and the netlist comparison then pairs the wrong flops.
+  logic [1:0]         s1_hit [2];              // [lid][point]
 
   logic signed [19:0] product_uu [2];
   logic signed [19:0] product_uv [2];
@@ -237,7 +239,7 @@ module ete_ingest (
   logic signed [27:0] s2_u3 [2];
   logic signed [27:0] s2_u2v [2];
   logic [36:0]        s2_u4 [2];
-  logic               s2_hit [2][2];
+  logic [1:0]         s2_hit [2];              // [lid][point]
 
   logic signed [19:0] s1_u2_signed [2];
   logic signed [27:0] cube [2];
