@@ -75,6 +75,28 @@ something are linked in the last column.
      - 55,335
      - 8,023
      - `first full sign-off <r05_full_signoff.rst>`_
+   * - full2
+     - ``3ca69ac``
+     - full sign-off run, recorded
+     - +23.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 55,171
+     - 7,987
+     - `first full sign-off <r05_full_signoff.rst>`_
+   * - full3
+     - ``3ca69ac``
+     - full sign-off run, SIGNOFF PASS
+     - +23.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 55,171
+     - 7,987
+     - `first full sign-off <r05_full_signoff.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -32,6 +32,23 @@ Failures and what followed:
 - ``record``: ``runs/signoff.csv`` did not exist yet; it is written by a run with
   ``--record``.
 
-Not judged by this run: the scan shift, the four-state reset run, the SLVT share, the pin
+The rtl failure was traced to the check's reading of two-dimensional unpacked arrays, which
+stores each lid's points in reverse order and so paired each hit flop with its partner's.
+The hit flags became packed vectors (commit ``3ca69ac``), and the layout was rebuilt. Run
+``full2`` (with ``--record``, which wrote ``runs/signoff.csv``) then had no failing item: rtl
+and record failed only because their pending rows had nothing left under them. With the rows
+removed, run ``full3`` on the same layout gave the verdict below.
+
+::
+
+    PASS  rtl          7 of 7 items passed
+    PASS  record       15 of 15 items passed
+    figures: setup_slack_ns=0.023919 hold_slack_ns=0.008764 power_mw=66.707
+    SIGNOFF PASS getxo_ete: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In the rtl check, 1,242 of 24,575 compare points (multiplier bits in ingest, compaction and
+the solver) rest on 64 random runs of 20,000 cycles rather than a proof.
+
+Not judged by these runs: the scan shift, the four-state reset run, the SLVT share, the pin
 order, utilization, the stall reach and the inlier latency, which the own checks cover
 (``make checks``, run ``checks1``, all passed).

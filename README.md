@@ -13,30 +13,34 @@ The picture is written by `make image` from the routed layout.
 
 ## Status
 
-**Not signed off.** The last full sign-off run (`full1`, see [runs](runs/README.rst)) passed
-26 checks and failed `rtl`, `structure` and `record`. `structure` has passed since
-(listed latch, constant output and unread inputs); `rtl` and `record` are open and stand in
-[signoff/pending](signoff/pending). The figures below come from that run, on the layout of
-commit `ea5484d`.
+**Signed off: SIGNOFF PASS** in run `full3` (see [runs](runs/README.rst)) on the layout of
+commit `3ca69ac`, at every target of the locked limits: 29 checks passed, five not
+applicable (no frozen start, no committed views, no antenna rules in the kit, no hardened
+sub-block, no listed fault). The own checks (`make checks`, run `checks2`) pass on the same
+layout. The RTL is frozen at commit `3ca69ac`, with the outline that 54% starting
+utilization gives: core 176.20 x 117.18 um in a die of 182.28 x 121.53 um (derivation in
+the specification, section Floorplan). Remaining weaknesses stand in
+[signoff/pending](signoff/pending) under the project's own keys.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +28.4 ps (func, SS) | full1 |
-| Hold slack, both modes, every corner | >= 0 | +8.0 ps (FF) | full1 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full1 (bench `workload`) |
-| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks1) |
-| Static IR drop per rail | <= 3% | 2.28% | full1 |
-| SLVT share of cells | <= 28% | 6.8% | `make check-slvt` (checks1) |
-| Starting utilization | 54% | 54.1% | `make check-util` (checks1) |
-| Final utilization (cells, taps, macros) | | 59.4% | full1 |
-| Placed cells | about 50,000 | 55,335 (50,602 synthesized) | full1 |
-| DRC, LVS, routing | clean | clean (0 router violations) | full1 |
-| Coverage, lines and branches | >= 90% | 99.9%, 99.5% | full1 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full1 |
-| North pins in the recorded order | exact | 198 in order | `make check-pins` |
-| Scan shift through all 8 chains | every chain | 8 of 8 | `make check-scan` |
-| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` |
-| Power, workload run | | 66.4 mW (48.5 mW SRAM, estimate) | full1 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +23.9 ps (func, SS) | full3 |
+| Hold slack, both modes, every corner | >= 0 | +8.8 ps (FF) | full3 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full3 (bench `workload`) |
+| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks2) |
+| Static IR drop per rail | <= 3% | 2.28% | full3 |
+| SLVT share of cells | <= 28% | 7.7% | `make check-slvt` (checks2) |
+| Starting utilization | 54% | 54.2% | `make check-util` (checks2) |
+| Final utilization (cells, taps, macros) | | 59.5% | full3 |
+| Placed cells | about 50,000 | 55,171 (50,186 synthesized) | full3 |
+| DRC, LVS, routing | clean | clean (0 router violations) | full3 |
+| Coverage, lines and branches | >= 90% | 100%, 100% (3 written exclusions) | full3 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full3 |
+| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks2) |
+| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks2) |
+| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks2) |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks2) |
+| Power, workload run | | 66.7 mW (48.4 mW SRAM, estimate) | full3 |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical
 timing view and no layout. The design is one flat level, so there is no flat timing across a
