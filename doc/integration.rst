@@ -8,7 +8,7 @@ instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
 
-The outline is a 3:2 rectangle of 182.60 x 121.74 um whose long north edge
+The outline is a 3:2 rectangle of 182.28 x 121.53 um whose long north edge
 abuts the camera front end. Its size is derived in *Getxo-ETE
 Specification*, section Floorplan. The port behaviour is specified in
 *Getxo-ETE Interface*.
@@ -80,10 +80,10 @@ insertion delay. The block's uncertainties are 27 ps (setup) on ``clk``,
 53 ps (setup) on ``axil_clk`` and 8 ps (hold) on both, and any skew between the
 two pins beyond that must be covered at chip level.
 
-The block's own trees are not balanced to each other. In run full1 the mean
-clock arrival at the registers at SS was 264 ps after the ``clk`` pin and
-137 ps after the ``axil_clk`` pin, and the crossings close inside the block
-with the pins aligned.
+The block's ``axil_clk`` tree is balanced to its ``clk`` tree. In run full4
+the mean clock arrival at the registers at SS was 252 ps after the ``clk`` pin
+and 255 ps after the ``axil_clk`` pin, and the crossings close inside the
+block with the pins aligned.
 
 In the ``shift`` mode (``scan_en`` at 1) both clocks run at 5.0 ns. Both
 clock pins are on the south edge, where the block's trees start.
@@ -173,8 +173,8 @@ for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
 M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
 clock tree.
 
-Sign-off's power check gave 66.4 mW for the workload run (``test=workload``,
-``func`` mode, TT corner) in run full1.
+Sign-off's power check gave 66.8 mW for the workload run (``test=workload``,
+``func`` mode, TT corner) in run full4.
 
 .. list-table::
    :header-rows: 1
@@ -183,15 +183,15 @@ Sign-off's power check gave 66.4 mW for the workload run (``test=workload``,
    * - Group
      - Power
    * - SRAM macros
-     - 48.5 mW
+     - 48.4 mW
    * - registers
      - 8.7 mW
    * - combinational cells
      - 5.7 mW
    * - clock tree
-     - 3.6 mW
+     - 3.9 mW
    * - total
-     - 66.4 mW
+     - 66.8 mW
 
 The SRAM figure is an estimate, because the macros have only a typical
 Liberty view. The activity comes from a simulation without cell delays, so
@@ -226,9 +226,9 @@ allow for the block's share.
    * - Rail
      - Drop
      - Limit
-     - Worst point (full1)
+     - Worst point (full4)
    * - VDD
-     - 1.95% (13.7 mV)
+     - 1.96% (13.7 mV)
      - 3%
      - compacted bank 1
    * - VSS

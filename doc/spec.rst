@@ -9,7 +9,7 @@ against those points. The best conic, both eyelid curves and a blink flag leave
 as one two-beat result per frame.
 
 The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner
-(0.63 V, 100 C). It holds 50,602 synthesized cells (55,335 after placement,
+(0.63 V, 100 C). It holds 50,186 synthesized cells (55,056 after placement,
 clock tree and repair) and nine SRAM macros. The headset processor places two
 instances, one per eye camera. What is seen at the ports and registers,
 including the result and memory word formats, is given in *Getxo-ETE
@@ -156,7 +156,7 @@ alone. The top and the register block were not synthesized alone.
      -
      -
 
-The flat synthesis at four lanes now gives 50,602 cells, 7,973 of them
+The flat synthesis at four lanes now gives 50,186 cells, 7,973 of them
 registers, against a plan of about 51,000. The flat count of synth1 exceeds
 the sum of the units by about 1,700 cells, which is left for the top and the
 register block.
@@ -879,31 +879,31 @@ areas are those of the LEF.
    * - macros
      - 4,213.4 um²
    * - synthesized cells
-     - 7,015.2 um²
+     - 6,973.7 um²
    * - core area wanted
-     - (7,015.2 + 4,213.4) / 0.54 = 20,793.8 um²
+     - (6,973.7 + 4,213.4) / 0.54 = 20,716.9 um²
    * - width
-     - sqrt(20,793.8 / 0.6667) = 176.60 um
+     - sqrt(20,716.9 / 0.6667) = 176.28 um
    * - height
-     - 0.6667 x 176.60 = 117.74 um
+     - 0.6667 x 176.28 = 117.52 um
    * - core on the 0.054 um site and 0.27 um row grid
-     - 176.58 x 117.45 um (3,270 sites, 435 rows), 20,739.3 um²
+     - 176.20 x 117.18 um (3,263 sites, 434 rows), 20,647.4 um²
    * - die, with margins of 3 um west and east and 2 um south and north
-     - 182.60 x 121.74 um
+     - 182.28 x 121.53 um
    * - starting utilization
-     - 11,228.7 / 20,739.3 = 54.1%
+     - 11,187.1 / 20,647.4 = 54.2%
 
 The core's lower-left corner is snapped from (3.0, 2.0) to (3.024, 2.160),
 which trims the core to whole sites and rows. After placement, clock tree,
-repair and taps the cells, taps and macros take 12,326 um², a final
-utilization of 59.4%.
+repair and taps the cells, taps and macros take 12,284 um², a final
+utilization of 59.5% (run full4).
 
 Macro placement follows the data flow from the north pins down to the solver.
 ``flow/floorplan.tcl`` sets every macro origin on the 48 nm pitch of the M4
 pins, so that placement cannot push a macro out of the core.
 
 * The eight 256x32 macros form one row along the north core edge, starting
-  at the west core edge (x = 3.024 um). Their tops are at 119.568 um, 0.042 um
+  at the west core edge (x = 3.024 um). Their tops are at 119.328 um, 0.012 um
   below the core edge because of the pin pitch. They make four facing pairs,
   with the west macro of each pair mirrored (MY) so that the pins of both face
   the channel between them.
@@ -914,18 +914,26 @@ pins, so that placement cannot push a macro out of the core.
   sites). Rows are cut 2 um around every macro, so the rows in a channel are
   14.036 um long, enough for taps and for the hold buffers of the macro pins.
 * One pair is 8.36 + 18.036 + 8.36 = 34.756 um wide, and the row ends at
-  x = 142.048 um, 139.0 um long. This leaves 37.6 um of the north edge east of
+  x = 142.048 um, 139.0 um long. This leaves 37.2 um of the north edge east of
   the row.
 * The hypothesis SRAM is flush with the east and south core edges, at
-  (162.884, 2.160) um in R0, so its pins face west towards the lanes and the
-  solver. It spans 84 um of the 117.45 um core height, and its west edge lies
-  20.8 um east of the end of the macro row.
+  (162.506, 2.160) um in R0, so its pins face west towards the lanes and the
+  solver. It spans 84 um of the 117.18 um core height, and its west edge lies
+  20.5 um east of the end of the macro row.
 
 No placement region or guide is set for the standard cells. Global placement
 is timing- and routability-driven. Global routing ended without overflow in
 every recorded layout run, so no blockage was needed at the channel mouths. The
 north pins are on M5 and route over the macros, which block only M1 to M4.
 
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``3ca69ac``, and with it the outline above: a core of
+176.20 x 117.18 um in a die of 182.28 x 121.53 um. The first layout of the frozen RTL
+passed sign-off (run full3). From the freeze on, an RTL change needs a reason from a report,
+a review or a failing test, named in its commit message.
 
 Power grid and clock tree
 =========================
@@ -1002,9 +1010,14 @@ clock-tree step, with two changes.
   script then reads the constraints again, because the port budgets count from
   the mean clock arrival, and repairs setup and then hold (10 ps margin).
 
-No insertion-delay target is set, and the ``axil_clk`` tree is not balanced
-to the ``clk`` tree. The paths between the clocks are timed and repaired like
-any other. Sign-off measured the tree as follows in run full1.
+After the SRAM buffers, the same script holds ``clk`` to an insertion-delay
+target of 270 ps (mean arrival at the registers at the slow corner), which is
+what the register tree reaches unaided, and stops the stage if ``clk`` is more
+than 20 ps over it. It then pads the ``axil_clk`` root with BUFx4 buffers,
+measuring after each, until ``axil_clk`` arrives within half a buffer delay of
+``clk``. Three buffers are needed. The paths between the two edge-aligned
+clocks then need little hold repair (run record "Insertion-delay target and
+axil_clk balance"). Sign-off measured the tree as follows in run full4.
 
 .. list-table::
    :header-rows: 1
@@ -1013,18 +1026,18 @@ any other. Sign-off measured the tree as follows in run full1.
    * - Figure
      - Value
    * - ``clk`` latency, mean at the registers, SS
-     - 264 ps
+     - 252 ps
    * - ``axil_clk`` latency, mean at the registers, SS
-     - 137 ps
+     - 255 ps
    * - clock skew
-     - 21.8 ps
+     - 32.5 ps
    * - port skew, ``clk`` at SS
-     - 14.4 ps
+     - 20.0 ps
    * - worst slew at a clock pin, TT
-     - 33.5 ps
+     - 25.7 ps
 
 Synthesis maps to RVT and LVT cells, and repair may use SLVT within the 28%
-limit. The final layout has 6.8% SLVT cells.
+limit. The final layout has 9.9% SLVT cells (run checks4).
 
 
 Verification plan

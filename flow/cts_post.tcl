@@ -74,9 +74,59 @@ dict for {name net_name} $sram_clock_nets {
 }
 global_connect
 
-# TIMING REPAIR
-# Port budgets count from the mean clock arrival, which exists only now, so the constraints are read again.
+# INSERTION DELAY
+# The tree builder takes no latency target, so clk is checked against one here and axil_clk is padded at its
+# port until it arrives with clk. Paths between the two edge-aligned clocks then need little hold repair.
+# The target is what the register tree reaches unaided (268 ps in this estimate). A lower one would need
+# another tree, and a higher one would only add derated delay to the paths between the clocks.
 set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+set clk_target 270            ;# ps, mean arrival at the slow corner
+set clk_tolerance 20
+
+proc pad_clock_root {clock target} {
+  set arrival [mean_clock_arrival $clock slow]
+  set half_step 10
+  set pads 0
+  while {$target - $arrival > $half_step} {
+    if {$pads == 12} {
+      error "$clock arrives at $arrival ps after $pads pad buffers, short of $target ps"
+    }
+    set port_net [[[ord::get_db_block] findBTerm $clock] getNet]
+    insert_buffer -net [$port_net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clock_pad_$clock \
+      -net_name clock_pad_$clock
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+      error "the port net of $clock has [llength $loads] loads after padding, not one"
+    }
+    set pad [[lindex $loads 0] getInst]
+    set pad_net [[$pad findITerm Y] getNet]
+    $pad_net setSigType CLOCK
+    set_dont_touch [list [$pad getName] [$pad_net getName]]
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [mean_clock_arrival $clock slow]
+    set half_step [expr {($arrival - $previous) / 2}]
+    incr pads
+  }
+  return $pads
+}
+
+set clk_arrival [mean_clock_arrival clk slow]
+if {$clk_arrival > $clk_target + $clk_tolerance} {
+  error "clk arrives at $clk_arrival ps, over its target of $clk_target ps"
+}
+set clk_pads [pad_clock_root clk $clk_target]
+set axil_pads [pad_clock_root axil_clk [mean_clock_arrival clk slow]]
+foreach corner {slow fast} {
+  puts [format "Mean clock arrival at the %s corner: clk %.1f ps (%d pads), axil_clk %.1f ps (%d pads)" $corner \
+    [mean_clock_arrival clk $corner] $clk_pads [mean_clock_arrival axil_clk $corner] $axil_pads]
+}
+
+# TIMING REPAIR
+# Port budgets count from the mean clock arrival, which stands only now, so the constraints are read again.
 source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement

@@ -97,6 +97,44 @@ something are linked in the last column.
      - 55,171
      - 7,987
      - `first full sign-off <r05_full_signoff.rst>`_
+   * - clocks-base
+     - ``3ca69ac``
+     - GDS, sign-off slack and clocks
+     - +23.9
+     - 0
+     - +8.8 (FF)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - `clock balance <r06_clock_balance.rst>`_
+   * - clocks-t1
+     - ``3ca69ac``, new tree script
+     - GDS, sign-off slack and clocks
+     - +31.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+     - `clock balance <r06_clock_balance.rst>`_
+   * - full4
+     - ``3ca69ac``, new tree script
+     - full sign-off run, recorded, SIGNOFF PASS
+     - +31.2
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 55,056
+     - 7,981
+     - `clock balance <r06_clock_balance.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
+
+The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
+``checks2`` on full2/full3's layout, ``checks4`` on full4's layout. Each passed every check
+(SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
+reset run).

@@ -13,34 +13,37 @@ The picture is written by `make image` from the routed layout.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in run `full3` (see [runs](runs/README.rst)) on the layout of
-commit `3ca69ac`, at every target of the locked limits: 29 checks passed, five not
+**Signed off: SIGNOFF PASS** in run `full4` (see [runs](runs/README.rst)) on the layout of
+the commit that added the clock insertion-delay target (`flow/cts_post.tcl`, the commit
+after `b74dd26`), at every target of the locked limits: 28 checks passed, six not
 applicable (no frozen start, no committed views, no antenna rules in the kit, no hardened
-sub-block, no listed fault). The own checks (`make checks`, run `checks2`) pass on the same
-layout. The RTL is frozen at commit `3ca69ac`, with the outline that 54% starting
+sub-block, no listed fault, and record, because that run wrote `runs/signoff.csv`). The
+frozen RTL's first layout had passed too (run `full3`, 29 checks). The own checks
+(`make checks`, run `checks4`) pass on the full4 layout. The RTL is frozen at commit `3ca69ac`, with the outline that 54% starting
 utilization gives: core 176.20 x 117.18 um in a die of 182.28 x 121.53 um (derivation in
 the specification, section Floorplan). Remaining weaknesses stand in
 [signoff/pending](signoff/pending) under the project's own keys.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +23.9 ps (func, SS) | full3 |
-| Hold slack, both modes, every corner | >= 0 | +8.8 ps (FF) | full3 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full3 (bench `workload`) |
-| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks2) |
-| Static IR drop per rail | <= 3% | 2.28% | full3 |
-| SLVT share of cells | <= 28% | 7.7% | `make check-slvt` (checks2) |
-| Starting utilization | 54% | 54.2% | `make check-util` (checks2) |
-| Final utilization (cells, taps, macros) | | 59.5% | full3 |
-| Placed cells | about 50,000 | 55,171 (50,186 synthesized) | full3 |
-| DRC, LVS, routing | clean | clean (0 router violations) | full3 |
-| Coverage, lines and branches | >= 90% | 100%, 100% (3 written exclusions) | full3 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full3 |
-| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks2) |
-| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks2) |
-| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks2) |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks2) |
-| Power, workload run | | 66.7 mW (48.4 mW SRAM, estimate) | full3 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +31.2 ps (func, SS) | full4 |
+| Hold slack, both modes, every corner | >= 0 | +10.0 ps (FF) | full4 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full4 (bench `workload`) |
+| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks4) |
+| Static IR drop per rail | <= 3% | 1.96% VDD, 2.28% VSS | full4 |
+| SLVT share of cells | <= 28% | 9.9% | `make check-slvt` (checks4) |
+| Starting utilization | 54% | 54.2% | `make check-util` (checks4) |
+| Final utilization (cells, taps, macros) | | 59.5% | full4 |
+| Placed cells | about 50,000 | 55,056 (50,186 synthesized) | full4 |
+| DRC, LVS, routing | clean | clean (0 router violations) | full4 |
+| Coverage, lines and branches | >= 90% | 100%, 100% (3 written exclusions) | full4 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full4 |
+| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks4) |
+| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks4) |
+| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks4) |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks4) |
+| Clock latency clk / axil_clk, SS | balanced | 252 / 255 ps, skew 32.5 ps | full4 |
+| Power, workload run | | 66.8 mW (48.4 mW SRAM, estimate) | full4 |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical
 timing view and no layout. The design is one flat level, so there is no flat timing across a
