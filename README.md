@@ -9,13 +9,12 @@ two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.125 GHz 
 
 ![Routed layout](doc/layout.png)
 
-The picture is written by `make image` from the routed layout.
+The picture is written by `make image` from the routed layout of run full4.
 
 ## Status
 
 **Signed off: SIGNOFF PASS** in run `full4` (see [runs](runs/README.rst)) on the layout of
-the commit that added the clock insertion-delay target (`flow/cts_post.tcl`, the commit
-after `b74dd26`), at every target of the locked limits: 28 checks passed, six not
+commit `32ea1fb`, which added the clock insertion-delay target, at every target of the locked limits: 28 checks passed, six not
 applicable (no frozen start, no committed views, no antenna rules in the kit, no hardened
 sub-block, no listed fault, and record, because that run wrote `runs/signoff.csv`). The
 frozen RTL's first layout had passed too (run `full3`, 29 checks). The own checks
