@@ -134,6 +134,9 @@ something are linked in the last column.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
 
+Mutant draws with other seeds and their survivors are recorded in
+`mutant draws <r07_mutants.rst>`_.
+
 The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
 ``checks2`` on full2/full3's layout, ``checks4`` on full4's layout. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
