@@ -39,5 +39,21 @@ with sign-off's slack, clocks and electrical checks on each:
      - 32.5 / 20.0 ps
 
 Hold repair fell by only 7%, because most hold endpoints are scan-shift paths within clk
-(571) and SRAM inputs (122), which the balance does not reach. The change was kept; the full
-sign-off of the resulting layout is run ``full4``.
+(571) and SRAM inputs (122), which the balance does not reach. The change was kept (commit ``32ea1fb``). The full sign-off of the resulting layout, run
+``full4``, was recorded into ``runs/signoff.csv``:
+
+::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  bench        13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      18 of 18 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    SIGNOFF PASS getxo_ete: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: setup_slack_ns=0.031183 hold_slack_ns=0.009959 power_mw=66.77 ir_drop_pct=2.28
+
