@@ -30,7 +30,12 @@ Targets
    * - Setup and hold
      - met in ``func`` and ``shift`` at SS with 5% OCV, hold also at FF
    * - Starting utilization
-     - 54%, which fixes the outline at RTL freeze
+     - 54%, which fixed the outline at RTL freeze
+   * - Outline
+     - die 182.28 x 121.53 um, an area between 22,100 and 22,200 um²
+   * - Size
+     - about 50,000 placed cells, with a ceiling of 100,000 synthesized
+       cells
    * - SLVT cells
      - at most 28% of all cells
    * - Static IR drop
@@ -861,10 +866,11 @@ enable.
 Floorplan
 =========
 
-The core is sized by the floorplan step from the synthesized netlist, with a
-utilization of 54% and a height-to-width ratio of 0.6667
-(``CORE_UTILIZATION`` and ``CORE_ASPECT_RATIO`` in ``flow/config.mk``). Macro
-areas are those of the LEF.
+The core was sized from the synthesized netlist of the RTL freeze, with a
+utilization of 54% and a height-to-width ratio of 0.6667. Macro areas are
+those of the LEF. Since the freeze the outline is fixed, and ``flow/config.mk``
+gives the die and the core as ``DIE_AREA`` and ``CORE_AREA`` on whole sites
+and rows, so that a later netlist of a slightly different size keeps it.
 
 .. list-table::
    :header-rows: 1

@@ -26,10 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 # FLOORPLAN
-export CORE_UTILIZATION = 54
-export CORE_ASPECT_RATIO = 0.6667
-# Margins in the ratio of the outline keep the die at 3:2 as well.
-export CORE_MARGIN = 2 2 3 3
+# The outline was sized at 54% starting utilization and frozen with the RTL. The core is given on whole
+# sites and rows, so the floorplan keeps it exactly.
+export DIE_AREA = 0 0 182.278 121.525
+export CORE_AREA = 3.024 2.160 179.226 119.340
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -4,6 +4,7 @@ cells = 100000
 
 [limits]
 ir_drop_pct = 3
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -62,3 +63,8 @@ output_ns = [0.0, 0.445]
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20000
+
+[[goal]]
+figure = "die_area_um2"
+min = 22100
+max = 22200
