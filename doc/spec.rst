@@ -423,9 +423,11 @@ hypothesis is rejected (accepted = 0) when the system is singular, when X is
 outside [-128, 127], or when M_B * M_B - 4 * M_A * M_C >= 0, computed on the
 integer mantissas. The inlier threshold of an accepted hypothesis is::
 
-    T = min((abs(M_F) * thr_frac) >> 12, 2**20 - 1)
+    T = (abs(M_F) * thr_frac) >> 12
 
-where thr_frac is the 16-bit configuration value. A rejected hypothesis is
+where thr_frac is the 16-bit configuration value. M_F is F = -1 shifted right
+by 8 or more, so it is always negative and abs(M_F) is at most 2^15. T is then
+below 2^19 and fits its 20-bit field with no limit applied. A rejected hypothesis is
 still written, with all fields other than accepted set to 0.
 
 Scoring

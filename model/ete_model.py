@@ -26,7 +26,6 @@ LFSR_TAPS = 0xB400
 LFSR_DEFAULT_SEED = 0xACE1
 LFSR_STEPS_PER_DRAW = 16
 
-THRESHOLD_LIMIT = (1 << 20) - 1
 FIXED_MIN = -32768
 FIXED_MAX = 32767
 
@@ -382,7 +381,8 @@ def conic_hypothesis(samples, s, thr_frac):
     if m_b * m_b - 4 * m_a * m_c >= 0:
         return REJECTED._replace(solution=solution)
 
-    threshold = min((abs(mantissas[5]) * thr_frac) >> 12, THRESHOLD_LIMIT)
+    assert mantissas[5] < 0
+    threshold = (-mantissas[5] * thr_frac) >> 12
     return Hypothesis(True, mantissas, exponent, threshold, False, solution)
 
 

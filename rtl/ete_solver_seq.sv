@@ -559,7 +559,7 @@ module ete_solver_seq
         3'd4: begin
           mul_in_tag.valid = 1'b1;
           mul_in_tag.kind = MUL_CHECK_FT;
-          mul_a_m = check_f[15] ? -24'(check_f) : 24'(check_f);
+          mul_a_m = -24'(check_f);                  // M_F is always negative
           mul_b_m = {8'h00, thr_frac};
         end
         default: begin
@@ -1037,7 +1037,7 @@ module ete_solver_seq
       accepted_q <= 1'b0;
     end else if (mul_stage2_q.valid & (mul_stage2_q.kind == MUL_CHECK_FT)) begin
       accepted_q <= in_range_q & discriminant[34];
-      threshold_q <= (mul_product[47:32] != '0) ? 20'hF_FFFF : mul_product[31:12];
+      threshold_q <= mul_product[31:12];
     end
   end
 

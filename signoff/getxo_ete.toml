@@ -74,13 +74,3 @@ reason = "no writable register has a field above bit 26"
 module = "ete_pass_ctrl"
 text = ["default: begin"]
 reason = "state_q only ever holds the five state codes, so the default arm that returns an unused code to IDLE is never reached"
-
-[[coverage.exclude]]
-module = "ete_solver_seq"
-text = ["mul_a_m = check_f[15] ? -24'(check_f) : 24'(check_f);"]
-reason = "M_F is F = -1 shifted right by 8 or more, so it is always negative and the arm for a non-negative M_F is never taken"
-
-[[coverage.exclude]]
-module = "ete_solver_seq"
-text = ["threshold_q <= (mul_product[47:32] != '0) ? 20'hF_FFFF : mul_product[31:12];"]
-reason = "abs(M_F) is at most 2^15 and thr_frac below 2^16, so the product stays below 2^31 and T never reaches the 2^20 - 1 limit"
