@@ -502,11 +502,14 @@ work to hide behind. The back substitution is also a chain of dependent
 Measured schedule
 -----------------
 
-The figures below come from the solver's own unit bench, which is not part of
-the repository. They are for a typical hypothesis and are counted in cycles
-from the first sample read. The multiplier is a 24 x 24 product in three
-stages, the subtractor has three stages, and the divider takes 14 cycles a
-reciprocal.
+The step breakdown below was taken with an earlier unit bench of the solver,
+which is not in the repository. It follows one hypothesis whose system is not
+singular and counts cycles from the first sample read. The multiplier is a
+24 x 24 product in three stages, the subtractor has three stages, and the
+divider takes 14 cycles a reciprocal. Of its rows, only the first sample read
+and the hypothesis write were measured again (``make check-solver``, below).
+The read comes 5 cycles after the engine takes its start, and the write comes
+193 cycles after the read, as in the last row.
 
 .. list-table::
    :header-rows: 1
@@ -566,24 +569,43 @@ reciprocal.
      - 193
      - hypothesis SRAM
 
-The cycles per hypothesis are below, against the budget of 200.
+``make check-solver`` measures the cycles per hypothesis. It runs the top
+level through all ten generated case sets, compares every result beat with the
+reference model's, and counts each hypothesis from the ``clk`` edge at which
+the solver's engine takes ``start_hyp`` to the edge that takes its
+``hyp_wr_en``. The engine takes the next start at that same edge, so the count
+is the spacing of the hypothesis writes, which the budget of 200 cycles
+limits. The check fails when any hypothesis takes more than 200 cycles. The
+figures below are from that run, which covers 2,816 hypotheses in 44 frames.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Case
+     - Hypotheses
      - Cycles
-   * - singular system, rejected early
-     - 91
-   * - typical
-     - 184
+   * - singular system, stopped at a zero pivot
+     - 507
+     - 71, 96, 109 or 118
+   * - system solved, then accepted or rejected by the range and ellipse tests
+     - 2,309
+     - 198
+   * - worst set (1,024 survivors, 3 frames), mean
+     - 192
+     - 196.8
+   * - ordinary set (8 frames), mean
+     - 512
+     - 191.8
    * - largest
-     - 193
-   * - both lid solves, ``sum_valid`` to ``compact_start``
-     - 163
-   * - both lid solves without lid points
-     - 35
+     - 2,816
+     - 198
+
+Every solved hypothesis takes the same 198 cycles whatever its data, so the
+schedule leaves 2 cycles of the budget. Counted from the first sample read
+instead, it takes 193 cycles. The lid solves were not measured again. The
+earlier unit bench gave 163 cycles for both, from ``sum_valid`` to
+``compact_start``, and 35 cycles for both without lid points.
 
 Reciprocal r4 and the chain of dependent subtractions in the back
 substitution set the length, as the plan expected. The lid solves fit well

@@ -9,8 +9,8 @@ CHECK_STALL_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
 
-.PHONY: checks check-slvt check-pins check-util check-stall check-latency check-scan check-xprop
-checks: check-slvt check-pins check-util check-stall check-latency check-scan check-xprop
+.PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-scan check-xprop
+checks: check-slvt check-pins check-util check-stall check-latency check-solver check-scan check-xprop
 
 # LAYOUT
 check-slvt:
@@ -38,6 +38,18 @@ check-latency:
 	  > $(CHECK_OUT)/latency/build.log 2>&1 || (tail -20 $(CHECK_OUT)/latency/build.log; exit 1)
 	$(CHECK_OUT)/latency/obj/Vlatency_tb | tee $(CHECK_OUT)/latency/run.log
 	@grep -q "^LATENCY PASS" $(CHECK_OUT)/latency/run.log
+
+CHECK_SOLVER_LIMIT ?= 200
+CHECK_SOLVER_SETS ?= worst ordinary corners degenerate survivors lowblink overflow window extremes scores
+
+check-solver:
+	@mkdir -p $(CHECK_OUT)/solver
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module solver_tb \
+	  --Mdir $(CHECK_OUT)/solver/obj $(CHECK_RTL) $(CHECK_MODELS) tests/solver_tb.sv \
+	  > $(CHECK_OUT)/solver/build.log 2>&1 || (tail -20 $(CHECK_OUT)/solver/build.log; exit 1)
+	$(CHECK_OUT)/solver/obj/Vsolver_tb +limit=$(CHECK_SOLVER_LIMIT) '+sets=$(CHECK_SOLVER_SETS)' \
+	  | tee $(CHECK_OUT)/solver/run.log
+	@grep -q "^SOLVER PASS" $(CHECK_OUT)/solver/run.log
 
 check-xprop:
 	tools/hooks/xcheck.sh $(CHECK_OUT)/xprop

@@ -33,6 +33,7 @@ step floorplan-check make floorplan-check
 # OWN CHECKS ON RTL AND NETLIST
 step stall-reach make check-stall
 step inlier-latency make check-latency
+step solver-cycles make check-solver
 step reset-xprop make check-xprop
 
 echo "$passed passed, $failed failed"
