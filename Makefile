@@ -35,9 +35,11 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),,$(SYNTH_SETTINGS)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/north_pin_order.txt flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NETLIST),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl, \
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_common.tcl \
+  flow/place_repair.tcl, \
   $(BUILD)/floorplan/$(DESIGN).def,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl, \
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl \
+  flow/scan_order.tcl flow/scan_common.tcl, \
   $(BUILD)/place/$(DESIGN).def,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl,$(BUILD)/cts/$(DESIGN).def, \
   $(LAYOUT_SETTINGS)))
@@ -77,6 +79,7 @@ $(BUILD)/cts/$(DESIGN).def: $(STAMPS)/cts.sha256
 	@mkdir -p $(@D)
 	$(ORFS) do-cts
 	$(call export_stage,$(RESULTS)/4_cts.odb,$@)
+	cp $(RESULTS)/scan_chains_cts.txt $(BUILD)/cts/scan_chains.txt
 
 # ROUTING
 route: $(BUILD)/route/$(DESIGN).def

@@ -125,6 +125,11 @@ foreach corner {slow fast} {
     [mean_clock_arrival clk $corner] $clk_pads [mean_clock_arrival axil_clk $corner] $axil_pads]
 }
 
+# SCAN ORDER
+# The chains were stitched by location before the tree existed. Now that each flop's leaf and arrival are
+# known, they are ordered again so that few shift paths need hold buffers.
+source $::env(FLOW_DIR)/scan_order.tcl
+
 # TIMING REPAIR
 # Port budgets count from the mean clock arrival, which stands only now, so the constraints are read again.
 source $::env(FUNC_SDC)
