@@ -599,8 +599,9 @@ Core reset alone
 * The register side keeps working and the registers keep their values. A frame
   that starts after the reset captures them.
 * A window read accepted while the core is in reset, or open when it enters
-  reset, ends with SLVERR and ``s_axil_rdata`` 0. After the reset the window
-  contents are undefined until rewritten.
+  reset, ends with SLVERR and ``s_axil_rdata`` 0. So does one accepted up to
+  two ``clk`` edges after the reset ends, as given under First reads after a
+  reset. After the reset the window contents are undefined until rewritten.
 
 Register-side reset alone
 -------------------------
@@ -615,6 +616,78 @@ Register-side reset alone
 
 When both resets are asserted together, each domain behaves as above, and the
 two may be released in either order.
+
+First reads after a reset
+-------------------------
+
+The register side sees the core reset through a register of its own, which
+STATUS bit 9 shows, and samples that view again when it takes a read address.
+Because ``axil_clk`` is edge aligned with ``clk``, the outcome of the first
+reads after a reset is fixed edge by edge. A read is taken at the edge at which
+``s_axil_arvalid`` and ``s_axil_arready`` are both high.
+
+After a core reset, edges are counted in ``clk``. E1 is the first edge that
+samples ``rst_n`` high, as above, and A1 is the first ``axil_clk`` edge at or
+after it. A1 is E1 when E1 is an ``axil_clk`` edge, and E1 + 1 when E1 falls
+between two ``axil_clk`` edges. A1 + 2 is then the next ``axil_clk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Read taken at
+     - Window register, A1 = E1
+     - Window register, A1 = E1 + 1
+     - Plain register
+   * - A1
+     - SLVERR, data 0
+     - SLVERR, data 0
+     - OKAY, STATUS reads 0x0000_0200 when A1 = E1 and 0 when A1 = E1 + 1
+   * - A1 + 2
+     - SLVERR, data 0
+     - OKAY, window word
+     - OKAY, STATUS reads 0
+   * - A1 + 4
+     - OKAY, window word
+     - OKAY, window word
+     - OKAY, STATUS reads 0
+   * - A1 + 6
+     - OKAY, window word
+     - OKAY, window word
+     - OKAY, STATUS reads 0
+
+In short, a window read taken at or before E1 + 2 ends with SLVERR, and
+STATUS bit 9 reads 1 in a read taken at or before E1. The other plain
+registers read as usual, with IRQ_STATUS at 0 and the configuration kept.
+
+After a register-side reset, edges are counted in ``axil_clk``. B1 is the first
+edge that samples ``axil_rst_n`` high. ``s_axil_arready`` is low at B1 and
+B1 + 1, so a read whose address is first offered at either edge waits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 28 40
+
+   * - Offered at
+     - Taken at
+     - Window register
+     - Plain register
+   * - B1
+     - B1 + 2
+     - OKAY, window word
+     - OKAY, CONFIG, THRESHOLD, SEED and IRQ_ENABLE at their reset values
+   * - B1 + 1
+     - B1 + 2
+     - OKAY, window word
+     - as above
+   * - B1 + 2
+     - B1 + 2
+     - OKAY, window word
+     - as above
+   * - B1 + 3
+     - B1 + 3
+     - OKAY, window word
+     - as above
 
 
 Conflicts
@@ -657,7 +730,8 @@ Conflicts
      - Not accepted, as given under Resets.
    * - Window read accepted within two ``axil_clk`` cycles after the core
        leaves reset
-     - SLVERR, or OKAY with undefined window data (order free).
+     - SLVERR up to two ``clk`` edges after the reset ends, then OKAY, exactly
+       as given under First reads after a reset.
    * - Frame of more than 1,024 points
      - Points from index 1,024 on are dropped and the frame is processed with
        its first 1,024. Beats are accepted until ``pt_tlast``. Beat 1 and

@@ -18,9 +18,11 @@ sdc = ["constraints/getxo_ete_shift.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tests/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.sv"]
 
 # Drivers and loads of every port, and budgets of the ports that the specification leaves open
 [[timing.port]]

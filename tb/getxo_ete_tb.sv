@@ -280,6 +280,7 @@ module getxo_ete_tb;
   int core_reset_length = CORE_RESET_CYCLES;
   int core_reset_left = 0;
   int core_resets = 0;
+  int core_release_edge = 0;                              // first clk edge that samples rst_n high
 
   function automatic void take_result();
     int frame;
@@ -366,6 +367,7 @@ module getxo_ete_tb;
       core_reset_left--;
     end
     else begin
+      if (rst_n === 1'b0) core_release_edge = cycle + 1;
       rst_n = 1'b1;
     end
 
@@ -396,6 +398,7 @@ module getxo_ete_tb;
   // axil_clk is low, so that every axil_clk edge samples a settled level.
   int axil_reset_at = 0;
   int axil_reset_left = 0;
+  int axil_release_edge = 0;                              // first axil_clk edge that samples axil_rst_n high
 
   always @(negedge clk) begin
     if (axil_clk === 1'b0) begin
@@ -408,6 +411,7 @@ module getxo_ete_tb;
         axil_reset_left--;
       end
       else begin
+        if (axil_rst_n === 1'b0) axil_release_edge = cycle + 1;
         axil_rst_n = 1'b1;
       end
     end
@@ -527,6 +531,7 @@ module getxo_ete_tb;
   bit axil_random = 1'b0;
   bit axil_busy = 1'b0;
   bit axil_abort_allowed = 1'b0;                          // a reset may cut the access
+  int read_accept_edge = 0;                               // clk edge that took the last read address
 
   task automatic axil_drive_point();
     do @(negedge clk); while (axil_clk !== 1'b0);
@@ -620,6 +625,7 @@ module getxo_ete_tb;
         data = s_axil_rdata;
         response = s_axil_rresp;
       end
+      if (address_fire) read_accept_edge = cycle + 1;
       axil_drive_point();
       address_done |= address_fire;
       if (response_fire) break;
@@ -968,6 +974,97 @@ module getxo_ete_tb;
     end
   endtask
 
+  // FIRST READS AFTER A RESET
+  // The register side samples its registered view of the core reset once more when it takes
+  // a read, so a window read taken up to two clk edges after the release still ends with SLVERR.
+  task automatic check_reads_after_core_reset();
+    logic [13:0] addresses [0:3];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] response;
+    bit aborted;
+    int reset_start;
+    int accept;
+    int offset;
+
+    addresses[0] = PTS_WINDOW;
+    addresses[1] = HYP_WINDOW + 14'h14;
+    addresses[2] = ADDR_STATUS;
+    addresses[3] = ADDR_CONFIG;
+
+    // Phase 1 puts E1 between two axil_clk edges
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        foreach (addresses[kind]) begin
+          wait_cycles(4);
+          reset_start = cycle + 2;
+          reset_start = reset_start + (reset_start % 2) + phase;
+          core_reset_length = CORE_RESET_CYCLES;
+          core_reset_at = reset_start;
+          accept = reset_start + CORE_RESET_CYCLES + 1 + phase + 2 * slot;
+          axil_read_full(addresses[kind], accept - 1, data, response, aborted);
+          offset = read_accept_edge - core_release_edge;
+          if (aborted || read_accept_edge != accept) begin
+            fail($sformatf("read of %h after core reset taken at edge %0d, expected %0d", addresses[kind], read_accept_edge, accept));
+          end
+          else if (kind < 2) begin
+            if (offset <= 2 ? (response !== SLVERR || data !== 32'h0) : response !== OKAY)
+              fail($sformatf("window read %h taken at E1 + %0d: %h response %b",
+                             addresses[kind], offset, data, response));
+          end
+          else begin
+            if (kind == 2) expected = (offset <= 0) ? 32'h0000_0200 : 32'h0;
+            else expected = set_config & CONFIG_MASK;
+            if (response !== OKAY || data !== expected)
+              fail($sformatf("read of %h taken at E1 + %0d: %h response %b, expected %h",
+                             addresses[kind], offset, data, response, expected));
+          end
+        end
+      end
+    end
+  endtask
+
+  // The first read after a register side reset waits for s_axil_arready, which is
+  // low at the first edge that samples axil_rst_n high and at the next one.
+  task automatic check_reads_after_register_reset();
+    logic [13:0] addresses [0:2];
+    logic [31:0] expected [0:2];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    int reset_start;
+    int offer;
+    int accept;
+
+    addresses[0] = PTS_WINDOW;
+    addresses[1] = HYP_WINDOW + 14'h14;
+    addresses[2] = ADDR_CONFIG;
+    reg_read(addresses[0], expected[0]);
+    reg_read(addresses[1], expected[1]);
+    expected[2] = CONFIG_RESET;
+
+    for (int slot = 0; slot < 4; slot++) begin
+      foreach (addresses[kind]) begin
+        reg_write(ADDR_CONFIG, ~CONFIG_RESET & CONFIG_MASK);
+        wait_cycles(4);
+        reset_start = cycle + 2;
+        reset_start = reset_start + (reset_start % 2);
+        axil_reset_at = reset_start;
+        offer = reset_start + 2 * AXIL_RESET_CYCLES + 2 * slot;
+        axil_read_full(addresses[kind], offer, data, response, aborted);
+        accept = axil_release_edge + 4;
+        if (offer + 1 > accept) accept = offer + 1;
+        if (aborted || read_accept_edge != accept)
+          fail($sformatf("read of %h after register reset taken at edge %0d, expected %0d", addresses[kind], read_accept_edge, accept));
+        else if (response !== OKAY || data !== expected[kind])
+          fail($sformatf("read of %h offered at B1 + %0d: %h response %b, expected %h",
+                         addresses[kind], slot, data, response, expected[kind]));
+      end
+    end
+    configure_set();
+    reg_write(ADDR_IRQ_ENABLE, 32'h1);
+  endtask
+
   task automatic test_resets();
     string name;
     logic [31:0] quiet_data;
@@ -1024,7 +1121,7 @@ module getxo_ete_tb;
     $display("core reset during a window read: %0d of 8 reads ended with SLVERR", errors_seen);
     if (errors_seen == 0) fail("no window read open at a core reset ended with SLVERR");
 
-    // Window read issued while the core is in reset, and in the first cycle after
+    // Window reads while the core is in reset
     @(negedge clk);
     core_reset_length = 100;
     core_reset_at = cycle + 1;
@@ -1037,12 +1134,11 @@ module getxo_ete_tb;
     if (data[9] !== 1'b1) fail($sformatf("STATUS %h does not show the core in reset", data));
     reg_expect(ADDR_CONFIG, set_config & CONFIG_MASK, "during core reset");
     wait (core_reset_left == 0);
-    start = cycle + 1;
-    start = start + (start % 2);
-    axil_read_full(PTS_WINDOW, start, data, response, aborted);
-    if (!((response === OKAY && data === quiet_data) || (response === SLVERR && data === 32'h0)))
-      fail($sformatf("first window read after core reset: %h response %b", data, response));
     wait_cycles(16);
+
+    // Reads in each of the first four axil_clk cycles after each reset
+    check_reads_after_core_reset();
+    check_reads_after_register_reset();
     reg_read(PTS_WINDOW, data);
     if (data !== quiet_data) fail($sformatf("window read after core reset: %h, before it %h", data, quiet_data));
     reg_expect(ADDR_STATUS, 32'h0, "after core reset");

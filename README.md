@@ -75,9 +75,9 @@ changes.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Top-level self-checking testbench and its behavioural macro models |
+| `tb/` | Top-level self-checking testbench |
 | `model/` | Bit-exact reference model, case generator and the model's tests |
-| `tests/` | Generated cases, the latency and four-state benches and their models |
+| `tests/` | Generated cases, the latency and four-state benches, and the behavioural SRAM and clock-gate models (sign-off's bench runs use the SRAM models too) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree and stage scripts |
 | `scripts/` | Own checks, CI steps |
