@@ -6,5 +6,49 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_256x32.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(IMAGE_DEF)
-# The supply straps would hide the placement, and the picture takes one display option.
-save_image -resolution $::env(IMAGE_RESOLUTION) -display_option {Nets/Power false} $::env(IMAGE_FILE)
+
+# DISPLAY
+# The supply straps and the wires on M6 and M7 would hide the macros, and the instance names would run
+# across the hypothesis SRAM. M5 stays on, because the pin markers of the north and south edges are drawn
+# only with their layer.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Names" visible false
+gui::set_display_controls "Layers/M6" visible false
+gui::set_display_controls "Layers/M7" visible false
+
+# MACROS AND LABELS
+# The macros are highlighted, because the M5 wires cross them. The labels stand in the margins, above the
+# north pin markers and below the hypothesis SRAM, so that none covers a macro.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set margin 12.0
+set label_top [expr {[$die yMax] / double($dbu) + 0.65 * $margin}]
+set label_bottom [expr {[$die yMin] / double($dbu) - 0.5 * $margin}]
+set banks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  gui::highlight_inst [$inst getName] 2
+  set box [$inst getBBox]
+  if {[regexp {^u_(raw|compact)_buffer[./]} [$inst getName] -> buffer]} {
+    dict lappend banks $buffer [$box xMin] [$box xMax]
+  } else {
+    set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    add_label -position [list $middle $label_bottom] -anchor center -color white "hypotheses"
+  }
+}
+foreach {buffer edges} $banks {
+  set middle [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
+  set text [expr {$buffer eq "raw" ? "raw buffer" : "compacted buffer"}]
+  add_label -position [list $middle $label_top] -anchor center -color white $text
+}
+
+# PICTURE
+# The area takes in the margins, so that the pin markers outside the die are drawn.
+set area [list [expr {[$die xMin] / double($dbu) - 6}] [expr {[$die yMin] / double($dbu) - $margin}] \
+  [expr {[$die xMax] / double($dbu) + 6}] [expr {[$die yMax] / double($dbu) + $margin}]]
+save_image -resolution $::env(IMAGE_RESOLUTION) -area $area $::env(IMAGE_FILE)
+exit
