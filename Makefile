@@ -170,19 +170,50 @@ floorplan-images: gds
 
 # HAND-OFF VIEWS
 # The timing models are written from constraints without the port drivers, which would otherwise be
-# counted into every arc.
+# counted into every arc. Set VIEWS_AFTER empty to write the views of a finished layout without the flow.
 VIEWS := $(BUILD)/views
-views: gds
-	@mkdir -p $(VIEWS)
-	cp $(BUILD)/final/$(DESIGN).gds $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/place/scan_chains.txt $(VIEWS)/
-	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS)/model.sdc
+VIEWS_WORK := $(BUILD)/views_work
+VIEWS_CHECK := $(BUILD)/views_check
+VIEWS_AFTER ?= gds
+VIEWS_CHECK_JOBS ?= 4
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+.PHONY: views-record views-check
+views: $(VIEWS_AFTER)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
+	@mkdir -p $(VIEWS) $(VIEWS_WORK)
+	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
+	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/model.sdc
+	grep set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/drivers.sdc
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS)/model.sdc \
+	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS_WORK)/model.sdc \
+	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_ARRIVAL=$(VIEWS_WORK)/arrival_$$corner.txt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl \
-	    > $(VIEWS)/$$corner.log 2>&1 || { tail -5 $(VIEWS)/$$corner.log; exit 1; }; \
+	    > $(VIEWS_WORK)/$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
 	done
-	rm $(VIEWS)/model.sdc
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do for corner in SS FF; do \
+	  python3 scripts/views_sdc.py $$sdc $(VIEWS_WORK)/arrival_$$corner.txt $$corner \
+	    $(VIEWS)/$$(basename $$sdc .sdc)_$${corner,,}.sdc || exit 1; \
+	done; done
+	python3 scripts/views_chains.py $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan_chains.txt \
+	  --placement $(BUILD)/place/scan_chains.txt
+	$(MAKE) --no-print-directory views-record
 	@ls $(VIEWS)
+
+# The record is written again after each sign-off run, and it says so when the report judged another layout.
+views-record:
+	python3 scripts/views_record.py --build $(BUILD) --views $(VIEWS) --report $(SIGNOFF_REPORT)
+
+views-check:
+	@mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	python3 scripts/views_record.py --build $(BUILD) --views $(VIEWS) || status=1; \
+	python3 scripts/check_views_lef.py $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).def flow/north_pin_order.txt \
+	  || status=1; \
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_views_timing.py --views $(VIEWS) --out $(VIEWS_CHECK)/timing \
+	  --jobs $(VIEWS_CHECK_JOBS) || status=1; \
+	python3 scripts/scan_shift_sim.py --netlist $(VIEWS)/$(DESIGN).v --chains $(VIEWS)/$(DESIGN)_scan_chains.txt \
+	  --models $(wildcard tests/models/fakeram*.sv) --out $(VIEWS_CHECK)/scan || status=1; \
+	exit $$status
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -195,4 +226,5 @@ ci:
 # Rebuilds the layout and the views, runs the sign-off command and then the own checks, and fails if either
 # fails.
 signoff: gds views
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) views-record || status=1; \
+	  $(MAKE) checks || status=1; $(MAKE) views-check || status=1; exit $$status

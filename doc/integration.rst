@@ -75,18 +75,43 @@ Clocks
 ``clk`` is the core clock at 889 ps. ``axil_clk`` must be ``clk`` divided by
 two in the SoC clock controller, with its rising edges aligned to every other
 rising edge of ``clk``. The block times all paths between the two clocks as
-synchronous, so the chip's clock tree must deliver both pins with matched
-insertion delay. The block's uncertainties are 27 ps (setup) on ``clk``,
-53 ps (setup) on ``axil_clk`` and 8 ps (hold) on both, and any skew between the
-two pins beyond that must be covered at chip level.
+synchronous, with an uncertainty of 8 ps for hold on both clocks and 27 ps
+(``clk``) and 53 ps (``axil_clk``) for setup. The chip's clock tree must
+deliver the two pins with their rising edges aligned within those 8 ps, because
+any further skew between the pins comes straight off the hold slack of the
+paths between the clocks.
 
-The block's ``axil_clk`` tree is balanced to its ``clk`` tree. In run full4
-the mean clock arrival at the registers at SS was 252 ps after the ``clk`` pin
-and 255 ps after the ``axil_clk`` pin, and the crossings close inside the
-block with the pins aligned.
+The block's ``axil_clk`` tree is padded at its port until it arrives with the
+``clk`` tree, so both pins see about the same insertion delay. The table gives
+the mean clock arrival at the port registers after each pin, by sign-off's
+clock check in run full5. The port budgets count from these arrivals, so the
+chip must allow for them when it times the ports.
 
-In the ``shift`` mode (``scan_en`` at 1) both clocks run at 5.0 ns. Both
-clock pins are on the south edge, where the block's trees start.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - ``clk``
+     - ``axil_clk``
+     - Port skew, ``clk``
+   * - SS, 0.63 V, 100 C
+     - 254.9 ps
+     - 263.2 ps
+     - 31.7 ps
+   * - TT
+     - 178.7 ps
+     - 187.2 ps
+     - 21.8 ps
+   * - FF
+     - 136.6 ps
+     - 144.0 ps
+     - 16.6 ps
+
+The skew over all registers of the block is 41.0 ps at SS. In the ``shift``
+mode both clocks run at 5.0 ns with their rising edges together. Both clock
+pins are on the south edge, where the block's trees start.
+
 
 
 Resets
@@ -94,11 +119,13 @@ Resets
 
 ``rst_n`` resets the core and ``axil_rst_n`` the register side. Both are
 active-low synchronous inputs, sampled by a register in the matching clock
-domain, so they must be driven from logic timed to that clock. Each must be
-held low for at least four ``axil_clk`` cycles (eight ``clk`` cycles for
-``rst_n``). They can be asserted and released independently. A reset of one
-domain alone leaves the other working, as described in *Getxo-ETE Interface*,
-section Resets.
+domain, so they must be driven from logic timed to that clock. ``rst_n`` must be
+held low for at least eight ``clk`` cycles and ``axil_rst_n`` for at least four
+``axil_clk`` cycles. They can be asserted and released independently. A reset
+of one domain alone leaves the other working, and the outcome of the first
+register reads after each reset is given edge by edge in *Getxo-ETE
+Interface*, section Resets.
+
 
 
 Timing budgets
@@ -149,6 +176,13 @@ from the clock pins, so the chip must add the latencies given under Clocks.
 The stream ports face the abutting front end. The AXI4-Lite ports cross the
 die from the fabric. All outputs come from registers.
 
+In the ``shift`` mode both clocks run at 5.0 ns, and every input and output,
+``scan_in`` and ``scan_out`` included, has a budget of 1,000 ps (a fifth of the
+period) against its clock. ``scan_en`` is held by case analysis in both modes,
+at 0 in ``func`` and at 1 in ``shift``, so no path from it is timed. It must be
+switched with both clocks stopped, or at least one shift period (5.0 ns) before
+the next rising edge.
+
 At four lanes a frame's result leaves within 20,000 ``clk`` cycles of its
 ``pt_tlast`` beat, provided ``res_tready`` stays high. The lane count and its
 limit are given in *Getxo-ETE Specification*, section Latency budget.
@@ -159,10 +193,22 @@ Scan
 
 The block has full scan in eight chains between ``scan_in[7:0]`` and
 ``scan_out[7:0]``, with ``scan_en`` as the shift enable. ``scan_en`` also
-drives the test enable of all clock gates, and it must be 0 in function. The
-chain that holds the ``axil_clk`` registers passes into core registers through
-a lockup latch. The chain order and lengths come with the scan-inserted
-netlist.
+drives the test enable of every clock gate, and it must be 0 in function. Both
+clocks shift at 200 MHz with rising edges together.
+
+* Chain 0 starts with the ``axil_clk`` registers and passes into core
+  registers through a lockup latch (``scan_lockup_0``, a ``DLLx1`` open while
+  ``axil_clk`` is low), which holds the last register-side bit for half a
+  cycle against the skew between the two trees. Every chain ends on a core
+  register.
+* The 7,973 scan flops are spread evenly, 997 to a chain except the last
+  (994). Every flop passes the inverse of its scan input on (from QN).
+* The chains are ordered after the clock tree is built, the flops of one leaf
+  of the tree together, so that few shift paths need hold buffers.
+
+The chain file among the views lists each chain's ports, length, the clock of
+each segment, the lockup latch and the flops in shift order.
+
 
 
 Power
@@ -173,8 +219,8 @@ for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
 M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
 clock tree.
 
-Sign-off's power check gave 66.8 mW for the workload run (``test=workload``,
-``func`` mode, TT corner) in run full4.
+Sign-off's power check gave 66.4 mW for the workload run (``test=workload``,
+``func`` mode, TT corner) in run full5.
 
 .. list-table::
    :header-rows: 1
@@ -187,20 +233,22 @@ Sign-off's power check gave 66.8 mW for the workload run (``test=workload``,
    * - registers
      - 8.7 mW
    * - combinational cells
-     - 5.7 mW
+     - 5.8 mW
    * - clock tree
-     - 3.9 mW
+     - 3.5 mW
    * - total
-     - 66.8 mW
+     - 66.4 mW
 
 The SRAM figure is an estimate, because the macros have only a typical
 Liberty view. The activity comes from a simulation without cell delays, so
 glitch power is left out.
 
 The static IR drop is judged at the typical corner with the SRAM powers
-below, each macro read in each cycle, and ideal supplies at the M9 pins. The
-chip grid adds further drop on top of the block's, so the chip's limit must
-allow for the block's share.
+below, each macro read in each cycle, and ideal supplies at the block's own
+M9 pins. No bump map was given, so every one of the nine M9 pin shapes of each
+rail is taken as a feed point. The chip grid's drop down to those pins adds to
+the block's own, so the processor's share of the IR budget must leave room for
+both.
 
 .. list-table::
    :header-rows: 1
@@ -226,13 +274,13 @@ allow for the block's share.
    * - Rail
      - Drop
      - Limit
-     - Worst point (full4)
+     - Worst point (full5)
    * - VDD
-     - 1.96% (13.7 mV)
+     - 1.97% (13.8 mV)
      - 3%
      - compacted bank 1
    * - VSS
-     - 2.28% (16.0 mV)
+     - 2.30% (16.1 mV)
      - 3%
      - compacted bank 1
 
@@ -241,44 +289,74 @@ Hand-off views
 ==============
 
 ``make views`` builds the layout if needed and writes the views below to
-``build/getxo_ete/views/``. The timing views and the parasitics are written
-from the final database with the ``func`` constraints, less the port drivers.
+``build/getxo_ete/views/`` from the final database. No view is committed, so
+every release is built from the committed sources, and ``make views-check``
+compares each view with the layout that it came from.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 32 68
 
    * - File
-     - Content
+     - Content and use
    * - ``getxo_ete.gds``
      - the routed block, merged with the kit's cell layouts. The kit has no
        layout for the SRAM macros, so they are empty cells that the chip
        must fill.
    * - ``getxo_ete.lef``
-     - abstract with outline, pins and obstructions covering every layer
-       that the block uses
+     - abstract for the chip's floorplan and router: size, signal pins,
+       obstructions over the die on M1 to M8, and the VDD and VSS pins on M9
    * - ``getxo_ete_ss.lib``, ``getxo_ete_ff.lib``
-     - timing models of the ports at SS and FF, each from its own session
-       with extracted parasitics
+     - timing models of the ports at SS and at FF, each written in a session
+       of its own corner from the ``func`` constraints without port drivers,
+       so that the chip's own drivers are counted once
    * - ``getxo_ete.v``
-     - final netlist with the scan chains stitched, without tap, filler and
-       decap cells
-   * - ``scan_chains.txt``
-     - for each chain its ports, flop count and the cells in shift order
+     - scan-inserted netlist without tap, filler and decap cells, for the
+       chip's netlist, gate-level simulation and test
+   * - ``getxo_ete_scan_chains.txt``
+     - for each chain its ports, length, the clock of each segment, the
+       lockup latch and the flops in shift order with their polarity, traced
+       in the netlist
    * - ``getxo_ete.spef``
-     - parasitics extracted from the routed block in the SS session
-   * - ``getxo_ete_func.sdc``, ``getxo_ete_shift.sdc``
-     - block constraints of the ``func`` and ``shift`` modes
-   * - ``SS.log``, ``FF.log``
-     - the logs of the two sessions
+     - parasitics of the final layout, one RC set for SS and FF
+   * - ``getxo_ete_func_ss.sdc``, ``getxo_ete_func_ff.sdc``,
+       ``getxo_ete_shift_ss.sdc``, ``getxo_ete_shift_ff.sdc``
+     - stand-alone block constraints for each mode and corner, with the mean
+       clock arrival of the block's constraints written in as numbers
+   * - ``getxo_ete_signoff.txt``, ``getxo_ete_signoff.json``
+     - the sign-off record of the run that judged this layout: verdict,
+       check lines and figures, with the checksums of the DEF and GDS that
+       it read
 
-Every flop in a chain passes the inverse of its scan input on (from QN), as
-the chain file states. The constraint files take the mean clock arrival from
-the sign-off command's SDC helper, so they must be read where that helper is
-installed. The sign-off report is not a view. The sign-off command writes it
-to ``build/signoff/getxo_ete/report.json``, and the block is not signed off
-yet (see the README).
+The constraints come as one file per mode and corner because the port budgets
+count from the mean clock arrival at the registers, which is about 255 ps at SS
+and 137 ps at FF. One file with the SS arrival in the maximum delays and the
+FF arrival in the minimum ones would move every input by some 100 ps in a hold
+check at SS.
 
-Timing through the SRAM macros rests on their typical-only Liberty, derated by
-10% at sign-off. Liberty arcs that pass through a macro are therefore
-estimates.
+``make views-check`` runs four checks, and ``make signoff`` runs them too:
+
+* the LEF against the final DEF (die size, every pin's name, layer, side and
+  position, the north pin order, and obstructions over every routing layer);
+* each Liberty model read by the timer (every port with its direction and
+  related clock), and a one-instance wrapper timed through it with the
+  specification's port budgets, each port's slack compared with the block's
+  own at that corner;
+* the hand-off SDC of each mode and corner read with the hand-off netlist and
+  SPEF, with no unmatched object or unconstrained endpoint, and with setup and
+  hold slack within 2% of the clock period of sign-off's figures;
+* a shift of a pattern through all eight chains of the hand-off netlist, as
+  the chain file lists them.
+
+
+Estimates
+=========
+
+The kit gives the SRAM macros a typical Liberty view only and no layout, so
+these figures are estimates:
+
+* the timing of every path that starts or ends at a macro, at SS and FF alike,
+  which sign-off derates by 10% in place of the 5% on cells;
+* the SRAM share of the power (48.4 mW of 66.4 mW) and with it the IR drop,
+  which rest on the Liberty and on the power per macro given above;
+* the GDS, in which the macros are empty cells.
