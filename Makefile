@@ -195,7 +195,7 @@ views: $(VIEWS_AFTER)
 	    $(VIEWS)/$$(basename $$sdc .sdc)_$${corner,,}.sdc || exit 1; \
 	done; done
 	python3 scripts/views_chains.py $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan_chains.txt \
-	  --placement $(BUILD)/place/scan_chains.txt
+	  --recorded $(BUILD)/cts/scan_chains.txt
 	$(MAKE) --no-print-directory views-record
 	@ls $(VIEWS)
 

@@ -19,7 +19,7 @@ def fail(reason):
 # CHAIN TRACE
 # Walks back from scan_out through buffers, inverters and the lockup latch to scan_in. Each member gets the
 # number of inversions between scan_in and its scan input, so the order and polarity are those of the
-# netlist itself and not of the placement stage.
+# netlist itself and not of a chain file that the flow wrote.
 def trace(graph, scan_in, scan_out):
     start = graph.find(scan_in)
     net = graph.find(scan_out)
@@ -77,7 +77,7 @@ def clock_port(graph, ports, net):
 
 
 # PLACEMENT ORDER
-def placement_order(path):
+def recorded_order(path):
     chains = {}
     current = None
     with open(path) as handle:
@@ -97,7 +97,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write the scan chain definitions from a stitched netlist")
     parser.add_argument("netlist")
     parser.add_argument("output")
-    parser.add_argument("--placement", help="chain file of the placement stage, compared and reported")
+    parser.add_argument("--recorded", help="chain file that the flow wrote, compared and reported")
     parser.add_argument("--lef-dir", default=os.path.join(FLOW_HOME, "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -172,11 +172,11 @@ def main():
         latches = [member[0] for member in members if member[1] == "lockup"]
         print(f"chain {index}: {sum(size for _, size in segments[index])} flops, segments "
               f"{' '.join(clock for clock, _ in segments[index])}, lockup {' '.join(latches) or 'none'}")
-    if args.placement:
-        placed = placement_order(args.placement)
+    if args.recorded:
+        recorded = recorded_order(args.recorded)
         same = sum(1 for index, (members, _) in enumerate(chains)
-                   if placed.get(index) == [member[0] for member in members])
-        print(f"order as recorded at placement: {same} of {len(chains)} chains")
+                   if recorded.get(index) == [member[0] for member in members])
+        print(f"order as the flow recorded it: {same} of {len(chains)} chains")
     print(f"views_chains: wrote {args.output}")
 
 
