@@ -956,6 +956,107 @@ is timing- and routability-driven. Global routing ended without overflow in
 every recorded layout run, so no blockage was needed at the channel mouths. The
 north pins are on M5 and route over the macros, which block only M1 to M4.
 
+Placement as built
+------------------
+
+The picture below shows the placement of run full5 with every standard cell
+coloured by its unit (``make floorplan-images``). Cells that synthesis left
+without a unit name take the unit of the nearest register that they feed.
+
+.. image:: floorplan_units.png
+   :width: 100%
+
+The placement follows the data flow from the north pins down in its main
+lines, although no region or guide was set:
+
+* Ingest sits under raw banks 0 and 1 and in their channel, below the
+  point-stream pins at the west end of the north edge.
+* The bank logic of each point buffer stays in the channels beside its own
+  macros.
+* Compaction fills the channel of raw bank 3 and compacted bank 0 and the area
+  below it, at the boundary between the raw and compacted pairs.
+* The solver takes the south-west and the south centre, and the pass
+  controller and the four lanes take the east half, beside the west pins of
+  the hypothesis SRAM.
+
+Three groups sit elsewhere than the plan of the first floorplan put them, and
+timing closes with them where they are, so no region was added:
+
+* The lanes are not placed one to a column. Lanes 0 and 1 sit side by side in
+  the south-east (register medians at y = 31 and 22 um) and lanes 2 and 3 above
+  them (y = 83 and 91 um), with the pass controller between the two pairs
+  (y = 56 um). Each lane connects mostly to the pass controller's prefetch
+  registers and to the point broadcast, and nothing ties it to one column of
+  the macro row.
+* The selector sits in the centre (register median at 108, 60 um), between the
+  compaction, the lanes and the solver, not east of the macro row. The lanes
+  and the pass controller fill that corner, and the result pins spread over
+  most of the north edge.
+* The register block sits in the middle of the west half (median 44, 57 um),
+  with its write-capture registers at the west pins, because its configuration
+  registers are drawn towards the units that they feed.
+
+The north edge was expected to be the congestion risk, where 198 pins meet the
+macro row and its channels. The global route of run full5 shows no hot spot
+there. The table gives the share of each layer's tracks that the router used
+in the top gcell rows, without M2 to M4 over the macros, where they are
+blocked. An empty gcell reads about 25%, the share that
+``ROUTING_LAYER_ADJUSTMENT`` (0.25) holds back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 9 9 9 9 9 24
+
+   * - Gcell rows (um)
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Busiest gcell
+   * - 120.84 to 121.53
+     - 39%
+     - 27%
+     - 42%
+     - 27%
+     - 42%
+     - 34%
+     - 55%
+   * - 118.56 to 119.13
+     - 50%
+     - 35%
+     - 41%
+     - 34%
+     - 55%
+     - 35%
+     - 73%
+   * - 115.71 to 116.28
+     - 46%
+     - 38%
+     - 37%
+     - 37%
+     - 87%
+     - 41%
+     - 90%
+   * - rest of the die, mean
+     - 57%
+     - 46%
+     - 49%
+     - 42%
+     - 58%
+     - 47%
+     - 93%
+
+M5, which carries the north pins, is at 27% to 38% in the top rows against
+42% over the die. The rows at 87% on M6 are those of a power strap. The full
+table of the twelve top rows is written to
+``build/getxo_ete/reports/north_edge_usage.rst``, and the picture below gives
+the usage over the whole die with its profile by row.
+
+.. image:: north_edge_usage.png
+   :width: 100%
+
 
 RTL freeze
 ----------

@@ -130,6 +130,39 @@ something are linked in the last column.
      - 55,056
      - 7,981
      - `clock balance <r06_clock_balance.rst>`_
+   * - order-off
+     - ``5cebc6b``, no scan order step
+     - GDS, flow reports only
+     - +14.2
+     - 0
+     - +10.3 (FF)
+     - 0
+     - not run
+     - 54,822
+     - 7,967
+     - `scan order <r08_scan_order.rst>`_
+   * - order-on
+     - ``5cebc6b``, scan order step
+     - GDS, flow reports, sign-off slack and clocks
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - not run
+     - 53,585
+     - 7,864
+     - `scan order <r08_scan_order.rst>`_
+   * - full5
+     - ``5cebc6b``, scan order step
+     - full sign-off run, recorded, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 53,585
+     - 7,864
+     - `sign-off of the reviewed layout <r09_closure.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
@@ -138,6 +171,6 @@ Mutant draws with other seeds and their survivors are recorded in
 `mutant draws <r07_mutants.rst>`_.
 
 The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
-``checks2`` on full2/full3's layout, ``checks4`` on full4's layout. Each passed every check
+``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
 reset run).

@@ -275,7 +275,7 @@ def setup_hint(record):
 
 def hold_hint(record):
     buffers = record["hold_buffers"]
-    padded = f", {buffers} hold buffers" if buffers else ""
+    padded = f", {buffers} hold buffer{'' if buffers == 1 else 's'}" if buffers else ""
     if record["start_port"]:
         return f"zero minimum input delay{padded}"
     if record["end_pin"] == "SI":

@@ -9,57 +9,106 @@ two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.125 GHz 
 
 ![Routed layout](doc/layout.png)
 
-The picture is written by `make image` from the routed layout of run full4.
+The picture is written by `make image` from the routed layout of run full5: the eight point-buffer
+SRAMs along the north edge under the stream pins, the hypothesis SRAM against the east edge, the
+register pins on the west edge and the clock, reset and scan pins on the south edge. The placement
+by unit is drawn in the specification, section Floorplan.
 
-## Status
+## Targets and results
 
-**Signed off: SIGNOFF PASS** in run `full4` (see [runs](runs/README.rst)) on the layout of
-commit `32ea1fb`, which added the clock insertion-delay target, at every target of the locked limits: 28 checks passed, six not
-applicable (no frozen start, no committed views, no antenna rules in the kit, no hardened
-sub-block, no listed fault, and record, because that run wrote `runs/signoff.csv`). The
-frozen RTL's first layout had passed too (run `full3`, 29 checks). The own checks
-(`make checks`, run `checks4`) pass on the full4 layout. The RTL is frozen at commit `3ca69ac`, with the outline that 54% starting
-utilization gives: core 176.20 x 117.18 um in a die of 182.28 x 121.53 um (derivation in
-the specification, section Floorplan). Remaining weaknesses stand in
-[signoff/pending](signoff/pending) under the project's own keys.
+Every figure below comes from run full5, the sign-off run of the layout built at commit `6dbbc92`,
+or from the own checks on that layout (run checks5), unless the run column says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +31.2 ps (func, SS) | full4 |
-| Hold slack, both modes, every corner | >= 0 | +10.0 ps (FF) | full4 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full4 (bench `workload`) |
-| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks4) |
-| Static IR drop per rail | <= 3% | 1.96% VDD, 2.28% VSS | full4 |
-| SLVT share of cells | <= 28% | 9.9% | `make check-slvt` (checks4) |
-| Starting utilization | 54% | 54.2% | `make check-util` (checks4) |
-| Final utilization (cells, taps, macros) | | 59.5% | full4 |
-| Placed cells | about 50,000 | 55,056 (50,186 synthesized) | full4 |
-| DRC, LVS, routing | clean | clean (0 router violations) | full4 |
-| Coverage, lines and branches | >= 90% | 100%, 100% (3 written exclusions) | full4 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full4 |
-| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks4) |
-| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks4) |
-| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks4) |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks4) |
-| Clock latency clk / axil_clk, SS | balanced | 252 / 255 ps, skew 32.5 ps | full4 |
-| Power, workload run | | 66.8 mW (48.4 mW SRAM, estimate) | full4 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +25.9 ps (func, SS) | full5 |
+| Hold slack, both modes, every corner | >= 0 | +11.2 ps (FF) | full5 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full5 (bench `workload`) |
+| Solver cycles a hypothesis | <= 200 | 198 | `make check-solver` (checks5) |
+| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks5) |
+| Static IR drop per rail | <= 3% | 1.97% VDD, 2.30% VSS | full5 |
+| SLVT share of cells | <= 28% | 10.3% | `make check-slvt` (checks5) |
+| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | full5 |
+| Starting utilization | 54% | 54.2% | `make check-util` (checks5) |
+| Final utilization (cells, taps, macros) | | 58.9% | full5 |
+| Size | about 50,000 placed cells, at most 100,000 synthesized | 53,585 placed, 50,253 synthesized | full5 |
+| DRC | clean | 0 violations in the 50 of 247 windows that sign-off samples | full5 |
+| LVS, routing | clean | clean, 0 router violations | full5 |
+| Coverage, lines and branches | >= 90% | 100%, 100% (1 written exclusion) | full5 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full5 |
+| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks5) |
+| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks5) |
+| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks5) |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks5) |
+| Clock arrival at port registers, clk / axil_clk, SS | balanced | 255 / 263 ps, skew 41.0 ps | full5 |
+| Hold buffers | | 825 (2,125 in full4) | full5 |
+| Power, workload run | | 66.4 mW (48.4 mW SRAM, estimate) | full5 |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical
 timing view and no layout. The design is one flat level, so there is no flat timing across a
 hierarchy to add.
+
+## Status
+
+**Signed off: SIGNOFF PASS** in run full5 (see [runs](runs/README.rst) and its
+[record](runs/r09_closure.rst)): 28 checks passed, and six had nothing to judge (no frozen
+start, no committed views, no antenna rules in the kit, no hardened sub-block, no listed fault,
+and record, because that run wrote `runs/signoff.csv`). The own checks (`make checks`) pass on
+the same layout. The RTL was frozen at commit `3ca69ac` with its outline, and changed since only
+for the findings of the review of the full4 layout (design review, cases 16 to 24), each named
+in its commit. `signoff/pending` is empty.
+
+Closed since full4:
+
+- The first reads after each reset have an exact outcome, which the bench checks.
+- The dead threshold saturation and M_F sign arm are gone, with their coverage exclusions.
+- The solver's cycles a hypothesis come from a committed check (198 against 200).
+- One set of macro models serves every bench.
+- The scan chains are ordered after the clock tree, which cut the hold buffers from 2,125 to 825.
+- The records hold the worst paths and the hold buffers by class, and the specification shows
+  the placement by unit and the global-route usage along the north edge.
+- The hand-off views are built and checked against the layout (`make views-check`).
+
+Open, and listed here because no check fails on them:
+
+- DRC judged 50 of the die's 247 windows, as sign-off samples a die of this size.
+- The rtl check proves all but 1,229 of 24,575 compare points, which rest on its random runs.
+- The solver leaves 2 cycles of its 200-cycle budget a hypothesis.
+- The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
+- The register block can hold a read and a write at once, and the interface gives the order.
+- Sign-off's bench takes the clock gate from the kit's cell, not from `tests/models`.
 
 ## Using it
 
 | Command | What it does |
 |---|---|
 | `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks |
-| `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/`: GDS, abstract LEF, Liberty at SS and FF, scan netlist and chain file, SPEF, SDC |
-| `make signoff` | Rebuilds the layout and the views from a clean checkout, runs the sign-off command and the own checks (`scripts/checks.mk`) |
+| `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/` (below) |
+| `make views-check` | Checks each view against the final layout and sign-off's figures |
+| `make signoff` | Rebuilds the layout and the views from a clean checkout, runs the sign-off command, the own checks (`scripts/checks.mk`) and the view checks |
+| `make floorplan-images RUN=name` | The placement by unit and the global-route usage in `doc/` |
 | `make report`, `make image` | Stage timing reports and the layout picture |
 | `python3 model/gen_cases.py` | Rewrites the test cases in `tests/cases/` from the reference model |
 
 `build/` may be a link to a cache folder; every stage reruns when the content of its inputs
 changes.
+
+## Hand-off views
+
+`make views` writes the views from the final layout into `build/getxo_ete/views/`, and
+`make views-check` checks them. No view is committed. The integration notes give each view in
+full, with the clocks, resets, budgets, scan and power that the chip must respect.
+
+| File | For |
+|---|---|
+| `getxo_ete.gds` | the chip's GDS merge (the SRAMs are empty cells) |
+| `getxo_ete.lef` | the chip's floorplan and router: size, pins, obstructions on M1 to M8, supply pins on M9 |
+| `getxo_ete_ss.lib`, `getxo_ete_ff.lib` | the chip's timing at SS and FF, each written in a session of its own corner |
+| `getxo_ete.v` | the chip's netlist and gate-level simulation, scan inserted, without taps and fill |
+| `getxo_ete_scan_chains.txt` | test: each chain's ports, length, clocks, lockup latch and flops in shift order |
+| `getxo_ete.spef` | parasitics of the final layout |
+| `getxo_ete_{func,shift}_{ss,ff}.sdc` | stand-alone block constraints by mode and corner, clock arrival as numbers |
+| `getxo_ete_signoff.txt`, `.json` | the sign-off record of the run that judged this layout |
 
 ## Required tools
 
