@@ -48,8 +48,19 @@ foreach {name box} [list die $die core $core] {
     fail [format "%s is %.1f x %.1f um, not 3:2 with the long edge north" $name [um [$box dx]] [um [$box dy]]]
   }
 }
-if {[setting CORE_UTILIZATION] != 54} {
-  fail "the core is sized at [setting CORE_UTILIZATION]% utilization, not 54%"
+# The outline frozen with the RTL, which the flow settings give as DIE_AREA and CORE_AREA.
+foreach {name box expected} [list die $die {0 0 182.278 121.525} core $core {3.024 2.160 179.226 119.340}] {
+  set setting [setting [string toupper $name]_AREA]
+  if {[llength $setting] != 4 || [lmap value $setting { format %.3f $value }] ne [lmap value $expected { format %.3f $value }]} {
+    fail "the flow settings give the $name as {$setting}, not the frozen {$expected}"
+  }
+  set actual [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [um $value] }]
+  foreach have $actual want $expected {
+    if {![near $have $want 0.06]} {
+      fail "the $name is {$actual}, not the frozen {$expected}"
+      break
+    }
+  }
 }
 
 # MACROS
