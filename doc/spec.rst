@@ -9,8 +9,8 @@ against those points. The best conic, both eyelid curves and a blink flag leave
 as one two-beat result per frame.
 
 The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner
-(0.63 V, 100 C). It holds 50,186 synthesized cells (55,056 after placement,
-clock tree and repair) and nine SRAM macros. The headset processor places two
+(0.63 V, 100 C). It holds 50,253 synthesized cells (53,585 after placement,
+clock tree and repair, run full5) and nine SRAM macros. The headset processor places two
 instances, one per eye camera. What is seen at the ports and registers,
 including the result and memory word formats, is given in *Getxo-ETE
 Interface*.
@@ -161,8 +161,8 @@ alone. The top and the register block were not synthesized alone.
      -
      -
 
-The flat synthesis at four lanes now gives 50,186 cells, 7,973 of them
-registers, against a plan of about 51,000. The flat count of synth1 exceeds
+The flat synthesis at four lanes now gives 50,253 cells by sign-off's count
+(run full5), 7,973 of them registers, against a plan of about 51,000. The flat count of synth1 exceeds
 the sum of the units by about 1,700 cells, which is left for the top and the
 register block.
 
@@ -881,8 +881,10 @@ working. The reset lengths, the cycles that accept transfers and the effect of
 each reset alone are specified in *Getxo-ETE Interface*, section Resets.
 
 The modes are ``func`` (``scan_en`` at 0) and ``shift`` (``scan_en`` at 1,
-both clocks at 200 MHz). Scan is full, in eight chains stitched after global
-placement. The chain that holds the ``axil_clk`` registers passes into core
+both clocks at 200 MHz). Scan is full, in eight chains stitched by location
+after global placement and ordered again once the clock tree is built, with
+the flops of each leaf of the tree together and the latest arrival first, so
+that few shift paths need hold buffers. The chain that holds the ``axil_clk`` registers passes into core
 registers through a lockup latch. Clock gates take ``scan_en`` on their test
 enable.
 
@@ -925,8 +927,8 @@ and rows, so that a later netlist of a slightly different size keeps it.
 
 The core's lower-left corner is snapped from (3.0, 2.0) to (3.024, 2.160),
 which trims the core to whole sites and rows. After placement, clock tree,
-repair and taps the cells, taps and macros take 12,284 um², a final
-utilization of 59.5% (run full4).
+repair and taps the cells, taps and macros take 12,166 um², a final
+utilization of 58.9% (run full5).
 
 Macro placement follows the data flow from the north pins down to the solver.
 ``flow/floorplan.tcl`` sets every macro origin on the 48 nm pitch of the M4
@@ -1064,7 +1066,9 @@ RTL freeze
 The RTL is frozen at commit ``3ca69ac``, and with it the outline above: a core of
 176.20 x 117.18 um in a die of 182.28 x 121.53 um. The first layout of the frozen RTL
 passed sign-off (run full3). From the freeze on, an RTL change needs a reason from a report,
-a review or a failing test, named in its commit message.
+a review or a failing test, named in its commit message. One change followed, for the review of
+the full4 layout: the solver sequencer lost its dead threshold saturation and M_F sign arm
+(commit ``5cebc6b``). Its layout, on the same outline, passed sign-off in run full5.
 
 Power grid and clock tree
 =========================
@@ -1146,9 +1150,10 @@ target of 270 ps (mean arrival at the registers at the slow corner), which is
 what the register tree reaches unaided, and stops the stage if ``clk`` is more
 than 20 ps over it. It then pads the ``axil_clk`` root with BUFx4 buffers,
 measuring after each, until ``axil_clk`` arrives within half a buffer delay of
-``clk``. Three buffers are needed. The paths between the two edge-aligned
-clocks then need little hold repair (run record "Insertion-delay target and
-axil_clk balance"). Sign-off measured the tree as follows in run full4.
+``clk``. Four buffers were needed in run full5. The paths between the two
+edge-aligned clocks then need little hold repair (run record "Insertion-delay
+target and axil_clk balance"). Sign-off measured the tree as follows in run
+full5.
 
 .. list-table::
    :header-rows: 1
@@ -1156,19 +1161,19 @@ axil_clk balance"). Sign-off measured the tree as follows in run full4.
 
    * - Figure
      - Value
-   * - ``clk`` latency, mean at the registers, SS
-     - 252 ps
-   * - ``axil_clk`` latency, mean at the registers, SS
-     - 255 ps
+   * - ``clk`` latency, mean at the port registers, SS
+     - 254.9 ps
+   * - ``axil_clk`` latency, mean at the port registers, SS
+     - 263.2 ps
    * - clock skew
-     - 32.5 ps
+     - 41.0 ps
    * - port skew, ``clk`` at SS
-     - 20.0 ps
+     - 31.7 ps
    * - worst slew at a clock pin, TT
-     - 25.7 ps
+     - 31.1 ps
 
 Synthesis maps to RVT and LVT cells, and repair may use SLVT within the 28%
-limit. The final layout has 9.9% SLVT cells (run checks4).
+limit. The final layout has 10.3% SLVT cells (run checks5).
 
 
 Verification plan
