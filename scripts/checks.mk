@@ -40,6 +40,10 @@ check-latency:
 	@grep -q "^LATENCY PASS" $(CHECK_OUT)/latency/run.log
 
 CHECK_SOLVER_LIMIT ?= 200
+# The schedule does not depend on the data: 198 cycles for a solved system, one length per pivot
+# for a singular one.
+CHECK_SOLVER_SOLVED ?= 198
+CHECK_SOLVER_SINGULAR ?= 71,96,109,118
 CHECK_SOLVER_SETS ?= worst ordinary corners degenerate survivors lowblink overflow window extremes scores
 
 check-solver:
@@ -47,7 +51,8 @@ check-solver:
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module solver_tb \
 	  --Mdir $(CHECK_OUT)/solver/obj $(CHECK_RTL) $(CHECK_MODELS) tests/solver_tb.sv \
 	  > $(CHECK_OUT)/solver/build.log 2>&1 || (tail -20 $(CHECK_OUT)/solver/build.log; exit 1)
-	$(CHECK_OUT)/solver/obj/Vsolver_tb +limit=$(CHECK_SOLVER_LIMIT) '+sets=$(CHECK_SOLVER_SETS)' \
+	$(CHECK_OUT)/solver/obj/Vsolver_tb +limit=$(CHECK_SOLVER_LIMIT) +solved=$(CHECK_SOLVER_SOLVED) \
+	  +singular=$(CHECK_SOLVER_SINGULAR) '+sets=$(CHECK_SOLVER_SETS)' \
 	  | tee $(CHECK_OUT)/solver/run.log
 	@grep -q "^SOLVER PASS" $(CHECK_OUT)/solver/run.log
 

@@ -55,6 +55,9 @@ module solver_tb;
 
   // SETTINGS
   int    limit = -1;
+  int    solved_cycles = -1;                // fixed schedule of a solved hypothesis, 0 to skip
+  string singular_list = "";                // legal lengths of a singular one, by pivot
+  int    off_schedule = 0;
   string cases = "tests/cases";
   string set_list = "";
 
@@ -137,6 +140,13 @@ module solver_tb;
         worst_cycles = cycles;
         worst_where = $sformatf("set %s, frame %0d, hypothesis %0d", set_name, frame_number,
                                 probe_index);
+      end
+      if (probe_singular ? !singular_allowed(cycles) : (solved_cycles > 0 && cycles != solved_cycles)) begin
+        off_schedule++;
+        if (off_schedule <= 10) begin
+          $display("SOLVER FAIL %s frame %0d: %s hypothesis %0d took %0d cycles, off the schedule",
+                   set_name, frame_number, probe_singular ? "singular" : "solved", probe_index, cycles);
+        end
       end
       if (cycles > limit) begin
         over_limit++;
@@ -325,16 +335,37 @@ module solver_tb;
     end
   endtask
 
+  // SCHEDULE
+  function automatic bit singular_allowed(int cycles);
+    string item = "";
+    if (singular_list.len() == 0) begin
+      return 1'b1;
+    end
+    for (int position = 0; position <= singular_list.len(); position++) begin
+      if (position == singular_list.len() || singular_list[position] == ",") begin
+        if (item.len() > 0 && item.atoi() == cycles) begin
+          return 1'b1;
+        end
+        item = "";
+      end else begin
+        item = {item, singular_list.substr(position, position)};
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // MAIN
   initial begin
     string name;
     int    sets = 0;
 
     void'($value$plusargs("limit=%d", limit));
+    void'($value$plusargs("solved=%d", solved_cycles));
+    void'($value$plusargs("singular=%s", singular_list));
     void'($value$plusargs("cases=%s", cases));
     void'($value$plusargs("sets=%s", set_list));
-    if (limit < 0) begin
-      $display("SOLVER FAIL no cycle limit given (+limit=N)");
+    if (limit < 0 || solved_cycles < 0) begin
+      $display("SOLVER FAIL no cycle limit or solved schedule given (+limit=N +solved=N)");
       $fatal(1, "no limit");
     end
 
@@ -376,6 +407,11 @@ module solver_tb;
     if (over_limit != 0) begin
       $display("SOLVER FAIL %0d hypotheses took more than %0d cycles", over_limit, limit);
       $fatal(1, "solver cycle limit exceeded");
+    end
+    if (off_schedule != 0) begin
+      $display("SOLVER FAIL %0d hypotheses off the schedule (solved %0d, singular %s)", off_schedule,
+               solved_cycles, singular_list);
+      $fatal(1, "solver schedule changed");
     end
     $display("SOLVER PASS worst %0d cycles, limit %0d", worst_cycles, limit);
     $finish;
