@@ -91,8 +91,8 @@ and final netlists (check ``gatesim``) in run full1.
      - One reciprocal per pivot (five divides), computed while the
        multiplier does the stage updates. The schedule is written out in the
        specification.
-     - Run synth1 (184 cycles a typical hypothesis, 193 at most) and
-       ``test=workload`` in full1
+     - ``make check-solver`` (198 cycles for every solved hypothesis, counted
+       from the engine's start) and ``test=workload`` in full1
    * - 8
      - A frame without upper-lid points gives an all-zero 3x3 system, and
        the divider is asked to divide by zero. Compaction then tests against
@@ -175,3 +175,99 @@ and final netlists (check ``gatesim``) in run full1.
        the interface.
      - Every run that plays a case set compares both beats bit for bit with
        the model, first of all ``test=ordinary``
+
+
+Review of the signed-off layout
+===============================
+
+Cases 16 to 24 come from a review of the layout signed off in run full4, made
+by reading what had landed. Each was fixed at its cause, and the layout of the
+changed RTL was signed off again in run full5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 16
+     - The interface allowed SLVERR or OKAY for a window read taken in the
+       first ``axil_clk`` cycles after ``rst_n`` rises, so no bench could
+       tell the register side's registered view of the core reset from the
+       live one, and a mutant that held it at 0 survived.
+     - weakens verification
+     - The clocks are edge aligned, so the interface gives the outcome edge
+       by edge for the first four ``axil_clk`` cycles after each reset.
+     - ``test=resets``, 44 resets with a read taken in each of those cycles;
+       the mutant now fails it
+   * - 17
+     - The solver's threshold saturation at 2^20 - 1 and its arm for a
+       non-negative M_F could never act, and stood as cells that serve no
+       function, excluded from coverage.
+     - wastes area
+     - Both removed with their exclusions. The specification gives T without
+       a limit and the model asserts that M_F is negative.
+     - Check ``coverage`` (100% of lines and branches with one written
+       exclusion) and every bench run, bit exact, in full5
+   * - 18
+     - Surviving mutants of three draws were judged equivalent by reading
+       the RTL only.
+     - weakens verification
+     - Every survivor of the default, seed-2 and seed-3 draws on the changed
+       RTL was given to the equivalence checker against the original RTL.
+       None was proved within its budget. The register-side reset view is
+       caught by ``test=resets`` and the two that change only the solver's
+       timing by the schedule check of ``make check-solver``. Twelve stay
+       open, each with the reason why no legal input shows it.
+     - Record of the mutant draws in ``runs/``, ``tools/hooks/prove_mutant.sh``
+       (seen to report a caught mutant as not equivalent)
+   * - 19
+     - The solver's 184 and 193 cycles a hypothesis came from a bench that
+       was not in the repository.
+     - unverified figure
+     - A committed bench counts every hypothesis from the engine's start to
+       its write and fails above 200 cycles. It measured 198 for every solved
+       hypothesis, 2 cycles under the budget.
+     - ``make check-solver`` (a CI step)
+   * - 20
+     - Two sets of behavioural models of the SRAMs and the clock gate stood
+       in ``tb/models`` and ``tests/models``, and could drift apart.
+     - weakens verification
+     - One set in ``tests/models``, read by every own bench and check and,
+       for the SRAMs, by sign-off's bench runs through ``[[macro]] model``.
+       Sign-off takes the clock gate from the kit's cell.
+     - Checks ``bench`` and ``gatesim`` in full5, ``make check-latency``,
+       ``check-solver``, ``check-scan`` and ``check-xprop``
+   * - 21
+     - The records held no worst paths, so what limits the timing could not
+       be seen without a run.
+     - missing evidence
+     - ``scripts/worst_paths.py`` lists the five worst setup paths at SS in
+       both modes and the five worst hold paths at FF from sign-off's reports,
+       and classes every hold buffer.
+     - The record of run full5 in ``runs/``
+   * - 22
+     - The floorplan had no picture of the placement by unit and no figure
+       for the global-route usage along the north edge, which was expected
+       to be the congestion risk.
+     - missing evidence
+     - ``make floorplan-images`` draws both, and the specification's section
+       Floorplan compares the placement with the plan.
+     - Run full5, section Placement as built in the specification
+   * - 23
+     - The README called the layout DRC clean without saying that sign-off
+       judged 50 of the die's 247 windows.
+     - overstated result
+     - The README and the run record state the windows judged.
+     - Run full5, check ``drc``
+   * - 24
+     - 2,125 hold cells, about 4% of the cells, most of them on scan shift
+       paths between leaves of the clock tree.
+     - wastes area and power
+     - The chains are ordered again after the tree, the flops of a leaf
+       together and latest arrival first.
+     - Record of the scan order in ``runs/``, 2,031 to 825 hold buffers on
+       one netlist with no loss of setup slack
