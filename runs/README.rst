@@ -163,6 +163,28 @@ something are linked in the last column.
      - 53,585
      - 7,864
      - `sign-off of the reviewed layout <r09_closure.rst>`_
+   * - release1
+     - ``01ebf6a``
+     - sign-off run with the release bars, SIGNOFF PASS
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 53,585
+     - 7,864
+     - `release 1.0 runs <r10_release.rst>`_
+   * - fresh1
+     - ``01ebf6a``
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS, own and view checks passed
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 53,585
+     - 7,864
+     - `release 1.0 runs <r10_release.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
@@ -171,6 +193,8 @@ Mutant draws with other seeds and their survivors are recorded in
 `mutant draws <r07_mutants.rst>`_.
 
 The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
-``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout. Each passed every check
+``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout.
+The CI test command (``.ci/run``) passed 10 of 10 steps in a fresh clone with an empty
+``HOME`` at commit ``01ebf6a``, in 8 minutes 26 seconds. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
 reset run).
