@@ -17,7 +17,8 @@ by unit is drawn in the specification, section Floorplan.
 ## Targets and results
 
 Every figure below comes from run full5, the sign-off run of the layout built at commit `6dbbc92`,
-or from the own checks on that layout (run checks5), unless the run column says otherwise.
+or from the own checks on that layout (run checks5), unless the run column says otherwise. The
+release runs of commit `01ebf6a` (release1 and fresh1) gave the same layout and figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,12 +72,26 @@ Closed since full4:
 
 Open, and listed here because no check fails on them:
 
+- Twelve surviving mutants of the default, seed-2 and seed-3 draws were not proved equivalent
+  (the checker gave no answer) and no legal input shows them by reading; each has its reason in
+  the [record of the mutant draws](runs/r07_mutants.rst). The seed-3 draw sits on its bar of
+  26 of 30 in sign-off's count.
 - DRC judged 50 of the die's 247 windows, as sign-off samples a die of this size.
 - The rtl check proves all but 1,229 of 24,575 compare points, which rest on its random runs.
 - The solver leaves 2 cycles of its 200-cycle budget a hypothesis.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
 - The register block can hold a read and a write at once, and the interface gives the order.
 - Sign-off's bench takes the clock gate from the kit's cell, not from `tests/models`.
+
+## Release 1.0
+
+Version 1.0 is the design of commit `01ebf6a`, tagged `v1.0` on the commit that records its
+runs (later commits up to the tag change documents, records, the solver check and the tool
+folder, which sign-off does not read). Run release1 applied the release bars
+(`signoff run signoff/getxo_ete.toml --release`) and gave SIGNOFF PASS with 29 checks passed.
+Run fresh1 ran `make signoff` in a fresh clone with an empty `build/` and reproduced this
+README's figures exactly, with the own checks and the view checks passing
+([release record](runs/r10_release.rst)).
 
 ## Using it
 
