@@ -674,6 +674,79 @@ drain only in cycles without a stall and then swaps in the next hypotheses
 from the prefetch registers, so the latency cannot grow.
 
 
+Clock gates
+===========
+
+Every clock gate is an ``ete_clock_gate``, a latch-based ASAP7 cell that
+latches its enable while ``clk`` is low. A gated clock therefore rises only
+together with a rising edge of ``clk``, and only when the enable was high in
+the low phase before that edge. We say that a gate is open at an edge when its
+gated clock rises there.
+
+The table gives, for each gate, the registers behind it and the edges at which
+it is open. At every other edge the gate must stay closed, because its
+registers must hold. The open conditions are stated from handshakes and stage
+valids outside the gate, so they can be computed without the gate's own enable.
+An edge k below is a rising edge of ``clk``, and a value at edge k is the value
+that edge samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Gate
+     - Registers
+     - Open at edge k when
+     - Closed (registers hold)
+   * - ``u_ingest.u_beat_gate``
+     - beat register (``beat_data_q``, ``beat_index_q``)
+     - edge k accepts a beat (``pt_tvalid`` and ``pt_tready`` high)
+     - every edge without a beat transfer, also while the source waits
+   * - ``u_ingest.u_sum_gate``
+     - product stages 1 and 2, pair sums, the 16 lid accumulators, column
+       flags, pupil box
+     - a beat was accepted at one of the edges k - 1 to k - 4, or edge k is
+       the frame start (``sum_valid`` and ``sum_take`` high), which clears the
+       sums
+     - between frames and while no accepted beat is in the sum pipeline
+   * - ``u_compact.u_param_gate``
+     - frame parameters (last index, centre, margin, lid valids and
+       coefficients)
+     - ``compact_start`` is high
+     - through the whole compaction and until the next start
+   * - ``u_compact.u_pipe_gate``
+     - compaction stages 0 to 2, compacted-buffer write index and data
+     - a raw read was issued (``raw_rd_en`` high) at one of the edges k - 1
+       to k - 4
+     - while no raw read is in the compaction pipeline
+   * - ``u_pass_ctrl.g_lane[n].u_lane.u_clock_gate``, n from 0 to L - 1
+     - every lane register: hypothesis, broadcast copy, P1 to P4, S1,
+       decision, inlier count
+     - ``stall_q`` is low
+     - in every stall cycle (``stall_q`` high)
+   * - ``u_solver.u_seq.g_row[r].g_col[c].u_gate``, r from 0 to 4, c from 0
+       to 5
+     - matrix entry (r, c)
+     - the entry is written at edge k: a multiplier or subtractor result or a
+       reciprocal addressed to it, a sample into columns 3 and 4 of row r, or,
+       in column 5 only, the start of a system, which loads one
+     - while the entry is not written
+
+Each gate is also open at every edge at which the registered reset ``rst`` is
+high, so the synchronous reset reaches the registers behind it. A reset edge
+empties the ingest and compaction pipelines, so a beat or raw read from before
+it no longer holds the sum or pipe gate open. In ``shift`` mode every gate is
+held open, because ``scan_en`` drives the test enable of the cell.
+
+The raw reads of compaction always return data, because no ingest write
+reaches the raw buffer during compaction (section Ownership by phase). The
+solver's matrix entries are not named elsewhere in this document, so their
+rule is the one by which the scoreboard marks an entry written.
+
+``make check-clock-gates`` runs every top-level testbench run with a monitor
+that holds each gate to this table and to the edge and enable rules above.
+
+
 Memories
 ========
 

@@ -9,8 +9,8 @@ CHECK_STALL_NETLIST ?= $(CHECK_SYNTH_NETLIST)
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
 
-.PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-scan check-xprop
-checks: check-slvt check-pins check-util check-stall check-latency check-solver check-scan check-xprop
+.PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop
+checks: check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop
 
 # LAYOUT
 check-slvt:
@@ -55,6 +55,29 @@ check-solver:
 	  +singular=$(CHECK_SOLVER_SINGULAR) '+sets=$(CHECK_SOLVER_SETS)' \
 	  | tee $(CHECK_OUT)/solver/run.log
 	@grep -q "^SOLVER PASS" $(CHECK_OUT)/solver/run.log
+
+CHECK_GATES_TIMEOUT ?= 60
+
+# Every run of the main bench is repeated under the gate monitor. A run passes only when its log
+# ends in CLOCK GATES PASS, so a crash or time-out fails it too.
+check-clock-gates:
+	@mkdir -p $(CHECK_OUT)/clock_gates
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clock_gates_tb \
+	  --Mdir $(CHECK_OUT)/clock_gates/obj $(CHECK_RTL) $(CHECK_MODELS) tb/getxo_ete_tb.sv tb/clock_gates_tb.sv \
+	  > $(CHECK_OUT)/clock_gates/build.log 2>&1 || (tail -20 $(CHECK_OUT)/clock_gates/build.log; exit 1)
+	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(CHECK_OUT)/clock_gates/runs.txt
+	@test -s $(CHECK_OUT)/clock_gates/runs.txt || (echo "CLOCK GATES FAIL no bench runs in design.json"; exit 1)
+	@status=0; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g'); \
+	  log=$(CHECK_OUT)/clock_gates/$$name.log; \
+	  timeout $(CHECK_GATES_TIMEOUT) $(CHECK_OUT)/clock_gates/obj/Vclock_gates_tb $$plusargs +verilator+quiet \
+	    < /dev/null > $$log 2>&1 || status=1; \
+	  echo "$$plusargs: $$(tail -1 $$log)"; \
+	  tail -1 $$log | grep -q "^CLOCK GATES PASS$$" || status=1; \
+	done < $(CHECK_OUT)/clock_gates/runs.txt; \
+	exit $$status
 
 check-xprop:
 	tools/hooks/xcheck.sh $(CHECK_OUT)/xprop

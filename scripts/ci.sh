@@ -34,6 +34,7 @@ step floorplan-check make floorplan-check
 step stall-reach make check-stall
 step inlier-latency make check-latency
 step solver-cycles make check-solver
+step clock-gates make check-clock-gates
 step reset-xprop make check-xprop
 
 echo "$passed passed, $failed failed"

@@ -1,0 +1,230 @@
+`timescale 1ns/1ps
+
+module clock_gates_tb;
+
+  localparam int LANES = ete_pkg::NUM_LANES;
+  localparam int ROWS = 5;
+  localparam int COLUMNS = 6;
+  localparam int BEAT = 0;
+  localparam int SUM = 1;
+  localparam int PARAM = 2;
+  localparam int PIPE = 3;
+  localparam int LANE0 = 4;
+  localparam int ENTRY0 = LANE0 + LANES;
+  localparam int GATES = ENTRY0 + ROWS * COLUMNS;
+  localparam int PRINTED_VIOLATIONS = 10;
+
+  // The main bench runs unchanged and keeps its own stimulus and result checks.
+  getxo_ete_tb bench ();
+
+  // GATE PINS
+  logic [GATES-1:0] gated_clock;
+  logic [GATES-1:0] gate_enable;
+  string            gate_name [GATES];
+
+  assign gated_clock[BEAT] = bench.dut.u_ingest.u_beat_gate.gclk;
+  assign gate_enable[BEAT] = bench.dut.u_ingest.u_beat_gate.enable;
+  assign gated_clock[SUM] = bench.dut.u_ingest.u_sum_gate.gclk;
+  assign gate_enable[SUM] = bench.dut.u_ingest.u_sum_gate.enable;
+  assign gated_clock[PARAM] = bench.dut.u_compact.u_param_gate.gclk;
+  assign gate_enable[PARAM] = bench.dut.u_compact.u_param_gate.enable;
+  assign gated_clock[PIPE] = bench.dut.u_compact.u_pipe_gate.gclk;
+  assign gate_enable[PIPE] = bench.dut.u_compact.u_pipe_gate.enable;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    assign gated_clock[LANE0 + lane] = bench.dut.u_pass_ctrl.g_lane[lane].u_lane.u_clock_gate.gclk;
+    assign gate_enable[LANE0 + lane] = bench.dut.u_pass_ctrl.g_lane[lane].u_lane.u_clock_gate.enable;
+  end
+
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    for (genvar col = 0; col < COLUMNS; col++) begin : g_col
+      assign gated_clock[ENTRY0 + row * COLUMNS + col] = bench.dut.u_solver.u_seq.g_row[row].g_col[col].u_gate.gclk;
+      assign gate_enable[ENTRY0 + row * COLUMNS + col] = bench.dut.u_solver.u_seq.g_row[row].g_col[col].u_gate.enable;
+    end
+  end
+
+  initial begin
+    gate_name[BEAT] = "u_ingest.u_beat_gate";
+    gate_name[SUM] = "u_ingest.u_sum_gate";
+    gate_name[PARAM] = "u_compact.u_param_gate";
+    gate_name[PIPE] = "u_compact.u_pipe_gate";
+    for (int lane = 0; lane < LANES; lane++) begin
+      gate_name[LANE0 + lane] = $sformatf("u_pass_ctrl.g_lane[%0d].u_lane.u_clock_gate", lane);
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      for (int col = 0; col < COLUMNS; col++) begin
+        gate_name[ENTRY0 + row * COLUMNS + col] = $sformatf("u_solver.u_seq.g_row[%0d].g_col[%0d].u_gate", row, col);
+      end
+    end
+  end
+
+  // RISING EDGES
+  // A rise is only recorded here. It is judged half a cycle later, because a gated clock and clk
+  // rise in the same time step and their order there is not defined.
+  realtime clk_rise_time = -1.0;
+  int      clk_rises = 0;
+  int      pending_rises [GATES];
+  realtime first_rise_time [GATES];
+  realtime last_rise_time [GATES];
+
+  always @(posedge bench.clk) begin
+    clk_rise_time = $realtime;
+    clk_rises++;
+  end
+
+  for (genvar gate = 0; gate < GATES; gate++) begin : g_watch
+    always @(posedge gated_clock[gate]) begin
+      if (pending_rises[gate] == 0) first_rise_time[gate] = $realtime;
+      last_rise_time[gate] = $realtime;
+      pending_rises[gate]++;
+    end
+  end
+
+  // SAMPLES BEFORE THE EDGE
+  // The bench changes inputs only on falling clk edges, so the values a quarter period after the
+  // falling edge are those that the next rising edge samples.
+  logic             reset_sample = 1'b0;
+  logic             scan_sample = 1'b0;
+  logic             accept_sample = 1'b0;
+  logic             read_sample = 1'b0;
+  logic [GATES-1:0] enable_sample = '0;
+  logic [GATES-1:0] open_expected = '0;
+
+  // Events at the last four edges, cleared by reset like the valids that they stand for
+  logic [3:0] beats_in_flight = '0;
+  logic [3:0] reads_in_flight = '0;
+
+  task automatic take_sample();
+    logic        forced;
+    logic [29:0] entry_written;
+    logic        system_start;
+
+    reset_sample = bench.dut.rst;
+    scan_sample = bench.dut.scan_en;
+    accept_sample = bench.dut.pt_tvalid & bench.dut.pt_tready;
+    read_sample = bench.dut.u_compact.raw_rd_en;
+    enable_sample = gate_enable;
+    forced = reset_sample | scan_sample;
+    entry_written = bench.dut.u_solver.u_seq.ready_set;
+    system_start = bench.dut.u_solver.u_seq.start_lid | bench.dut.u_solver.u_seq.start_hyp;
+
+    open_expected[BEAT] = forced | accept_sample;
+    open_expected[SUM] = forced | bench.dut.frame_start | (|beats_in_flight);
+    open_expected[PARAM] = forced | bench.dut.u_compact.compact_start;
+    open_expected[PIPE] = forced | (|reads_in_flight);
+    for (int lane = 0; lane < LANES; lane++) begin
+      open_expected[LANE0 + lane] = forced | ~bench.dut.u_pass_ctrl.stall_q;
+    end
+    // The specification gives no rule for single matrix entries, so an entry must open exactly when
+    // the scoreboard marks it written. Column 5 also loads its constant one at every system start.
+    for (int entry = 0; entry < ROWS * COLUMNS; entry++) begin
+      open_expected[ENTRY0 + entry] = forced | entry_written[entry] | ((entry % COLUMNS == COLUMNS - 1) & system_start);
+    end
+  endtask
+
+  task automatic advance_model();
+    if (reset_sample) begin
+      beats_in_flight = '0;
+      reads_in_flight = '0;
+    end
+    else begin
+      beats_in_flight = {beats_in_flight[2:0], accept_sample};
+      reads_in_flight = {reads_in_flight[2:0], read_sample};
+    end
+  endtask
+
+  // CHECKS
+  int      min_rises = 1;
+  bit      armed = 1'b0;
+  int      checked_edges = 0;
+  int      violations = 0;
+  string   first_violation = "";
+  int      total_rises [GATES];
+  int      free_rises [GATES];                     // outside reset and scan
+
+  initial void'($value$plusargs("gate_min_rises=%d", min_rises));
+
+  function automatic void violation(input int gate, input string rule, input string detail);
+    string line;
+    line = $sformatf("time %0.3f ns, clk edge %0d, gate %s, rule %s: %s", clk_rise_time, clk_rises, gate_name[gate], rule, detail);
+    if (violations == 0) first_violation = line;
+    if (violations < PRINTED_VIOLATIONS) $display("CLOCK GATES VIOLATION %s", line);
+    violations++;
+  endfunction
+
+  task automatic check_edge();
+    bit      forced;
+    bit      rose;
+    realtime off_time;
+
+    forced = reset_sample | scan_sample;
+    for (int gate = 0; gate < GATES; gate++) begin
+      rose = pending_rises[gate] > 0;
+      off_time = first_rise_time[gate] != clk_rise_time ? first_rise_time[gate] : last_rise_time[gate];
+
+      if (rose && off_time != clk_rise_time) begin
+        violation(gate, "edge", $sformatf("rose at %0.3f ns, not at the rising clk edge", off_time));
+      end
+      else if (pending_rises[gate] > 1) begin
+        violation(gate, "edge", $sformatf("rose %0d times in one clk cycle", pending_rises[gate]));
+      end
+      else if (armed) begin
+        if (rose && !(enable_sample[gate] | forced)) begin
+          violation(gate, "enable", "rose although its enable was clear before the edge");
+        end
+        else if (rose && !open_expected[gate]) begin
+          violation(gate, "hold", "opened in a cycle in which its registers must hold");
+        end
+        else if (!rose && open_expected[gate]) begin
+          violation(gate, "load", "stayed closed in a cycle in which its registers must load");
+        end
+      end
+
+      if (rose) begin
+        total_rises[gate] += pending_rises[gate];
+        if (!forced) free_rises[gate] += pending_rises[gate];
+      end
+      pending_rises[gate] = 0;
+    end
+    checked_edges++;
+  endtask
+
+  always @(negedge bench.clk) begin
+    #(bench.period_ns / 4.0);
+    check_edge();
+    advance_model();
+    take_sample();
+    if (reset_sample) armed = 1'b1;
+  end
+
+  // VERDICT
+  final begin
+    string failure;
+
+    failure = "";
+    if (min_rises < 1) begin
+      failure = $sformatf("gate_min_rises is %0d, it must be at least 1", min_rises);
+    end
+    else if (!armed || checked_edges == 0) begin
+      failure = "no core reset was seen, so no gate was checked";
+    end
+    else if (violations > 0) begin
+      failure = $sformatf("%0d violations, first at %s", violations, first_violation);
+    end
+    else if (bench.errors != 0) begin
+      failure = $sformatf("the main bench reported %0d errors", bench.errors);
+    end
+
+    for (int gate = 0; gate < GATES; gate++) begin
+      $display("CLOCK GATES COUNT %-42s %8d rises, %8d outside reset", gate_name[gate], total_rises[gate], free_rises[gate]);
+      if (failure == "" && free_rises[gate] < min_rises) begin
+        failure = $sformatf("gate %s rose %0d times outside reset, fewer than %0d", gate_name[gate], free_rises[gate], min_rises);
+      end
+    end
+    $display("CLOCK GATES %0d clk edges checked, %0d gates, %0d violations", checked_edges, GATES, violations);
+
+    if (failure == "") $display("CLOCK GATES PASS");
+    else $display("CLOCK GATES FAIL %s", failure);
+  end
+
+endmodule
