@@ -15,6 +15,7 @@ export PNR_EFFORT := normal
 export PNR_AIM := 1
 LAYOUT_SETTINGS = $(OPENROAD_EXE) threads=$(FLOW_THREADS) seed=$(PNR_SEED) effort=$(PNR_EFFORT) aim=$(PNR_AIM)
 REPORT_HOOK := REPORT_HOOK=tools/hooks/failing_paths.tcl
+VIEW_HOOK := VIEW_HOOK=tools/hooks/view_timing.tcl
 
 # SIMULATION AND EQUIVALENCE
 EQCHECK := eqcheck
