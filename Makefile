@@ -185,7 +185,7 @@ views: $(VIEWS_AFTER)
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/model.sdc
 	grep set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/drivers.sdc
 	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS_WORK)/model.sdc \
+	  $(VIEW_HOOK) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS_WORK)/model.sdc \
 	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_ARRIVAL=$(VIEWS_WORK)/arrival_$$corner.txt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS_WORK)/$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/$$corner.log; exit 1; }; \

@@ -19,6 +19,14 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# TIMER SETTINGS
+# The model must be timed as sign-off times the netlist, so the hook in VIEW_HOOK turns off the timer's own
+# settings that sign-off lacks. Without it, the early delay of an enable mux that takes the enable on two
+# inputs is shortened, and the hold arcs of the AXI4-Lite valid inputs come out 6 ps pessimistic.
+if {[info exists ::env(VIEW_HOOK)] && $::env(VIEW_HOOK) ne ""} {
+  source $::env(VIEW_HOOK)
+}
+
 # PARASITICS
 # Extracted wires reach the timer through the SPEF file. One set of extraction rules serves both corners, so
 # the fast session reads the file that the slow one wrote.
