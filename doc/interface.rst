@@ -10,6 +10,10 @@ and two read-only windows onto the compacted buffer and the hypothesis SRAM.
 The arithmetic behind each field is defined in *Getxo-ETE Specification*,
 section Arithmetic.
 
+This document describes release 1.1, which adds the blink interrupt to release
+1.0. The ports, clocks, modes and timing are unchanged. Text that is new in
+1.1 is marked (1.1), and section Releases lists the differences.
+
 
 Ports
 =====
@@ -131,7 +135,7 @@ The parameter ``NUM_LANES`` (default 4, legal 3 to 5) changes no port.
      - out
      - 1
      - ``clk``
-     - frame-done interrupt, from a core register
+     - frame-done and blink interrupt (1.1), from a core register
    * - ``scan_en``
      - in
      - 1
@@ -327,7 +331,8 @@ bits 1:0 are ignored.
   reset, or that is still open when the core enters reset.
 * Reads of unmapped addresses return 0. Writes to read-only, window and
   unmapped addresses are ignored. Both are answered with OKAY.
-* Reserved register bits read 0 and ignore writes.
+* Reserved register bits read 0 and ignore writes. Software must write them as
+  0, because a later release can give them a function.
 * Window reads take a varying number of cycles because they wait for a free
   memory cycle.
 
@@ -347,8 +352,9 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4554_4501
-     - identification
+     - 0x4554_4502
+     - [31:8] 0x455445 ("ETE"), [7:0] revision of this register map, 2 in
+       release 1.1 (1.1) and 1 in release 1.0
    * - 0x0004
      - CONFIG
      - RW
@@ -368,12 +374,13 @@ Register map
      - IRQ_ENABLE
      - RW
      - 0x0000_0000
-     - [0] frame done
+     - [0] frame done, [1] blink (1.1)
    * - 0x0014
      - IRQ_STATUS
      - RO, W1C
      - 0x0000_0000
-     - [0] frame done pending, cleared by writing 1
+     - [0] frame done pending, [1] blink pending (1.1), each cleared by
+       writing 1
    * - 0x0018
      - STATUS
      - RO
@@ -525,24 +532,34 @@ its first survivor. Points from N on are undefined.
 Interrupt
 =========
 
-The frame-done flag, pending, is a core register. It is set when a result
-enters the holding register, at the ``clk`` edge after which beat 0 of that
-result is first on ``res_tdata`` with ``res_tvalid`` high, or at the next
-``clk`` edge. ``irq`` is a core register holding pending AND IRQ_ENABLE[0]. It
-changes at the same edge as pending, and one ``clk`` cycle after
-IRQ_ENABLE[0].
+Two core registers hold the interrupt causes. Frame-done pending (pending) is
+set by every result. Blink pending (1.1) is set by a result whose blink flag is
+1, at the same edge as pending. Both are set at the ``clk`` edge after the one
+at which the result enters the holding register, that is, one ``clk`` cycle
+after beat 0 of that result is first on ``res_tdata`` with ``res_tvalid``
+high. This is the edge that also updates STATUS. They read in IRQ_STATUS bits 0
+and 1.
 
-A write of 1 to IRQ_STATUS[0] (with ``s_axil_wstrb[0]`` set) clears pending at
-one ``clk`` edge, the clear edge. It lies after the edge at which the write's
-address and data have both been taken, and no later than the first ``clk``
-edge after ``s_axil_bvalid`` rises. The clear acts once, although the request
-behind it is held for a whole ``axil_clk`` cycle. When a result sets pending
-at the clear edge, the set wins and pending stays 1. A result that sets it at
-any later edge is kept, and one that set it before the clear edge is cleared.
+``irq`` is a single core register holding pending AND IRQ_ENABLE[0], OR blink
+pending AND IRQ_ENABLE[1] (1.1). It changes at the same edge as the pending
+flags, and one ``clk`` cycle after a change of IRQ_ENABLE. A blink frame with
+IRQ_ENABLE[1] at 0 still sets blink pending, so ``irq`` rises one ``clk`` cycle
+after IRQ_ENABLE[1] is set while blink pending is 1.
 
-A core reset clears pending. A register-side reset returns IRQ_ENABLE to 0, so
-``irq`` falls, but keeps pending, which can be read in IRQ_STATUS once the
-register side is out of reset.
+A write to IRQ_STATUS with ``s_axil_wstrb[0]`` set clears each flag whose data
+bit is 1 (bit 0 pending, bit 1 blink pending) at one ``clk`` edge, the clear
+edge, which is the first ``clk`` edge after ``s_axil_bvalid`` rises for that
+write. A write of 0x3 clears both flags at the same edge. A write with
+``s_axil_wstrb[0]`` low clears nothing. The clear acts once,
+although the request behind it is held for a whole ``axil_clk`` cycle. When a
+result sets a flag at its clear edge, the set wins and the flag stays 1. A
+result that sets it at any later edge is kept, and one that set it before the
+clear edge is cleared. The two flags are cleared independently, so clearing
+one never changes the other.
+
+A core reset clears both flags. A register-side reset returns both bits of
+IRQ_ENABLE to 0, so ``irq`` falls, but keeps both flags, which can be read in
+IRQ_STATUS once the register side is out of reset.
 
 
 Resets
@@ -595,7 +612,8 @@ Core reset alone
 
 * The frame being received, the frame in process and all results not yet sent
   are discarded. The frame number and the frame parity restart at 0.
-* pending is cleared and ``irq`` falls. STATUS reads 0 apart from bit 9.
+* pending and blink pending (1.1) are cleared and ``irq`` falls. STATUS
+  reads 0 apart from bit 9.
 * The register side keeps working and the registers keep their values. A frame
   that starts after the reset captures them.
 * A window read accepted while the core is in reset, or open when it enters
@@ -607,7 +625,7 @@ Register-side reset alone
 -------------------------
 
 * CONFIG, THRESHOLD, SEED and IRQ_ENABLE return to their reset values, and
-  ``irq`` falls. pending is kept.
+  ``irq`` falls. pending and blink pending (1.1) are kept.
 * Open AXI4-Lite transactions end without a response. The core drops a window
   request that it was serving.
 * The core keeps running. A frame in process keeps the configuration it
@@ -718,9 +736,14 @@ Conflicts
        ``clk`` edge after that edge applies only to later frames. Between the
        two, the frame takes either value.
    * - Interrupt set and clear at one edge
-     - Set wins, as described under Interrupt.
+     - Set wins, for each flag on its own, as described under Interrupt.
    * - STATUS read as a result enters the holding register
      - Old or new value (order free).
+   * - IRQ_STATUS read as a result sets the flags (1.1)
+     - A read taken at ``axil_clk`` edge R returns the flags as set up to the
+       ``clk`` edge after R, and not those set at the next ``axil_clk`` edge.
+       Both flags of one result are set at one edge, so a read never shows
+       blink pending from a result without its pending.
    * - A read and a write on AXI4-Lite offered in the same cycle
      - Both are taken when the slave is idle, and the read returns the value
        from before the write, as described under Register access. Offered in
@@ -749,3 +772,28 @@ Conflicts
        processed, and its result waits in the selector. The ``pt_tlast`` beat
        of frame f + 2 is then held, so the point stream stops. No result is
        lost or reordered.
+
+
+Releases
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Release
+     - Changes seen at the ports and registers
+   * - 1.0
+     - First release. ID reads 0x4554_4501.
+   * - 1.1
+     - Blink interrupt: IRQ_ENABLE[1], IRQ_STATUS[1] and the blink term of
+       ``irq``. ID reads 0x4554_4502. No port, clock, mode, reset rule or
+       timing budget changes.
+
+Software written for 1.0 runs on 1.1 if it wrote 0 to the reserved bits, as
+it should. Bit 1 of IRQ_ENABLE and IRQ_STATUS was reserved in 1.0 and now acts,
+so 1.0 software that wrote 1 there enables the blink interrupt, and then it
+must clear IRQ_STATUS by writing back the value it read, or ``irq`` stays high
+after the first blink frame. ID[31:8] identifies the block in every release,
+and ID[7:0] gives the revision of the register map, so software should compare
+the two parts separately.

@@ -1143,6 +1143,84 @@ a review or a failing test, named in its commit message. One change followed, fo
 the full4 layout: the solver sequencer lost its dead threshold saturation and M_F sign arm
 (commit ``5cebc6b``). Its layout, on the same outline, passed sign-off in run full5.
 
+Release 1.1: blink interrupt
+----------------------------
+
+Release 1.1 adds the blink interrupt of *Getxo-ETE Interface*, section
+Interrupt. It changes no port, clock, mode, outline or budget, and it is made as
+an ECO on the routed database of release 1.0, so the 1.0 RTL and scripts stay as
+they are and ``make`` still rebuilds the 1.0 layout bit for bit. The RTL change
+is a patch to ``ete_csr`` that the build applies to a copy of the sources.
+
+New registers, all in ``ete_csr``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 16 28 20
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+     - Scan chain
+   * - ``blink_irq_enable``
+     - ``axil_clk``
+     - register side, 0
+     - IRQ_ENABLE[1]
+     - 0, after ``irq_enable``
+   * - ``blink_irq_clear``
+     - ``axil_clk``
+     - register side, 0
+     - one-cycle W1C request for IRQ_STATUS[1]
+     - 0, after ``irq_clear``
+   * - ``blink_clear_seen``
+     - ``clk``
+     - core, 0
+     - previous request, so that a request clears once
+     - 3, after ``clear_seen``
+   * - ``blink_pending``
+     - ``clk``
+     - core, 0
+     - IRQ_STATUS[1]
+     - 3, after ``irq_pending``
+
+The new bit mirrors bit 0 register for register, so it inherits its crossings:
+the request and the enable cross from ``axil_clk`` into ``clk`` and blink
+pending crosses back into the read data, all between the two related clocks and
+fully timed. ``blink_pending`` is set by ``result_event`` AND ``result_blink``,
+the same signals that set pending and STATUS bit 10 at that edge.
+
+Three existing registers change their next state: ``irq`` (the blink term),
+``s_axil_rdata[1]`` (the two new fields and bit 1 of the ID) and
+``s_axil_rdata[0]`` (bit 0 of the ID). No other register, macro pin or output
+changes. Synthesis of the patched sources gives 50,306 standard cells against
+50,253 for 1.0 (both without the nine SRAMs), but most of the difference is
+restructuring elsewhere, which the ECO does not take.
+It copies only the fan-in cones of the seven registers above from the new
+netlist, and takes every net of those cones that the layout already has with the
+same function from the layout. A net is taken only when an exhaustive
+simulation over the inputs of both cones shows the same function, because
+random patterns miss a difference in a wide address decode. That leaves 34
+gates and the 4 scan flops to add, 42 existing nets to reuse, and 12 cells of
+the old cones of ``irq``, ``s_axil_rdata[0]`` and ``s_axil_rdata[1]`` (11 gates
+and one hold buffer) to remove. Sign-off's frozen figures are bounded by these
+counts: 38 cells added, 12 removed, none resized or moved. The edit changes the
+pins of 117 nets, and the detailed router may move some neighbouring wires as
+well, so nets rerouted are bounded at 150.
+
+The new cells go into free sites next to the cells they connect to. In the first
+trial most of them landed in the register block (x 35 to 46 um, y 37 to 60 um,
+around its centre at 43, 52 um), and five near the west edge, where the write
+decode sits beside the AXI4-Lite pins. Fill is taken out only around
+those sites, every 1.0 cell is locked while the legalizer places the new ones,
+and fill is put back afterwards. Timing repair may size and buffer only the new
+cells and the nets whose pins changed. Only those nets are routed again: the
+cone nets, the nets that gain or lose a pin, the three clock leaves and three
+scan enable nets that gain a flop, and the scan hops into and out of the new
+flops.
+The clock tree keeps its buffers and places. Each of chains 0 and 3 grows by
+two flops, to 999.
+
 Power grid and clock tree
 =========================
 
