@@ -3,7 +3,8 @@ set -eu
 out=$1
 mkdir -p "$out"
 
-python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > "$out/xcheck.f"
+python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}" \
+  > "$out/xcheck.f"
 ls tests/models/*.sv >> "$out/xcheck.f"
 echo tests/xcheck_tb.sv >> "$out/xcheck.f"
 
