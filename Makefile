@@ -48,12 +48,15 @@ $(eval $(call stamp,gds,$(RESULTS)/5_route.odb flow/config.mk flow/final_rc.tcl,
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+define synthesize_netlist
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
-	  SYNTH_OUT=$(BUILD)/synth SYNTH_NETLIST=$@ SYNTH_THREADS=$(SYNTH_THREADS) \
-	  $(synthesize) > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
-	@tail -4 $(BUILD)/synth/synth.log
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(1)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_OUT=$(@D) SYNTH_NETLIST=$@ SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(synthesize) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@tail -4 $(@D)/synth.log
+endef
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha256
+	$(call synthesize_netlist,$(RTL_FILES))
 
 # FLOORPLAN
 floorplan: $(BUILD)/floorplan/$(DESIGN).def
@@ -168,12 +171,101 @@ floorplan-images: gds
 	  --units-image $(FLOORPLAN_IMAGES)/floorplan_units.png --usage-image $(FLOORPLAN_IMAGES)/north_edge_usage.png \
 	  --usage-table $(BUILD)/reports/north_edge_usage.rst
 
+# RELEASE 1.1 ECO
+# The blink interrupt is an ECO on the routed 1.0 database. The RTL and bench changes are a patch that
+# is applied to a copy of the sources, synthesis of that copy gives the netlist that the changed
+# registers' cones come from, and flow/eco.tcl edits, places and routes them in the 1.0 database.
+ECO_BUILD := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/blink_interrupt.patch
+ECO_CHANGES := flow/eco_changes.txt
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
+ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
+ECO_THREADS ?= $(FLOW_THREADS)
+ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
+SOURCE_FILES := $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+$(eval $(call stamp,eco_src,$(SOURCE_FILES) design.json $(ECO_PATCH),,))
+$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(FUNC_SDC) flow/eco.tcl \
+  $(ECO_CHANGES) scripts/eco_cones.py scripts/gate_netlist.py flow/export.tcl $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+  $(BUILD)/final/$(DESIGN).v $(BUILD)/cts/scan_chains.txt,$(BUILD)/final/$(DESIGN).gds $(ECO_SYNTH_NETLIST), \
+  $(LAYOUT_SETTINGS)))
+
+.PHONY: eco-src eco-synth eco eco-cones
+eco-src: $(ECO_SRC)/design.json
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	python3 -c 'import json, os, sys; path = sys.argv[1]; root = os.path.dirname(path); design = json.load(open(path)); \
+	  local = lambda files: [os.path.join(root, name) if os.path.exists(os.path.join(root, name)) else name for name in files]; \
+	  design["files"] = local(design["files"]); design["bench"]["files"] = local(design["bench"]["files"]); \
+	  json.dump(design, open(path, "w"), indent=2)' $@
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json
+	$(call synthesize_netlist,$(eco_rtl))
+
+eco-cones: $(ECO_BUILD)/eco/patch.tcl
+$(ECO_BUILD)/eco/patch.tcl: $(STAMPS)/eco_layout.sha256
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(BUILD)/final/$(DESIGN).v \
+	  --changes $(ECO_CHANGES) --chains $(BUILD)/cts/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --tcl $@ --chains-out $(ECO_BUILD)/eco/scan_chains.txt \
+	  --report $(ECO_BUILD)/eco/cones.txt
+
+# The edited database takes the place of the routed one in a flow variant of its own, and the stock
+# final stages then fill, report and stream it as they do the 1.0 layout.
+eco: $(ECO_BUILD)/final/$(DESIGN).gds
+$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/eco/patch.tcl
+	@mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/eco/reports $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/*
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) ECO_START=$(RESULTS)/6_final.odb FUNC_SDC=$(FUNC_SDC) \
+	  ECO_PATCH=$< MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_FILL_MARGIN_X_UM=2 \
+	  ECO_FILL_MARGIN_Y_UM=0.6 ECO_HOLD_MARGIN=10 ECO_PLACED=$(ECO_BUILD)/eco/eco_placed.odb \
+	  ECO_ROUTED=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(ECO_BUILD)/eco/reports \
+	  $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_BUILD)/eco/eco.log 2>&1 || \
+	  (tail -20 $(ECO_BUILD)/eco/eco.log; exit 1)
+	grep -E "ECO-000|violations = " $(ECO_BUILD)/eco/eco.log | tail -4
+	$(ECO_ORFS) do-finish do-gds
+	$(call export_stage,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/final/$(DESIGN).def,EXPORT_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v)
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+ECO_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)_eco/report.json
+ECO_VIEWS = VIEWS_AFTER=eco VIEW_BUILD=$(ECO_BUILD) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
+  VIEW_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
+ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_SCAN_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt
+.PHONY: views-eco views-record-eco views-check-eco checks-eco drc-windows
+views-eco: eco
+	$(MAKE) --no-print-directory views $(ECO_VIEWS)
+views-record-eco:
+	$(MAKE) --no-print-directory views-record $(ECO_VIEWS)
+views-check-eco:
+	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
+checks-eco: eco
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# DRC draws of the ECO layout (DRC_DRAWS, each a sign-off run's output folder) against the changed cells
+# and wires.
+DRC_DRAWS ?= build/signoff/$(DESIGN)_eco
+drc-windows: eco
+	@mkdir -p $(ECO_BUILD)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py --start $(BUILD)/final/$(DESIGN).def --final $(ECO_BUILD)/final/$(DESIGN).def \
+	  --draws $(addsuffix /drc,$(DRC_DRAWS)) --report $(ECO_BUILD)/reports/drc_windows.txt
+
 # HAND-OFF VIEWS
 # The timing models are written from constraints without the port drivers, which would otherwise be
 # counted into every arc. Set VIEWS_AFTER empty to write the views of a finished layout without the flow.
-VIEWS := $(BUILD)/views
-VIEWS_WORK := $(BUILD)/views_work
-VIEWS_CHECK := $(BUILD)/views_check
+# VIEW_BUILD, VIEW_ODB and VIEW_CHAINS name the layout; make views-eco points them at the ECO's.
+VIEW_BUILD ?= $(BUILD)
+VIEW_ODB ?= $(RESULTS)/6_final.odb
+VIEW_CHAINS ?= $(BUILD)/cts/scan_chains.txt
+VIEWS ?= $(VIEW_BUILD)/views
+VIEWS_WORK ?= $(VIEW_BUILD)/views_work
+VIEWS_CHECK ?= $(VIEW_BUILD)/views_check
 VIEWS_AFTER ?= gds
 VIEWS_CHECK_JOBS ?= 4
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
@@ -181,11 +273,11 @@ SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 views: $(VIEWS_AFTER)
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
-	cp $(BUILD)/final/$(DESIGN).gds $(VIEWS)/
+	cp $(VIEW_BUILD)/final/$(DESIGN).gds $(VIEWS)/
 	grep -v set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/model.sdc
 	grep set_driving_cell $(FUNC_SDC) > $(VIEWS_WORK)/drivers.sdc
 	for corner in SS FF; do \
-	  $(VIEW_HOOK) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(RESULTS)/6_final.odb VIEW_SDC=$(VIEWS_WORK)/model.sdc \
+	  $(VIEW_HOOK) VIEW_CORNER=$$corner VIEW_DIR=$(VIEWS) VIEW_DATABASE=$(VIEW_ODB) VIEW_SDC=$(VIEWS_WORK)/model.sdc \
 	    VIEW_DRIVERS=$(VIEWS_WORK)/drivers.sdc VIEW_ARRIVAL=$(VIEWS_WORK)/arrival_$$corner.txt \
 	    PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD_EXE) -threads $(FLOW_THREADS) -exit flow/views.tcl \
 	    > $(VIEWS_WORK)/$$corner.log 2>&1 || { tail -5 $(VIEWS_WORK)/$$corner.log; exit 1; }; \
@@ -195,19 +287,19 @@ views: $(VIEWS_AFTER)
 	    $(VIEWS)/$$(basename $$sdc .sdc)_$${corner,,}.sdc || exit 1; \
 	done; done
 	python3 scripts/views_chains.py $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_scan_chains.txt \
-	  --recorded $(BUILD)/cts/scan_chains.txt
+	  --recorded $(VIEW_CHAINS)
 	$(MAKE) --no-print-directory views-record
 	@ls $(VIEWS)
 
 # The record is written again after each sign-off run, and it says so when the report judged another layout.
 views-record:
-	python3 scripts/views_record.py --build $(BUILD) --views $(VIEWS) --report $(SIGNOFF_REPORT)
+	python3 scripts/views_record.py --build $(VIEW_BUILD) --views $(VIEWS) --report $(SIGNOFF_REPORT)
 
 views-check:
 	@mkdir -p $(VIEWS_CHECK)
 	status=0; \
-	python3 scripts/views_record.py --build $(BUILD) --views $(VIEWS) || status=1; \
-	python3 scripts/check_views_lef.py $(VIEWS)/$(DESIGN).lef $(BUILD)/final/$(DESIGN).def flow/north_pin_order.txt \
+	python3 scripts/views_record.py --build $(VIEW_BUILD) --views $(VIEWS) || status=1; \
+	python3 scripts/check_views_lef.py $(VIEWS)/$(DESIGN).lef $(VIEW_BUILD)/final/$(DESIGN).def flow/north_pin_order.txt \
 	  || status=1; \
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_views_timing.py --views $(VIEWS) --out $(VIEWS_CHECK)/timing \
 	  --jobs $(VIEWS_CHECK_JOBS) || status=1; \
@@ -223,8 +315,16 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds the layout and the views, runs the sign-off command and then the own checks, and fails if either
-# fails.
-signoff: gds views
-	status=0; signoff run signoff/$(DESIGN).toml || status=1; $(MAKE) views-record || status=1; \
-	  $(MAKE) checks || status=1; $(MAKE) views-check || status=1; exit $$status
+# Rebuilds the 1.0 layout and its views, applies the ECO and builds its views, runs the sign-off command on
+# both configurations side by side, then the own checks and view checks of both, and fails if any fails.
+SIGNOFF_JOBS ?= 6
+signoff: gds views eco views-eco
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 & first=$$!; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_eco.log 2>&1 & second=$$!; \
+	wait $$first || status=1; wait $$second || status=1; \
+	tail -n 1 build/signoff-$(DESIGN).log build/signoff-$(DESIGN)_eco.log; \
+	$(MAKE) views-record || status=1; $(MAKE) views-record-eco || status=1; \
+	$(MAKE) checks || status=1; $(MAKE) views-check || status=1; \
+	$(MAKE) checks-eco || status=1; $(MAKE) views-check-eco || status=1; \
+	exit $$status

@@ -6,7 +6,9 @@ CHECK_FINAL_DEF ?= $(CHECK_BUILD)/final/getxo_ete.def
 CHECK_SCAN_CHAINS ?= $(CHECK_BUILD)/cts/scan_chains.txt
 CHECK_PIN_ORDER ?= flow/north_pin_order.txt
 CHECK_STALL_NETLIST ?= $(CHECK_SYNTH_NETLIST)
-CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_DESIGN ?= design.json
+CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
+CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
 
 .PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop
@@ -63,11 +65,11 @@ CHECK_GATES_TIMEOUT ?= 60
 check-clock-gates:
 	@mkdir -p $(CHECK_OUT)/clock_gates
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clock_gates_tb \
-	  --Mdir $(CHECK_OUT)/clock_gates/obj $(CHECK_RTL) $(CHECK_MODELS) tb/getxo_ete_tb.sv tb/clock_gates_tb.sv \
+	  --Mdir $(CHECK_OUT)/clock_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/clock_gates_tb.sv \
 	  > $(CHECK_OUT)/clock_gates/build.log 2>&1 || (tail -20 $(CHECK_OUT)/clock_gates/build.log; exit 1)
-	python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(CHECK_OUT)/clock_gates/runs.txt
-	@test -s $(CHECK_OUT)/clock_gates/runs.txt || (echo "CLOCK GATES FAIL no bench runs in design.json"; exit 1)
+	@test -s $(CHECK_OUT)/clock_gates/runs.txt || (echo "CLOCK GATES FAIL no bench runs in $(CHECK_DESIGN)"; exit 1)
 	@status=0; \
 	while read -r plusargs; do \
 	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g'); \
@@ -80,4 +82,4 @@ check-clock-gates:
 	exit $$status
 
 check-xprop:
-	tools/hooks/xcheck.sh $(CHECK_OUT)/xprop
+	DESIGN_JSON=$(CHECK_DESIGN) tools/hooks/xcheck.sh $(CHECK_OUT)/xprop

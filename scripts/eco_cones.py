@@ -1,0 +1,569 @@
+import argparse
+import glob
+import gzip
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+
+from gate_netlist import SEQUENTIAL, Graph, Netlist, NetlistError, fail, pin_directions
+
+CLOCK_PINS = {"CLK", "clk"}
+WIDTH = 1 << 16
+MASK = (1 << WIDTH) - 1
+
+
+# LIBERTY FUNCTIONS
+class Expression:
+    def __init__(self, text):
+        self.tokens = re.findall(r"[A-Za-z_]\w*|[01]|[!()*+^&|']", text)
+        self.position = 0
+
+    def peek(self):
+        return self.tokens[self.position] if self.position < len(self.tokens) else None
+
+    def take(self):
+        token = self.peek()
+        self.position += 1
+        return token
+
+    def parse(self):
+        tree = self.alternatives()
+        if self.peek() is not None:
+            fail(f"unparsed Liberty function text at {self.peek()!r}")
+        return tree
+
+    def alternatives(self):
+        terms = [self.exclusive()]
+        while self.peek() in ("+", "|"):
+            self.take()
+            terms.append(self.exclusive())
+        return ("or", terms) if len(terms) > 1 else terms[0]
+
+    def exclusive(self):
+        terms = [self.product()]
+        while self.peek() == "^":
+            self.take()
+            terms.append(self.product())
+        return ("xor", terms) if len(terms) > 1 else terms[0]
+
+    def product(self):
+        terms = [self.factor()]
+        while self.peek() in ("*", "&") or (self.peek() not in (None, "+", "|", "^", ")")):
+            if self.peek() in ("*", "&"):
+                self.take()
+            terms.append(self.factor())
+        return ("and", terms) if len(terms) > 1 else terms[0]
+
+    def factor(self):
+        token = self.take()
+        if token == "!":
+            node = ("not", [self.factor()])
+        elif token == "(":
+            node = self.alternatives()
+            if self.take() != ")":
+                fail("unbalanced parenthesis in a Liberty function")
+        elif token in ("0", "1"):
+            node = ("const", int(token))
+        elif token is None:
+            fail("a Liberty function ends early")
+        else:
+            node = ("pin", token)
+        while self.peek() == "'":
+            self.take()
+            node = ("not", [node])
+        return node
+
+
+def evaluate(node, values, mask=MASK):
+    kind, body = node
+    if kind == "pin":
+        return values[body]
+    if kind == "const":
+        return mask if body else 0
+    parts = [evaluate(child, values, mask) for child in body]
+    if kind == "not":
+        return parts[0] ^ mask
+    result = parts[0]
+    for part in parts[1:]:
+        if kind == "and":
+            result &= part
+        elif kind == "or":
+            result |= part
+        else:
+            result ^= part
+    return result
+
+
+def cell_functions(lib_dir):
+    functions = defaultdict(dict)
+    files = sorted(glob.glob(os.path.join(lib_dir, "asap7sc7p5t_*_SS_nldm_2*.lib*")))
+    if not files:
+        fail(f"no slow-corner cell libraries in {lib_dir}")
+    for path in files:
+        opener = gzip.open if path.endswith(".gz") else open
+        cell = pin = None
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    functions[cell][pin] = Expression(match.group(1)).parse()
+    return functions
+
+
+# SIMULATION
+# Every register state, macro output and input port gets random words, shared by name between the
+# two netlists, and each endpoint's next value is compared. A change that needs more than about
+# one input pattern in 65,536 can pass unseen, so the equivalence check stays the judge.
+class Simulator:
+    def __init__(self, graph, netlist, functions, words, mask=MASK):
+        self.graph = graph
+        self.netlist = netlist
+        self.functions = functions
+        self.words = words
+        self.mask = mask
+        self.values = {}
+
+    def leaf(self, key):
+        if key not in self.words:
+            self.words[key] = self.words["__draw__"]()
+        return self.words[key]
+
+    def net(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            if current.startswith("'"):
+                self.values[current] = self.mask if current == "'1" else 0
+                stack.pop()
+                continue
+            source = self.graph.driver.get(current)
+            if source is None:
+                base = current.split("[")[0]
+                if base not in self.netlist.ports:
+                    fail(f"net {current} has no driver")
+                self.values[current] = self.leaf(("port", current))
+                stack.pop()
+                continue
+            name, pin = source
+            master = self.graph.master[name]
+            if SEQUENTIAL.match(master):
+                state = self.leaf(("state", name, "" if pin in ("Q", "QN") else pin))
+                self.values[current] = state ^ self.mask if pin == "QN" else state
+                stack.pop()
+                continue
+            function = self.functions.get(master, {}).get(pin)
+            if function is None:
+                fail(f"no Liberty function for {master}/{pin}")
+            inputs = {p: n for p, n in self.graph.pins[name].items() if self.graph.driver.get(n) != (name, p)}
+            missing = [n for n in inputs.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.values[current] = evaluate(function, {p: self.values[n] for p, n in inputs.items()}, self.mask)
+            stack.pop()
+        return self.values[net]
+
+
+def endpoints(graph, netlist):
+    points = {}
+    for name, master in graph.master.items():
+        if not SEQUENTIAL.match(master):
+            continue
+        for pin, net in graph.pins[name].items():
+            if pin in CLOCK_PINS or graph.driver.get(net) == (name, pin):
+                continue
+            points[(name, pin)] = net
+    for port, direction in netlist.ports.items():
+        if direction != "output":
+            continue
+        bits = [port] if port not in netlist.widths else \
+            [f"{port}[{index}]" for index in range(min(netlist.widths[port]), max(netlist.widths[port]) + 1)]
+        for bit in bits:
+            points[("port", bit)] = graph.find(bit)
+    return points
+
+
+def changed_endpoints(old, new, functions, rounds):
+    changed = set()
+    for round_index in range(rounds):
+        random.seed(round_index)
+        sparse = round_index % 2 == 1
+
+        # Odd rounds bias each leaf towards 0 or 1, so that wide decodes are reached.
+        def draw():
+            if not sparse:
+                return random.getrandbits(WIDTH)
+            word = random.getrandbits(WIDTH) & random.getrandbits(WIDTH) & random.getrandbits(WIDTH)
+            return word if random.random() < 0.5 else word ^ MASK
+        words = {"__draw__": draw}
+        results = []
+        for netlist, graph in (old, new):
+            simulator = Simulator(graph, netlist, functions, words)
+            results.append({point: simulator.net(net) for point, net in endpoints(graph, netlist).items()})
+        for point in results[0].keys() & results[1].keys():
+            if results[0][point] != results[1][point]:
+                changed.add(point)
+
+    # Whatever a new register reaches has changed, whatever the patterns show.
+    old_registers = {name for name, master in old[1].master.items() if SEQUENTIAL.match(master)}
+    new_graph = new[1]
+    starts = [net for name, master in new_graph.master.items()
+              if SEQUENTIAL.match(master) and name not in old_registers
+              for pin, net in new_graph.pins[name].items() if new_graph.driver.get(net) == (name, pin)]
+    reached = new_graph.forward_cone(starts)
+    for point, net in endpoints(new_graph, new[0]).items():
+        if net in reached and point[0] in old_registers | {"port"}:
+            changed.add(point)
+    return changed
+
+
+def leaf_key(graph, net):
+    source = graph.driver.get(net)
+    if net.startswith("'"):
+        return None
+    if source is None:
+        return ("port", net)
+    name, pin = source
+    return ("state", name, "" if pin in ("Q", "QN") else pin)
+
+
+# A candidate from the random patterns is taken only when an exhaustive run over the union of both
+# supports proves it, so a decode that differs in one pattern of millions is never reused.
+EXACT_LIMIT = 20
+
+
+def exactly_equal(first, first_net, second, second_net, functions):
+    supports = []
+    for (netlist, graph), net in ((first, first_net), (second, second_net)):
+        _, _, leaves = cone(graph, net)
+        supports.append({leaf_key(graph, leaf) for leaf in leaves} - {None})
+    keys = sorted(supports[0] | supports[1])
+    if len(keys) > EXACT_LIMIT:
+        return False
+    width = 1 << len(keys)
+    mask = (1 << width) - 1
+    words = {}
+    for index, key in enumerate(keys):
+        period = 1 << index
+        block = ((1 << period) - 1) << period
+        pattern = 0
+        for start in range(0, width, 2 * period):
+            pattern |= block << start
+        words[key] = pattern & mask
+    words["__draw__"] = lambda: 0
+    values = []
+    for (netlist, graph), net in ((first, first_net), (second, second_net)):
+        values.append(Simulator(graph, netlist, functions, dict(words), mask).net(net))
+    return values[0] == values[1]
+
+
+# CONES
+def cone(graph, net, existing=None):
+    gates = []
+    nets = set()
+    leaves = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in nets or current in leaves:
+            continue
+        source = graph.driver.get(current)
+        if current.startswith("'") or source is None or SEQUENTIAL.match(graph.master[source[0]]) or \
+                (existing is not None and current != net and existing(current) is not None):
+            leaves.add(current)
+            continue
+        nets.add(current)
+        name = source[0]
+        gates.append(name)
+        for pin, input_net in graph.pins[name].items():
+            if graph.driver.get(input_net) != (name, pin):
+                stack.append(input_net)
+    return gates, nets, leaves
+
+
+def dead_gates(graph, targets, reused):
+    retargeted = {(name, "D") for name in targets}
+    candidates = set()
+    for name in targets:
+        gates, _, _ = cone(graph, graph.pins[name]["D"])
+        candidates.update(gates)
+    dead = set()
+    changed = True
+    while changed:
+        changed = False
+        for gate in sorted(candidates - dead):
+            outputs = [net for pin, net in graph.pins[gate].items() if graph.driver.get(net) == (gate, pin)]
+            loads = [load for net in outputs for load in graph.loads.get(net, ())]
+            if any(net in graph.netlist_outputs or net in reused for net in outputs):
+                continue
+            if all(load in retargeted or load[0] in dead for load in loads):
+                dead.add(gate)
+                changed = True
+    return dead
+
+
+def layout_name(name):
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def scan_master(master):
+    match = re.match(r"^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$", master)
+    if not match:
+        fail(f"no scan flop for {master}")
+    return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+
+
+# CHANGE LIST
+def read_changes(path):
+    cones = []
+    flops = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            if words[0] == "cone" and len(words) == 2:
+                cones.append(words[1])
+            elif words[0] == "flop" and len(words) == 4 and words[2] == "after":
+                flops.append((words[1], words[3]))
+            else:
+                fail(f"{path}:{number}: unparsed line")
+    return cones, flops
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
+    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
+    parser.add_argument("--layout", required=True, help="netlist of the routed database")
+    parser.add_argument("--changes", required=True)
+    parser.add_argument("--chains", required=True, help="chain file of the routed database")
+    parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--macro-lef", nargs="*", default=[])
+    parser.add_argument("--rounds", type=int, default=4)
+    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--chains-out", required=True)
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+    sys.setrecursionlimit(100000)
+
+    directions = pin_directions(args.lef_dir)
+    for path in args.macro_lef:
+        directions.update(pin_directions(os.path.dirname(path)))
+    functions = cell_functions(args.lib_dir)
+    cones, flops = read_changes(args.changes)
+
+    # NETLISTS
+    graphs = {}
+    for key, path in (("old", args.old), ("new", args.new), ("layout", args.layout)):
+        with open(path) as handle:
+            netlist = Netlist(handle.read())
+        graph = Graph(netlist, directions)
+        graph.netlist_outputs = {graph.find(port) for port, kind in netlist.ports.items() if kind == "output"}
+        graphs[key] = (netlist, graph)
+    old_netlist, old_graph = graphs["old"]
+    new_netlist, new_graph = graphs["new"]
+    layout_netlist, layout_graph = graphs["layout"]
+
+    def registers(graph):
+        return {name for name, master in graph.master.items() if SEQUENTIAL.match(master)}
+
+    added = sorted(registers(new_graph) - registers(old_graph))
+    removed = sorted(registers(old_graph) - registers(new_graph))
+    if removed:
+        fail(f"the changed RTL loses registers: {' '.join(removed)}")
+    if sorted(name for name, _ in flops) != added:
+        fail(f"new registers {added} differ from the flops of {args.changes}")
+    for name in cones:
+        if name not in registers(new_graph) or name not in layout_graph.master:
+            fail(f"cone register {name} is missing from a netlist")
+
+    # CHANGED ENDPOINTS
+    changed = changed_endpoints(graphs["old"], graphs["new"], functions, args.rounds)
+    changed_registers = sorted({name for name, pin in changed if name != "port"})
+    changed_ports = sorted(pin for name, pin in changed if name == "port")
+    unexpected = [name for name in changed_registers if name not in cones]
+    unseen = [name for name in cones if name not in changed_registers]
+
+    # LOGIC THAT THE LAYOUT ALREADY HAS
+    # A net of the new netlist whose patterns equal those of a net in the layout is taken from there,
+    # so that only the logic that really changes is copied. The equivalence check judges the result.
+    random.seed(1000)
+    words = {"__draw__": lambda: random.getrandbits(WIDTH)}
+    new_simulator = Simulator(new_graph, new_netlist, functions, words)
+    layout_simulator = Simulator(layout_graph, layout_netlist, functions, words)
+    for point, net in endpoints(layout_graph, layout_netlist).items():
+        layout_simulator.net(net)
+    signatures = {}
+    for net, value in layout_simulator.values.items():
+        source = layout_graph.driver.get(net)
+        if source is None or net.startswith("'") or value in (0, MASK):
+            continue
+        if SEQUENTIAL.match(layout_graph.master[source[0]]) and source[1] not in ("Q", "QN"):
+            continue
+        signatures.setdefault(value, []).append(net)
+    targets = cones + added
+    for name in targets:
+        new_simulator.net(new_graph.pins[name]["D"])
+    matches = {}
+    rejected = []
+
+    def existing(net):
+        if net not in matches:
+            matches[net] = None
+            for candidate in signatures.get(new_simulator.values.get(net), ()):
+                if exactly_equal(graphs["new"], net, graphs["layout"], candidate, functions):
+                    matches[net] = candidate
+                    break
+            else:
+                if net in new_simulator.values and new_simulator.values[net] in signatures:
+                    rejected.append(net)
+        return matches[net]
+
+    # NEW CONES
+    gates = []
+    nets = set()
+    leaves = set()
+    for name in targets:
+        cone_gates, cone_nets, cone_leaves = cone(new_graph, new_graph.pins[name]["D"], existing)
+        gates += [gate for gate in cone_gates if gate not in gates]
+        nets |= cone_nets
+        leaves |= cone_leaves
+    leaf_source = {}
+    reused = {}
+    for net in sorted(leaves):
+        if existing(net) is not None and new_graph.driver.get(net) is not None and \
+                not SEQUENTIAL.match(new_graph.master[new_graph.driver[net][0]]):
+            reused[net] = existing(net)
+            continue
+        if net.startswith("'"):
+            fail(f"a cone reads the constant {net}; the change script places no tie cells")
+        source = new_graph.driver.get(net)
+        if source is None:
+            fail(f"a cone reads the input port {net}; the change script joins no port nets")
+        leaf_source[net] = source
+
+    # OLD CONES
+    dead = dead_gates(layout_graph, cones, set(reused.values()))
+
+    # CHAINS
+    with open(args.chains) as handle:
+        lines = handle.read().splitlines()
+    chains = []
+    for line in lines:
+        words = line.split()
+        if line.startswith("chain"):
+            chains.append({"header": words, "members": []})
+        elif words and not line.startswith("#"):
+            if not chains:
+                fail(f"{args.chains}: member before the first chain line")
+            chains[-1]["members"].append(words)
+    new_names = {layout_name(name) for name, _ in flops}
+    successor = {}
+    for name, after in flops:
+        if layout_name(after) in new_names:
+            fail(f"{name} follows another new flop; place each new flop after a frozen one")
+        for chain in chains:
+            members = [words[0] for words in chain["members"]]
+            if layout_name(after) in members:
+                index = members.index(layout_name(after))
+                domain = chain["members"][index][1]
+                chain["members"].insert(index + 1, [layout_name(name), domain])
+                following = chain["members"][index + 2] if index + 2 < len(chain["members"]) else None
+                successor[name] = following[0] if following else chain["header"][3]
+                break
+        else:
+            fail(f"{after} is in no chain")
+
+    # TCL
+    def net_ref(net):
+        if net in reused:
+            return f"[eco_existing {{{layout_name(reused[net])}}}]"
+        if net in leaf_source:
+            name, pin = leaf_source[net]
+            return f"[eco_output {{{layout_name(name)}}} {pin}]"
+        return f"[eco_net {{eco_{layout_name(net)}}}]"
+
+    with open(args.tcl, "w") as tcl:
+        tcl.write(f"# Generated by scripts/eco_cones.py from {args.new} and {args.layout}.\n\n")
+        tcl.write("# NEW REGISTERS\n")
+        for name, after in flops:
+            master = scan_master(new_graph.master[name])
+            tcl.write(f"eco_flop {{{layout_name(name)}}} {master} {{{layout_name(after)}}} {{{successor[name]}}}\n")
+        tcl.write("\n# CONE GATES\n")
+        for gate in gates:
+            tcl.write(f"eco_gate {{eco_{layout_name(gate)}}} {new_graph.master[gate]}\n")
+        tcl.write("\n# CONE NETS\n")
+        for gate in gates:
+            for pin, net in sorted(new_graph.pins[gate].items()):
+                if new_graph.driver.get(net) == (gate, pin) and net not in nets:
+                    continue
+                tcl.write(f"eco_connect {{eco_{layout_name(gate)}}} {pin} {net_ref(net)}\n")
+        tcl.write("\n# REGISTER INPUTS\n")
+        for name in targets:
+            tcl.write(f"eco_connect {{{layout_name(name)}}} D {net_ref(new_graph.pins[name]['D'])}\n")
+        tcl.write("\n# DEAD GATES OF THE OLD CONES\n")
+        for gate in sorted(dead):
+            tcl.write(f"eco_remove {{{layout_name(gate)}}}\n")
+
+    with open(args.chains_out, "w") as handle:
+        for line in lines:
+            if line.startswith("#"):
+                handle.write(line + "\n")
+        for chain in chains:
+            flop_count = sum(1 for words in chain["members"] if words[-1] != "lockup")
+            handle.write(" ".join(chain["header"][:4] + [str(flop_count)]) + "\n")
+            for words in chain["members"]:
+                handle.write("  " + " ".join(words) + "\n")
+
+    # REPORT
+    with open(args.report, "w") as report:
+        report.write(f"registers added: {len(added)}\n")
+        for name in added:
+            report.write(f"  {name}\n")
+        report.write(f"registers whose next state changes (random simulation, {args.rounds} x {WIDTH} "
+                     f"patterns): {len(changed_registers)}\n")
+        for name, pin in sorted(changed):
+            report.write(f"  {name} {pin}\n")
+        report.write(f"output ports that change: {len(changed_ports)}\n")
+        report.write(f"cone gates copied: {len(gates)}\n")
+        report.write(f"cone nets created: {len(nets)}\n")
+        report.write(f"leaf registers read by the cones: {len(leaf_source)}\n")
+        report.write(f"layout nets reused by the cones: {len(reused)}\n")
+        report.write(f"candidates with equal patterns that the exhaustive run refused: {len(rejected)}\n")
+        report.write(f"gates of the old cones that become dead: {len(dead)}\n")
+        for gate in sorted(dead):
+            report.write(f"  {gate} {layout_graph.master[gate]}\n")
+        report.write(f"changed but not in the change list: {' '.join(unexpected) or 'none'}\n")
+        report.write(f"in the change list but not seen to change: {' '.join(unseen) or 'none'}\n")
+    print(open(args.report).read(), end="")
+    if unexpected or changed_ports:
+        print("eco_cones: FAIL: the new netlist changes registers or ports outside the change list")
+        return 1
+    if unseen:
+        print("eco_cones: FAIL: a listed register was not seen to change")
+        return 1
+    print("eco_cones: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except NetlistError as error:
+        print(f"eco_cones: FAIL: {error}")
+        sys.exit(1)
