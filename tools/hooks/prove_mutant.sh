@@ -3,6 +3,9 @@ set -u
 
 if [ $# -ne 3 ]; then
   echo "usage: prove_mutant.sh OUT_DIR ORIGINAL_LIST MUTATED_LIST"
+  echo "  TOP, CLOCKS, RESET, HELD, THREADS and BUDGET_S set the job. HINTS names a hint file with"
+  echo "  invariants, and HINTS_BACKWARD another one for the backward proof. CPUS is a CPU list for"
+  echo "  taskset, and DIRECTIONS is 'forward backward' (the default) or one of them."
   exit 3
 fi
 out=$1
@@ -11,10 +14,14 @@ mutated=$3
 top=${TOP:-getxo_ete}
 clocks=${CLOCKS:-clk, axil_clk}
 reset=${RESET:-rst_n: 0, axil_rst_n: 0}
-held=${HELD:-scan_en: 0}
+held=${HELD-scan_en: 0}
 platform=${PLATFORM_DIR:-${FLOW_HOME:-}/platforms/asap7}
 threads=${THREADS:-4}
 budget=${BUDGET_S:-1200}
+hints=${HINTS:-}
+hints_backward=${HINTS_BACKWARD:-$hints}
+cpus=${CPUS:-}
+directions=${DIRECTIONS:-forward backward}
 
 fail() {
   echo "prove_mutant: FAIL: $1"
@@ -30,6 +37,15 @@ for list in "$original" "$mutated"; do
 done
 if [ "$(cat $(cat "$original") | cksum)" = "$(cat $(cat "$mutated") | cksum)" ]; then
   fail "the mutated sources are the same as the original"
+fi
+for file in $hints $hints_backward; do
+  [ -s "$file" ] || fail "no hint file $file"
+done
+
+# The checker starts more workers than its thread count, so a CPU list is the only firm limit.
+pin=""
+if [ -n "$cpus" ]; then
+  pin="taskset -c $cpus"
 fi
 
 libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* 2>/dev/null)
@@ -50,12 +66,23 @@ mkdir -p "$out/in"
 # and each side's reference is proved against the other side's netlist.
 for side in original mutated; do
   if [ $side = original ]; then list=$original; else list=$mutated; fi
-  gatesyn ref --top "$top" $lib_args -o "$out/in/$side.ref.v" $(cat "$list") \
+  $pin gatesyn ref --top "$top" $lib_args -o "$out/in/$side.ref.v" $(cat "$list") \
     > "$out/$side.ref.log" 2>&1 || fail "reference of the $side sources, see $side.ref.log"
-  gatesyn --top "$top" $lib_args --threads "$threads" --same-polarity --registers keep \
+  $pin gatesyn --top "$top" $lib_args --threads "$threads" --same-polarity --registers keep \
     --stages "$out/in/$side.stages" -o "$out/in/$side.net.v" $(cat "$list") \
     > "$out/$side.synth.log" 2>&1 || fail "synthesis of the $side sources, see $side.synth.log"
 done
+
+# HINTS
+# Hints guide the search only. The checker proves every line that it uses, so a false invariant
+# costs time but cannot make a pass. The hint file of each direction goes into the stages of the
+# side whose netlist is proved, beside the stage netlists that it names.
+if [ -n "$hints" ]; then
+  python3 "$(dirname "$0")/expand_hints.py" "$hints" "$out/in/mutated.stages" \
+    || fail "cannot write the hints of $hints into the mutated stages"
+  python3 "$(dirname "$0")/expand_hints.py" "$hints_backward" "$out/in/original.stages" \
+    || fail "cannot write the hints of $hints_backward into the original stages"
+fi
 
 # JOBS
 # Mode reset found the original unequal to its own netlist at an SRAM data pin in its first
@@ -91,10 +118,13 @@ write_job forward original mutated
 write_job backward mutated original
 
 # PROOFS
+# The outer limit catches a checker that overruns its own budget, which counts as no answer.
 worst=0
-for job in forward backward; do
-  (cd "$out" && eqcheck --config $job.yaml > $job.txt 2>&1)
+for job in $directions; do
+  [ -f "$out/$job.yaml" ] || fail "no direction $job"
+  (cd "$out" && timeout $((budget + 300)) $pin eqcheck --config $job.yaml > $job.txt 2>&1)
   status=$?
+  [ $status -eq 124 ] && status=2
   case $status in
     0) verdict="EQUIVALENT" ;;
     1) verdict="NOT EQUIVALENT" ;;
@@ -103,6 +133,10 @@ for job in forward backward; do
     *) verdict="COULD NOT RUN" ;;
   esac
   echo "prove_mutant: $job: $verdict (exit $status), see $out/$job.txt"
+  if [ -n "$hints" ] && [ -f "$out/$job.json" ]; then
+    python3 -c 'import json, sys; print("prove_mutant: " + sys.argv[2] + " hints: " + (str(json.load(open(sys.argv[1])).get("hints") or "none").splitlines() or ["none"])[0])' \
+      "$out/$job.json" "$job" || echo "prove_mutant: $job hints: report not readable"
+  fi
   if [ $status -eq 1 ]; then
     worst=1
     break
