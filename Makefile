@@ -309,6 +309,7 @@ views-check:
 
 # OWN CHECKS
 include scripts/checks.mk
+include scripts/proofs.mk
 
 # CONTINUOUS INTEGRATION
 ci:
