@@ -133,7 +133,7 @@ passed, so no backward proof ran.
    * - seed 2, 92 (control)
      - ``check_step_q == 3'd0`` stuck at 1 as the load condition of ``exponent_q``
      - NO ANSWER (exit 2)
-     - open, unreachable state
+     - proved equivalent with invariants (``make prove-seed2-92``)
    * - seed 2, 99 (control)
      - ``frame_info_valid`` inverted as the load condition of ``info_cx_q``
      - NOT EQUIVALENT (exit 1)
@@ -145,11 +145,11 @@ passed, so no backward proof ran.
    * - seed 3, 13
      - ``clk`` inverted at the clock gate of lane 2
      - NO ANSWER (exit 2)
-     - open, read only after the drain
+     - caught by ``make check-clock-gates`` (rule edge)
    * - seed 3, 19
      - ``start_lid | start_hyp`` stuck at 0 for the fields of the op register
      - NO ANSWER (exit 2)
-     - open, unreachable state
+     - proved equivalent with invariants (``make prove-seed3-19``)
    * - seed 3, 26
      - the op register's ``mask[21]`` inverted in its next value outside reset
      - NOT EQUIVALENT (exit 1)
@@ -165,7 +165,7 @@ passed, so no backward proof ran.
    * - seed 3, 107 (control)
      - ``s3_valid_q`` stuck at 1 in the enable of the ingest sum clock gate
      - NO ANSWER (exit 2)
-     - open, power only
+     - caught by ``make check-clock-gates`` (rule hold)
 
 Why the checker gave no answer
 ------------------------------
@@ -288,3 +288,326 @@ Not checked
   107 not equivalent after 28 steps. Its trace raises ``sum_take`` while beats are still in the
   pipeline, which the block never does, so the result was not carried over.
 - The full sign-off run was not repeated for this record.
+
+
+The clock-gate check
+--------------------
+
+Two mutants of sign-off's seed-3 draw survived every bench run because nothing
+looked at the clock gates (*Mutant draws and their survivors*, section
+Survivors). In seed 3, 13 ``clk`` is inverted at the clock gate of lane 2, so
+the whole lane runs on the falling edge. In seed 3, 107 ``s3_valid_q`` is stuck
+at 1 in the enable of the ingest sum gate, which holds that gate open. Both
+give the same results at the ports, so the top-level testbench cannot see them.
+
+We added ``tb/clock_gates_tb.sv`` and ``make check-clock-gates``. The bench
+instantiates the unchanged top-level testbench, so its stimulus and result
+checks all run, and watches the 38 gates through hierarchical references: the
+beat and sum gates of ingest, the parameter and pipe gates of compaction, the
+four lane gates and the 30 matrix entry gates of the solver. At every ``clk``
+edge it applies four rules:
+
+- edge: a gated clock rises only at the time of a rising ``clk`` edge, and at
+  most once a cycle,
+- enable: it rises only when the gate's enable was high in the low phase
+  before the edge, or ``rst`` or ``scan_en`` was,
+- hold: it does not rise at an edge at which the gate must be closed,
+- load: it rises at every edge at which the gate must be open.
+
+The open conditions come from the new subsection Clock gates of the
+specification. They are computed from the stream handshake, the frame start,
+``compact_start``, the raw read requests, ``stall_q`` and the solver
+scoreboard's written entries, not from the enables. A run fails when a rule is
+broken, when a gate rises fewer than ``+gate_min_rises`` times outside reset
+(default 1), when no core reset is seen, or when the top-level testbench counts
+an error. The last line is ``CLOCK GATES PASS`` or ``CLOCK GATES FAIL`` with the
+first violation. The make target runs all nine plusarg sets of the bench list
+in ``design.json`` and fails when any log does not end in ``CLOCK GATES PASS``.
+
+Results
+~~~~~~~
+
+The mutated copies were written by ``mutants/make_mutants.py`` into
+``mutants/seed3_13`` and ``mutants/seed3_107``. Each differs from ``rtl/`` in
+one line. For seed 3, 13 the inversion is made on the ``clk`` port of lane 2 in
+``ete_pass_ctrl``, which is equivalent because the lane's ``clk`` feeds only its
+clock gate. For seed 3, 107 ``s3_valid_q`` is replaced by ``1'b1`` in the sum
+gate enable, its only reader. The commands were::
+
+    make check-clock-gates CHECK_OUT=build/hG/checks_original
+    make check-clock-gates CHECK_OUT=build/hG/checks_seed3_13 \
+        CHECK_RTL="$(tr '\n' ' ' < build/hG/mutants/seed3_13.f)"
+    make check-clock-gates CHECK_OUT=build/hG/checks_seed3_107 \
+        CHECK_RTL="$(tr '\n' ' ' < build/hG/mutants/seed3_107.f)"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - RTL
+     - Bench runs
+     - Check
+     - First violation
+   * - ``rtl/``
+     - 9 of 9 pass
+     - 9 of 9 pass
+     - none
+   * - seed 3, 13
+     - 9 of 9 pass
+     - 9 of 9 fail
+     - lane 2 gate, rule edge, at clk edge 1
+   * - seed 3, 107
+     - 9 of 9 pass
+     - 9 of 9 fail
+     - sum gate, rule hold, at clk edge 12, the first edge after reset
+
+The lines for ``+test=workload``::
+
+    rtl/        +test=workload: CLOCK GATES PASS
+    seed 3, 13  +test=workload: CLOCK GATES FAIL 56178 violations, first at time 0.445 ns,
+                clk edge 1, gate u_pass_ctrl.g_lane[2].u_lane.u_clock_gate, rule edge:
+                rose at 0.890 ns, not at the rising clk edge
+    seed 3, 107 +test=workload: CLOCK GATES FAIL 54353 violations, first at time 10.235 ns,
+                clk edge 12, gate u_ingest.u_sum_gate, rule hold: opened in a cycle in
+                which its registers must hold
+
+The other eight runs of each mutant fail with the same first violation. On the
+unchanged RTL the gate with the fewest rises outside reset is the parameter
+gate, which opens once a frame (3 times in ``test=workload``, 2 in
+``test=overflow``, 42 in ``test=stalls``). The lane gates were closed at 960
+edges of ``test=workload`` and 11,520 of each ``test=stalls`` run, which are the
+stall cycles, and the sum gate was closed at 54,354 of the 56,946 edges of
+``test=workload``.
+
+The failure paths that no mutant reaches were run once by hand on the binary of
+the unchanged RTL. ``+test=overflow +gate_min_rises=100000`` ended in
+``CLOCK GATES FAIL gate u_ingest.u_beat_gate rose 514 times outside reset, fewer
+than 100000``. ``+test=workload +cases=/nonexistent`` ended in ``CLOCK GATES
+FAIL the main bench reported 4 errors``. ``timeout 1`` on ``+test=stalls
++seed=1`` left the log without a verdict line, so the target's grep fails.
+
+Run times
+~~~~~~~~~
+
+Verilator builds the bench in 72 s on 2 threads for the unchanged RTL, and in
+74 and 75 s for the two mutants built side by side. The nine runs take 0.15 s
+(``test=overflow``) to 3.8 s (``test=ordinary``), 15.4 s together. The runs
+``test=workload``, ``test=stalls +seed=1``, ``test=resets`` and
+``test=window`` take 0.6, 3.6, 1.1 and 0.75 s. The whole target took 85 s on
+the unchanged RTL and 91 to 94 s on the mutants.
+
+Not checked
+~~~~~~~~~~~
+
+- ``scan_en`` stays low in every bench run, so the scan allowance of the rules
+  was never exercised.
+- The check runs on the RTL with the behavioural gate model in
+  ``tests/models``, in two-state simulation, and not on a netlist.
+- The entry gates of the solver are held to the scoreboard's written bits, and
+  the lane and parameter gates to ``stall_q`` and ``compact_start``, which also
+  drive their enables. These rules catch a change of the enable logic but not a
+  wrong ``stall_q`` or ``compact_start``, which the top-level testbench covers.
+- The edge just before the bench's ``$finish`` is not judged.
+- Sign-off's mutant check was not run again. The check is one of the own
+  checks and not a run of sign-off's bench, so sign-off's count for the seed-3
+  draw stays at 26 of 30.
+
+
+Invariant proofs
+----------------
+
+The ten survivors below had no answer, or a difference outside the interface rules, from the
+one-way proofs in ``build/hB``. We gave the equivalence checker the invariants that the reasons
+state, at the level of the unit that holds the mutant or of its parent, and ran each proof with
+a limit of 900 s on two CPUs. Seed 3, 19 and seed 2, 92 are now proved equivalent in both
+directions. The other eight are still open, and every attempt is listed here.
+
+How the hints are given
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tools/hooks/prove_mutant.sh`` takes a hint file in ``HINTS`` (and ``HINTS_BACKWARD`` where the
+backward proof needs other lines). ``tools/hooks/expand_hints.py`` puts it into the synthesis
+stages of the side whose netlist is proved. The golden RTL is linked first to ``read.v``, the
+stage that still holds every register of the text, and the hint's ``inv`` and ``map`` lines
+belong to that link. The stages then lead to the netlist as in a plain proof. Register bits that
+nothing reads get a ``map`` line onto their namesake, because the checker cannot pair them
+otherwise. The checker proves every line that it uses, so a wrong invariant costs time and can
+never make a pass. Each run is pinned with ``taskset`` (``CPUS``), since the checker starts more
+workers than its thread count, and an outer ``timeout`` turns an overrun into NO ANSWER.
+
+The mutated copies are written by ``scripts/survivor_mutants.py``. They are byte for byte the
+copies in ``build/hB/mutants``. ``scripts/proofs.mk`` holds one target for each proof below.
+
+The hint path was seen to fail where it must:
+
+- Caught default 9 (``aw_held_next`` stuck at 0) on ``ete_csr``, with the true invariant that
+  ``s_axil_awready`` and ``aw_held`` are never both set, ended NOT EQUIVALENT after 3 s, with the
+  difference at ``s_axil_awready``.
+- Seed 3, 19 on ``ete_solver_seq`` alone, where a start may arrive while the engine runs, ended
+  NOT EQUIVALENT after 9 s at ``load_index[0]``. The same mutant passes one level up, where the
+  frame control starts the engine only while it is idle, so that assumption is what the proof
+  rests on.
+
+The first three rounds of hints failed for reasons of form and say nothing about the mutants:
+register names written straight into an ``inv`` line are refused (``A is not defined``), and
+the golden's registers that synthesis merged or dropped had no partner in the netlist. Linking
+to ``read.v`` removed the second problem.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Mutant
+     - Level
+     - Invariant given
+     - Verdict and state
+   * - seed 3, 19
+     - ``ete_solver``
+     - ``done`` implies the engine is idle, and outside ``FRAME_LID`` and ``FRAME_HYPOTHESES``
+       the engine is idle with ``done`` low
+     - EQUIVALENT both ways, 38 s and 39 s. Proved.
+   * - seed 2, 92
+     - ``ete_solver``
+     - no ``MUL_SOLVE`` tag in the multiplier stages during the check, and ``exponent_q`` equals
+       the largest nonzero coefficient exponent plus 8 whenever ``check_step_q`` is not 0
+     - EQUIVALENT both ways, 38 s and 39 s. Proved.
+   * - default 19
+     - ``ete_solver_seq``, ``ete_solver``
+     - a valid op outside ``ENGINE_RUN`` is ``OP_END`` (with the frame invariants of seed 3, 19
+       in the third try)
+     - NO ANSWER in 900 s, each try. Open.
+   * - default 93
+     - ``ete_solver_view``
+     - those of seed 2, 92, and while a checked hypothesis is live the upper mantissas equal the
+       shift lane values and the mutant's copy
+     - NO ANSWER in 900 s. Open.
+   * - seed 3, 29
+     - ``ete_pass_ctrl``
+     - each lane's v-dependent stage registers agree where that stage's ``valid_q`` bit is set
+     - NO ANSWER in 900 s, two tries. Open.
+   * - seed 2, 26
+     - ``ete_solver``
+     - ``best_q`` equals ``pending_value_q`` while ``pending_q`` is set
+     - NO ANSWER in 900 s, invariant not shown. Open.
+   * - seed 2, 99
+     - ``getxo_ete_env``
+     - frame order across ingest, compaction, solver and selector, with the point source held
+     - NO ANSWER in 900 s (33,086 of 33,104 step goals). Open.
+   * - default 99, seed 2, 101
+     - none
+     - same as seed 2, 99 with ``lo_b`` and ``up_c`` (hint files written)
+     - not run. Open.
+   * - default 101
+     - none
+     - none
+     - not run. Open.
+
+Proved survivors
+~~~~~~~~~~~~~~~~
+
+Seed 3, 19 needs only that the engine is never started while it runs, which ``ete_solver``
+guarantees. The checker proved the two frame invariants together with the equivalence, so the
+assumption is proved at the parent level in the same run::
+
+    TOP=ete_solver CLOCKS=clk RESET="rst: 1" HELD="scan_en: 0" THREADS=2 BUDGET_S=900 CPUS=4-5 \
+      HINTS=tools/hooks/hints/seed3_19.lec \
+      sh tools/hooks/prove_mutant.sh build/hP/proofs/seed3_19_solver \
+      build/hP/mutants/original.f build/hP/mutants/seed3_19.f
+    prove_mutant: forward: EQUIVALENT (exit 0)
+    prove_mutant: forward hints: data only. With them: A read: proved; end: they gave the proof; ...; read B: proved
+    prove_mutant: backward: EQUIVALENT (exit 0)
+    prove_mutant: PASS: the mutant is equivalent to the original after reset
+
+Seed 2, 92 loads ``exponent_q`` in every cycle. The coefficients do not change during the check,
+because no solve result is in flight then, so every load gives the value that step 0 loaded. The
+same command with ``TOP=ete_solver`` and ``HINTS=tools/hooks/hints/seed2_92_solver.lec`` gave
+EQUIVALENT in both directions. The checker's verdict line for both was::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with
+    registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the run
+    starts from a reset, 8 ticks of clk: rst=1; the golden powers up in whatever state serves;
+    unset_registers: chosen_after_reset; control_rule: off
+
+The same invariants on ``ete_solver_seq`` alone gave NO ANSWER in 900 s (below), so we keep the
+parent-level proof.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+Default 19. On ``ete_solver_seq`` and on ``ete_solver`` the checker proved every goal of the
+induction step of the first link (9,826 and 11,044 goals), then searched again with a weaker
+pairing and ran out of time::
+
+    A read, step: 11044 of 11044 goals proved; A read, step again: storage cells of A with no
+    partner, in no map or inv line: ...; 9756 of 11044 goals proved
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted ...; no-proof no relation between the registers was found
+
+The step with the hint closes, so the invariant is inductive, but the run gives no verdict and
+the survivor stays open.
+
+Default 93. The mantissa registers ``mantissa_q[5:3]`` of the mutant differ from the original's
+while no hypothesis is live, and ``hyp_word`` shows them after a start of the next lid solve.
+The pass controller reads ``hyp_wr_data`` only under ``hyp_wr_en`` (``sram_wdata`` in
+``ete_pass_ctrl``), so the proof runs on ``tests/ete_solver_view.sv``, which masks the output in
+the same way. That masking was read from the RTL and was not proved. The checker proved 11,009
+of 11,062 step goals, left the mantissa invariants undecided and found one goal false under its
+second pairing. The hint writes the shift lanes with ``>>>`` on 24-bit words, and we did not
+check that the hint language reads that as the RTL does.
+
+Seed 3, 29. With conditional equalities alone, the checker still paired ``v_stage2_q`` by name
+and found bit 2 false (12,498 of 12,502 goals). A ``map`` line that gives the mutant's
+``v_stage2_q`` as ``valid_q[0] ? v_stage2_q : 4`` of the original was then false in a state
+where ``rst`` rises while a point is valid, because the lane captures that point's v with
+``valid_q[0]`` cleared. On ``ete_pass_ctrl`` a one-cycle ``rst`` is a legal input, so no map of
+the current state alone describes the mutant there. A proof needs a wrapper that holds ``rst``
+as the reset rules do, or an extra register in the hint.
+
+Seed 2, 26. The reason rests on timing: a pending pivot starts on the divider within 12 cycles,
+before the first candidate of the next column can reach ``best_q``. That is not inductive in
+``best_q`` and ``pending_value_q`` alone. An invariant that ties the divider's ``count_q`` to the
+candidate tags in the multiplier and subtractor stages would be needed. The checker reported exactly that::
+
+    not shown from the inv lines, which are too weak or want more time: next(~pending | best == pending_value)
+
+Seed 2, 99, default 99 and seed 2, 101. The selector's copy of ``cx``, ``lo_b`` or ``up_c`` is
+only read at the load, and the solver changes these values only in ``FRAME_LID``. The invariants
+in ``tools/hooks/hints/seed2_99.lec`` state that ``pending_q`` of the selector covers the time
+from the end of a frame's lid phase to its load, that no new sums or ``pt_tlast`` beat reach the
+ingest meanwhile, that compaction is idle outside ``FRAME_COMPACT``, and that the mutant's copy
+equals the solver output while ``pending_q`` is set after the first compaction cycle. They hold
+only for a source that holds a waiting beat, which ``tests/getxo_ete_env.sv`` enforces at the
+top-level ports. The checker proved 33,086 of the 33,104 step goals in 900 s and left
+the frame-order invariants themselves undecided, so the survivor stays open. A longer budget,
+or proving the frame-order lines on the unchanged design first and then the mutant with them,
+would be the next attempt. The first try was refused because of an unread-register map line
+for a register that ``read.v`` does not name. ``expand_hints.py`` now leaves such registers out.
+
+Default 101. ``result_found`` is read by the register block only at ``result_event``. A proof
+needs the frame-order invariants of seed 2, 99 and the pass controller's order of results and
+``scoring_done``. No hint was written.
+
+Not checked
+~~~~~~~~~~~
+
+- The masking of ``hyp_wr_data`` assumed for default 93 was not proved on ``ete_pass_ctrl``.
+- Default 99, seed 2, 101 and default 101 were not run. No test was added, because none of the
+  open survivors was shown to change behaviour at the ports within the interface rules.
+- The proofs ran on the RTL of commit ``01ebf6a``, which equals the tree's ``rtl/`` at the time.
+- The repository version of the targets was run once from the working tree, with
+  ``PROOF_OUT=build/hP/mk`` and ``build/hP/mk2``. ``make -f scripts/proofs.mk prove-survivors``
+  passed both proofs in both directions, and ``prove-caught-default-9 prove-seed3-19-alone``
+  ended NOT EQUIVALENT for both, as it must (make exit 0 each). The open targets were not run
+  again after the last hook changes.
+
+
+Where the survivors stand
+-------------------------
+
+Of the fourteen survivors of the three draws, seed 2, 4 and seed 3, 26 and 104 were caught
+earlier, seed 3, 13 and 107 are caught by ``make check-clock-gates``, and seed 3, 19 and seed 2,
+92 are proved equivalent. Eight stay open with the attempts above: default 19, 93, 99 and 101,
+and seed 2, 26, 99 and 101 and seed 3, 29. The own check and the proofs do not change sign-off's
+count, which runs only the top-level bench, so the seed-3 draw stays at 26 of 30.
