@@ -238,7 +238,7 @@ ECO_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)_eco/report.json
 ECO_VIEWS = VIEWS_AFTER=eco VIEW_BUILD=$(ECO_BUILD) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
   VIEW_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
 ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_SCAN_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt
-.PHONY: views-eco views-record-eco views-check-eco checks-eco drc-windows
+.PHONY: views-eco views-record-eco views-check-eco checks-eco drc-windows eco-image
 views-eco: eco
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
 views-record-eco:
@@ -247,6 +247,12 @@ views-check-eco:
 	$(MAKE) --no-print-directory views-check $(ECO_VIEWS)
 checks-eco: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# The new and removed cells of the ECO on its layout. RUN names the run that made it.
+eco-image: eco
+	$(if $(RUN),,$(error eco-image needs RUN, the name of the run that made the layout))
+	$(PYTHON_EXE) scripts/eco_image.py --start $(BUILD)/final/$(DESIGN).def --final $(ECO_BUILD)/final/$(DESIGN).def \
+	  --lef-dir $(PLATFORM_DIR)/lef --run $(RUN) --image doc/eco_cells.png
 
 # DRC draws of the ECO layout (DRC_DRAWS, each a sign-off run's output folder) against the changed cells
 # and wires.

@@ -6,7 +6,9 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings 1 to 11 come from that review. Cases 12 to 15 are further
-failing cases that the specification closes. All fixes are part of *Getxo-ETE
+failing cases that the specification closes. Cases 25 to 27 come from the review of the
+1.0 layout, and cases 28 to 34 from the review of the release 1.1 plan, which
+worked resets, clears at the set edge and enables against pending through it. All fixes are part of *Getxo-ETE
 Specification* and *Getxo-ETE Interface*.
 
 The last column names what exercises each case in the built design: a
@@ -271,3 +273,80 @@ changed RTL was signed off again in run full5.
        together and latest arrival first.
      - Record of the scan order in ``runs/``, 2,031 to 825 hold buffers on
        one netlist with no loss of setup slack
+   * - 25
+     - Nothing checked the clock gates. Two mutants of the seed-3 draw (lane 2
+       on the inverted clock, the ingest sum gate held open) passed every
+       bench run.
+     - missing check
+     - The specification's section Clock gates gives when each gate opens,
+       and an own bench runs every bench run under a monitor of all 38
+       gates.
+     - ``make check-clock-gates``, both mutants fail it
+   * - 26
+     - The Liberty model's hold arcs on ``s_axil_arvalid``,
+       ``s_axil_awvalid`` and ``s_axil_wvalid`` were 5.5 to 6.2 ps more
+       pessimistic at SS than the netlist, with no cause given.
+     - wrong view
+     - The view session timed a gate's inputs as switching together, which
+       shortened the early delay of their enable muxes. The view hook turns
+       that off, and the three agree within 0.1 ps.
+     - ``make views-check`` on views rebuilt from the full5 layout
+   * - 27
+     - One DRC draw judges 50 of 247 windows, so it can miss every cell of an
+       ECO.
+     - missing evidence
+     - Draws with further seeds until every window that holds a new cell or
+       a rerouted wire has been judged.
+     - ``make drc-windows`` over run eco1 and 29 draws of the ECO layout
+   * - 28
+     - The 1.1 plan had no bench change. The 1.0 bench fails on the 1.1 RTL
+       (ID, IRQ_ENABLE after a write of ones, IRQ_STATUS after a blink
+       frame), and nothing tested the blink interrupt.
+     - high
+     - The patch carries the bench: the 1.1 expectations and the run
+       ``+test=interrupts`` (set edges, enables with pending set, each W1C
+       form, clear one edge before, on and after the set edge, each reset
+       alone and together in mid-frame at its minimum length).
+     - ``+test=interrupts`` on 1.1; it fails on the 1.0 RTL and on 12 wrong
+       copies of ``ete_csr``
+   * - 29
+     - The plan named no sign-off of the 1.1 layout and no equivalence proof
+       of the ECO netlist.
+     - medium
+     - An own sign-off configuration with the locked limits, a [frozen]
+       table and goals on the frozen figures. Equivalence is judged against
+       the resynthesized patched RTL.
+     - Run eco2, checks ``frozen``, ``equiv`` and ``goals``
+   * - 30
+     - 1.0 software that wrote 1 to the reserved bit 1 of IRQ_ENABLE, or
+       compared the whole ID, misbehaves on 1.1 (``irq`` stays high after a
+       clear of 0x1 once a blink frame has come).
+     - medium
+     - *Getxo-ETE Interface*, section Releases, gives the compatibility
+       rules, and section Register access asks for 0 in reserved bits.
+     - Document change, no test
+   * - 31
+     - The flags' set edge was given as one of two edges and the clear edge as
+       a range, though the RTL fixes both.
+     - low
+     - Both edges are stated exactly.
+     - ``+test=interrupts`` (set at the edge after beat 0 first shows, clear
+       one edge after ``s_axil_bvalid`` rises)
+   * - 32
+     - No outcome was given for an IRQ_STATUS read meeting a result that sets
+       the flags.
+     - low
+     - A row in section Conflicts.
+     - Document change, no test
+   * - 33
+     - The plan said two clock leaves and two scan enable nets gain a flop;
+       it is three of each.
+     - low
+     - Text corrected.
+     - Run eco2, check ``frozen`` (clock tree)
+   * - 34
+     - The plan compared cell counts on two bases (with and without the
+       SRAMs).
+     - low
+     - Both counts without the SRAMs: 50,306 against 50,253.
+     - Synthesis of the patched copy in ``make eco``
