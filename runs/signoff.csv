@@ -12,3 +12,16 @@ getxo_ete,setup_slack_ns,0.025945
 getxo_ete,synth_cells,50253
 getxo_ete,timed_endpoints,33162
 getxo_ete,wire_length_um,328487
+getxo_ete_eco,bench_latency_cycles,18763
+getxo_ete_eco,cell_area_um2,7866.86
+getxo_ete_eco,core_area_um2,20647.4
+getxo_ete_eco,die_area_um2,22151.3
+getxo_ete_eco,excepted_endpoints,0
+getxo_ete_eco,exceptions,2
+getxo_ete_eco,hold_slack_ns,0.011393
+getxo_ete_eco,period_ns,0.889
+getxo_ete_eco,power_mw,66.4493
+getxo_ete_eco,setup_slack_ns,0.025891
+getxo_ete_eco,synth_cells,50306
+getxo_ete_eco,timed_endpoints,33178
+getxo_ete_eco,wire_length_um,328988
