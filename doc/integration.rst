@@ -349,6 +349,34 @@ check at SS.
   the chain file lists them.
 
 
+The timer that writes the models is set to time each input of a gate on its
+own, as sign-off's timer does. Timed with inputs that switch together, the
+enable muxes behind ``s_axil_arvalid``, ``s_axil_awvalid`` and
+``s_axil_wvalid`` (each takes the enable on one input and its inverse on
+another) lost 5.5 ps of early delay, and the models' hold arcs on those inputs
+were 5.5 to 6.2 ps more pessimistic at SS than the netlist. With the setting
+the three agree within 0.1 ps at SS and FF.
+
+Release 1.1
+-----------
+
+Release 1.1 is the 1.0 layout with the blink interrupt added by an ECO, and
+``make views-eco`` writes its views to ``build/getxo_ete_eco/views/``. For the
+chip it changes:
+
+* the register map and ``irq``: IRQ_ENABLE[1], IRQ_STATUS[1], the blink term
+  of ``irq`` and ID revision 2 (*Getxo-ETE Interface*, sections Interrupt and
+  Releases). ``irq`` is still one core register with the same budget;
+* the netlist and chain file: 38 cells added and 12 removed in the register
+  block, and chains 0 and 3 grow to 999 flops, each new flop next to its
+  bit-0 twin, so the patterns of chains 0 and 3 must be regenerated;
+* the timing models and SPEF, written again from the ECO layout. The port
+  slacks are those of 1.0 within 1 ps, as the ECO touches no port path
+  (run eco2: setup +25.9 ps at SS, hold +11.4 ps at FF);
+* not the LEF (byte for byte the same), pins, outline or power grid. The
+  hand-off constraints differ only in their comment on the clock arrivals,
+  where the ``axil_clk`` mean at SS moves from 262.7 to 263.0 ps.
+
 Estimates
 =========
 

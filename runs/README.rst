@@ -185,6 +185,61 @@ something are linked in the last column.
      - 53,585
      - 7,864
      - `release 1.0 runs <r10_release.rst>`_
+   * - rebuild10
+     - ``d55279c``
+     - ``make gds`` into a new build folder, 1.0 DEF and netlist equal to full5's
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 53,585
+     - 7,864
+     - `release 1.1 ECO <r11_eco.rst>`_
+   * - full6
+     - ``01ebf6a`` (1.0)
+     - full sign-off of the 1.0 layout, recorded, SIGNOFF PASS, figures equal to full5's
+     - +25.9
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 0
+     - 53,585
+     - 7,864
+     - `release 1.1 ECO <r11_eco.rst>`_
+   * - eco1
+     - 1.1 patch
+     - ECO layout, full sign-off with the 1.0 bench; every layout check passed, bench failed as expected
+     - +25.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
+   * - eco2
+     - 1.1 patch
+     - ECO layout, full sign-off with the 1.1 bench, recorded
+     - +25.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
+   * - ecodrc
+     - 1.1 patch
+     - 29 further DRC draws (seeds 2 to 30) of the ECO layout, 191 distinct windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -72,11 +72,14 @@ Closed since full4:
 
 Open, and listed here because no check fails on them:
 
-- Twelve surviving mutants of the default, seed-2 and seed-3 draws were not proved equivalent
-  (the checker gave no answer) and no legal input shows them by reading; each has its reason in
-  the [record of the mutant draws](runs/r07_mutants.rst). The seed-3 draw sits on its bar of
-  26 of 30 in sign-off's count.
-- DRC judged 50 of the die's 247 windows, as sign-off samples a die of this size.
+- Eight surviving mutants of the default, seed-2 and seed-3 draws stay open: the checker gave no
+  answer even with invariant hints. Of the others, two are caught by the clock-gate check
+  (`make check-clock-gates`) and two are proved equivalent under invariants
+  (`make prove-survivors`); the [record of the mutant draws](runs/r07_mutants.rst) lists every
+  attempt. The seed-3 draw sits on its bar of 26 of 30 in sign-off's count, which runs only
+  the top-level bench.
+- DRC judged 50 of the die's 247 windows of the 1.0 layout, as sign-off samples a die of this
+  size. For the 1.1 layout, 30 draws judged 191 windows.
 - The rtl check proves all but 1,229 of 24,575 compare points, which rest on its random runs.
 - The solver leaves 2 cycles of its 200-cycle budget a hypothesis.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
@@ -92,6 +95,41 @@ folder, which sign-off does not read). Run release1 applied the release bars
 Run fresh1 ran `make signoff` in a fresh clone with an empty `build/` and reproduced this
 README's figures exactly, with the own checks and the view checks passing
 ([release record](runs/r10_release.rst)).
+
+## Release 1.1: blink interrupt
+
+Release 1.1 adds a blink interrupt (IRQ_ENABLE[1], IRQ_STATUS[1] and a blink term in `irq`,
+ID revision 2; *Getxo-ETE Interface*, sections Interrupt and Releases). It is an ECO on the
+routed 1.0 database: `rtl/` and the 1.0 scripts are unchanged, the RTL and bench change is
+`eco/blink_interrupt.patch`, and `make eco` applies it to a copy, resynthesizes the copy and
+edits, places and routes only the changed cones in the 1.0 database (plan in *Getxo-ETE
+Specification*, section Release 1.1; record in [runs/r11_eco.rst](runs/r11_eco.rst)).
+`make` still rebuilds the 1.0 DEF and netlist bit for bit (run rebuild10), and
+`signoff/getxo_ete_eco.toml` signs the ECO off with the same locked limits, a `[frozen]` table
+on the 1.0 DEF and goals on the size of the change.
+
+| Figure | 1.0 (full5) | 1.1 (eco2) |
+|---|---|---|
+| Setup slack, SS, func | +25.9 ps | +25.9 ps |
+| Hold slack, FF | +11.2 ps | +11.4 ps |
+| Cells added, removed, resized, moved | | 38, 12, 0, 0 (goals 38, 12, 0, 0) |
+| Nets rerouted | | 138 (goal 150) |
+| Placed cells | 53,585 | 53,611 |
+| Bench runs | 9 | 10 (`+test=interrupts` added) |
+| DRC windows judged | 50 of 247 | 191 of 247 over 30 draws, every changed window among them |
+
+Status of 1.1: **SIGNOFF PASS** in run eco2 (`signoff run signoff/getxo_ete_eco.toml --record`),
+29 checks passed with the locked limits, the `[frozen]` table and the goals; the own checks
+(`make checks-eco`) pass on the ECO layout. The release bars and the views are in the
+[run record](runs/r11_eco.rst). Not done for 1.1: `make signoff` from a fresh clone.
+`doc/eco_cells.png` marks the added and removed cells.
+
+Releases and their commits (a clone may carry no tags):
+
+| Release | Tag | Design commit |
+|---|---|---|
+| 1.0 | `v1.0` | `01ebf6a` (tag on `51b1a42`) |
+| 1.1 | `v1.1` | see the tag; the ECO landed in `d55279c` |
 
 ## Using it
 
