@@ -24,13 +24,17 @@ def digest(path):
 
 # LAYOUT MATCH
 # The report lists the sha256 of every file it judged, under the path it was given. The final DEF and GDS are
-# found by their place in the build folder, so a record made in another build folder still matches.
+# found by their place in the build folder, so a record made in another build folder still matches. An ECO's
+# report also lists the frozen layout's DEF, so the entry under the build's own folder name comes first.
 def layout_match(report, build):
     inputs = report.get("inputs", {})
     lines = []
     matched = True
     for name in LAYOUT_FILES:
-        judged = next((sha for path, sha in inputs.items() if path.endswith("/" + name)), None)
+        own = "/" + os.path.basename(os.path.normpath(build)) + "/" + name
+        candidates = [(path, sha) for path, sha in inputs.items() if path.endswith("/" + name)]
+        candidates.sort(key=lambda entry: not entry[0].endswith(own))
+        judged = candidates[0][1] if candidates else None
         path = os.path.join(build, name)
         here = digest(path) if os.path.isfile(path) else None
         if judged is None:
