@@ -370,9 +370,11 @@ chip it changes:
 * the netlist and chain file: 38 cells added and 12 removed in the register
   block, and chains 0 and 3 grow to 999 flops, each new flop next to its
   bit-0 twin, so the patterns of chains 0 and 3 must be regenerated;
-* the timing models and SPEF, written again from the ECO layout. The port
-  slacks are those of 1.0 within 1 ps, as the ECO touches no port path
-  (run eco2: setup +25.9 ps at SS, hold +11.4 ps at FF);
+* the timing models and SPEF, written again from the ECO layout. Port slacks
+  move by 7 ps at most, on the rerouted ``s_axil_rdata[0]`` (setup at SS
+  from 559.4 to 552.5 ps), and by less than 4 ps elsewhere (``make
+  views-check`` of both layouts). The block's own slacks are setup +25.9 ps
+  at SS and hold +11.4 ps at FF (run eco2);
 * not the LEF (byte for byte the same), pins, outline or power grid. The
   hand-off constraints differ only in their comment on the clock arrivals,
   where the ``axil_clk`` mean at SS moves from 262.7 to 263.0 ps.
