@@ -240,6 +240,17 @@ something are linked in the last column.
      - 53,611
      - 7,867
      - `release 1.1 ECO <r11_eco.rst>`_
+   * - ecorelease1
+     - 1.1 patch
+     - release bars on the ECO layout, SIGNOFF PASS, 30 passed
+     - +25.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

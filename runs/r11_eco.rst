@@ -158,11 +158,26 @@ Own checks on the ECO layout
 pin order, utilization, stall reach, inlier latency, solver cycles, the clock-gate check in all
 ten runs, and the scan shift through all eight chains (chains 0 and 3 at 999 flops).
 
+Release bars
+------------
+
+Run ecorelease1 applied the release bars to the same layout, with its own output folder::
+
+    signoff run signoff/getxo_ete_eco.toml --release -j 8 --out build/so/eco_release1
+    SIGNOFF PASS getxo_ete_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compared every figure with the row that eco2 wrote into
+``runs/signoff.csv``.
+
 Views
 -----
 
 ``make views-eco`` wrote the 1.1 views in 15 s. The LEF is byte for byte that of 1.0, and the
-hand-off constraints differ only in the comment on the clock arrivals.
+hand-off constraints differ only in the comment on the clock arrivals. ``make views-check-eco``
+passed (record, LEF, timing models and constraints, shift of all eight chains of the hand-off
+netlist) once the record script took the ECO's own DEF from the report, which also lists the
+frozen 1.0 DEF; its first run had named the record one of another layout. Port slacks moved by
+7 ps at most, on the rerouted ``s_axil_rdata[0]``.
 
 Not run
 -------

@@ -120,8 +120,10 @@ on the 1.0 DEF and goals on the size of the change.
 
 Status of 1.1: **SIGNOFF PASS** in run eco2 (`signoff run signoff/getxo_ete_eco.toml --record`),
 29 checks passed with the locked limits, the `[frozen]` table and the goals; the own checks
-(`make checks-eco`) pass on the ECO layout. The release bars and the views are in the
-[run record](runs/r11_eco.rst). Not done for 1.1: `make signoff` from a fresh clone.
+(`make checks-eco`) pass on the ECO layout, and so do its views (`make views-check-eco`). Run
+ecorelease1 applied the release bars (`--release`): SIGNOFF PASS, 30 passed. Not done for 1.1:
+`make signoff` from a fresh clone, so one command from a clean checkout has not yet been seen
+to reproduce these figures ([run record](runs/r11_eco.rst)).
 `doc/eco_cells.png` marks the added and removed cells.
 
 Releases and their commits (a clone may carry no tags):
@@ -129,7 +131,7 @@ Releases and their commits (a clone may carry no tags):
 | Release | Tag | Design commit |
 |---|---|---|
 | 1.0 | `v1.0` | `01ebf6a` (tag on `51b1a42`) |
-| 1.1 | `v1.1` | see the tag; the ECO landed in `d55279c` |
+| 1.1 | `v1.1` | `d55279c` (patch and ECO stage; later commits up to the tag change records, documents, the views record script and the sign-off row) |
 
 ## Using it
 
