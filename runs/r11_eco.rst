@@ -179,9 +179,22 @@ netlist) once the record script took the ECO's own DEF from the report, which al
 frozen 1.0 DEF; its first run had named the record one of another layout. Port slacks moved by
 7 ps at most, on the rerouted ``s_axil_rdata[0]``.
 
+From a fresh clone
+------------------
+
+Run fresh11eco cloned commit ``d29c332`` into a new folder with no ``build/`` and ran
+``make eco``, which built 1.0 and the ECO in 2 min 16 s. The 1.0 DEF and netlist, and the ECO
+DEF and the patched netlist, have the SHA-256 of the layouts that full6, eco2 and ecorelease1
+judged::
+
+    00941e37272601c6...  build/getxo_ete/final/getxo_ete.def
+    6e8ecb74d706b56b...  build/getxo_ete/synth/getxo_ete.v
+    cfd3264b4b8d45b2...  build/getxo_ete_eco/final/getxo_ete.def
+    c82b67cbd00b0842...  build/getxo_ete_eco/synth/getxo_ete.v
+
 Not run
 -------
 
-``make signoff`` was not run from a fresh clone for 1.1, so the complete rebuild of 1.0,
-the ECO and both sign-offs in one command has not been seen to reproduce these figures. The
-paths through the new cells were not listed.
+``make signoff`` (both sign-offs, own checks and view checks in one command) was started in
+that clone after ``make eco``, and its result is not part of this record. The paths through the
+new cells were not listed.

@@ -122,8 +122,9 @@ Status of 1.1: **SIGNOFF PASS** in run eco2 (`signoff run signoff/getxo_ete_eco.
 29 checks passed with the locked limits, the `[frozen]` table and the goals; the own checks
 (`make checks-eco`) pass on the ECO layout, and so do its views (`make views-check-eco`). Run
 ecorelease1 applied the release bars (`--release`): SIGNOFF PASS, 30 passed. Not done for 1.1:
-`make signoff` from a fresh clone, so one command from a clean checkout has not yet been seen
-to reproduce these figures ([run record](runs/r11_eco.rst)).
+a finished `make signoff` from a fresh clone. In a fresh clone, `make eco` rebuilt the 1.0 and
+ECO layouts with the checksums that these runs judged (run fresh11eco,
+[run record](runs/r11_eco.rst)).
 `doc/eco_cells.png` marks the added and removed cells.
 
 Releases and their commits (a clone may carry no tags):
