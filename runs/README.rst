@@ -251,6 +251,28 @@ something are linked in the last column.
      - 53,611
      - 7,867
      - `release 1.1 ECO <r11_eco.rst>`_
+   * - fresh11eco
+     - ``d29c332``
+     - ``make eco`` in a fresh clone, 1.0 and ECO DEF and netlists equal to those judged
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
+   * - ci11
+     - ``8377706``
+     - CI test command (``.ci/run``) in a fresh clone with an empty ``HOME``, 13 of 13 steps passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.1 ECO <r11_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -192,6 +192,13 @@ judged::
     cfd3264b4b8d45b2...  build/getxo_ete_eco/final/getxo_ete.def
     c82b67cbd00b0842...  build/getxo_ete_eco/synth/getxo_ete.v
 
+CI
+--
+
+The CI test command (``.ci/run``) ran in a fresh clone of commit ``8377706`` with an empty
+``HOME`` and passed 13 of 13 steps, the new ``eco-sources`` and ``eco-function`` (the ECO
+configuration's lock, design and bench on the patched copy) and ``clock-gates`` among them.
+
 Not run
 -------
 
