@@ -273,6 +273,17 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.1 ECO <r11_eco.rst>`_
+   * - fresh11
+     - ``d29c332``
+     - ``make signoff`` in the same fresh clone, both configurations SIGNOFF PASS, own and view checks passed
+     - +25.9
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 53,611
+     - 7,867
+     - `release 1.1 ECO <r11_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -199,9 +199,17 @@ The CI test command (``.ci/run``) ran in a fresh clone of commit ``8377706`` wit
 ``HOME`` and passed 13 of 13 steps, the new ``eco-sources`` and ``eco-function`` (the ECO
 configuration's lock, design and bench on the patched copy) and ``clock-gates`` among them.
 
+Run fresh11 then ran ``make signoff`` in the same clone (43 min 11 s): views of both layouts,
+both sign-offs side by side, and the own and view checks of both. It exited 0::
+
+    SIGNOFF PASS getxo_ete: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS getxo_ete_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Both record checks matched ``runs/signoff.csv``, so every figure equals full6's and eco2's.
+``make checks`` and ``make checks-eco`` passed (the clock-gate check in 9 and 10 runs, scan
+shift, four-state run and the rest), and so did ``make views-check`` and ``make views-check-eco``.
+
 Not run
 -------
 
-``make signoff`` (both sign-offs, own checks and view checks in one command) was started in
-that clone after ``make eco``, and its result is not part of this record. The paths through the
-new cells were not listed.
+The paths through the new cells were not listed.

@@ -121,9 +121,10 @@ on the 1.0 DEF and goals on the size of the change.
 Status of 1.1: **SIGNOFF PASS** in run eco2 (`signoff run signoff/getxo_ete_eco.toml --record`),
 29 checks passed with the locked limits, the `[frozen]` table and the goals; the own checks
 (`make checks-eco`) pass on the ECO layout, and so do its views (`make views-check-eco`). Run
-ecorelease1 applied the release bars (`--release`): SIGNOFF PASS, 30 passed. Not done for 1.1:
-a finished `make signoff` from a fresh clone. In a fresh clone, `make eco` rebuilt the 1.0 and
-ECO layouts with the checksums that these runs judged (run fresh11eco,
+ecorelease1 applied the release bars (`--release`): SIGNOFF PASS, 30 passed. In a fresh clone with an empty
+`build/`, `make eco` rebuilt the 1.0 and ECO layouts with the checksums that these runs judged
+(run fresh11eco), and `make signoff` then gave SIGNOFF PASS for both configurations with every
+figure equal to this README's, and every own and view check passed (run fresh11,
 [run record](runs/r11_eco.rst)).
 `doc/eco_cells.png` marks the added and removed cells.
 
