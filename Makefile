@@ -171,20 +171,23 @@ floorplan-images: gds
 	  --units-image $(FLOORPLAN_IMAGES)/floorplan_units.png --usage-image $(FLOORPLAN_IMAGES)/north_edge_usage.png \
 	  --usage-table $(BUILD)/reports/north_edge_usage.rst
 
-# RELEASE 1.1 ECO
-# The blink interrupt is an ECO on the routed 1.0 database. The RTL and bench changes are a patch that
-# is applied to a copy of the sources, synthesis of that copy gives the netlist that the changed
-# registers' cones come from, and flow/eco.tcl edits, places and routes them in the 1.0 database.
+# ECO STAGE
+# A later change to the routed layout comes as a patch of the sources (ECO_PATCH) and a list of the
+# registers whose next state it changes and of its new flops (ECO_CHANGES). The patch is applied to a
+# copy of the sources, synthesis of that copy gives the netlist that the changed registers' cones come
+# from, and flow/eco.tcl edits, places and routes them in the routed database. Release 1.1 was built so;
+# its patch and change list stay at its commit (see the README's release table).
 ECO_BUILD := build/$(DESIGN)_eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH := eco/blink_interrupt.patch
-ECO_CHANGES := flow/eco_changes.txt
+ECO_PATCH ?=
+ECO_CHANGES ?=
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
 SOURCE_FILES := $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+eco_inputs = $(if $(and $(ECO_PATCH),$(ECO_CHANGES)),,$(error the ECO stage needs ECO_PATCH and ECO_CHANGES))
 
 $(eval $(call stamp,eco_src,$(SOURCE_FILES) design.json $(ECO_PATCH),,))
 $(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(FUNC_SDC) flow/eco.tcl \
@@ -195,6 +198,7 @@ $(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(F
 .PHONY: eco-src eco-synth eco eco-cones
 eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
+	$(eco_inputs)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -322,16 +326,13 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds the 1.0 layout and its views, applies the ECO and builds its views, runs the sign-off command on
-# both configurations side by side, then the own checks and view checks of both, and fails if any fails.
-SIGNOFF_JOBS ?= 6
-signoff: gds views eco views-eco
+# Rebuilds the layout and its views, runs the sign-off command, then the own checks and the view checks,
+# and fails if any fails.
+SIGNOFF_JOBS ?= 8
+signoff: gds views
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 & first=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_eco.log 2>&1 & second=$$!; \
-	wait $$first || status=1; wait $$second || status=1; \
-	tail -n 1 build/signoff-$(DESIGN).log build/signoff-$(DESIGN)_eco.log; \
-	$(MAKE) views-record || status=1; $(MAKE) views-record-eco || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 || status=1; \
+	tail -n 1 build/signoff-$(DESIGN).log; \
+	$(MAKE) views-record || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) views-check || status=1; \
-	$(MAKE) checks-eco || status=1; $(MAKE) views-check-eco || status=1; \
 	exit $$status

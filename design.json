@@ -65,7 +65,8 @@
       "+test=window",
       "+test=resets",
       "+test=overflow",
-      "+test=registers"
+      "+test=registers",
+      "+test=interrupts"
     ]
   },
   "spec": "doc/spec.rst",

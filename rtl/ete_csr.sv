@@ -1,4 +1,4 @@
-// AXI4-Lite register block, read windows and frame-done interrupt.
+// AXI4-Lite register block, read windows and the frame-done and blink interrupts.
 module ete_csr (
   // CORE CLOCK
   input  logic         clk,
@@ -54,7 +54,7 @@ module ete_csr (
   input  logic [31:0]  pts_win_rdata
 );
 
-  localparam logic [31:0] ID_VALUE    = 32'h4554_4501;
+  localparam logic [31:0] ID_VALUE    = 32'h4554_4502;
   localparam logic [1:0]  RESP_OKAY   = 2'b00;
   localparam logic [1:0]  RESP_SLVERR = 2'b10;
 
@@ -90,6 +90,8 @@ module ete_csr (
   logic [9:0]  win_index;
   logic        irq_enable;
   logic        irq_clear;         // one axil_clk cycle per W1C write
+  logic        blink_irq_enable;
+  logic        blink_irq_clear;
   logic [31:0] reg_rdata;
 
   logic        aw_take;
@@ -117,6 +119,10 @@ module ete_csr (
   logic         clear_edge;
   logic         irq_pending;
   logic         pending_next;
+  logic         blink_clear_seen;
+  logic         blink_clear_edge;
+  logic         blink_pending;
+  logic         blink_pending_next;
   logic [7:0]   frames_done;
   logic         core_busy;
   logic         last_blink;
@@ -197,8 +203,11 @@ module ete_csr (
       cfg_seed <= 16'hACE1;
       irq_enable <= 1'b0;
       irq_clear <= 1'b0;
+      blink_irq_enable <= 1'b0;
+      blink_irq_clear <= 1'b0;
     end else begin
       irq_clear <= 1'b0;
+      blink_irq_clear <= 1'b0;
       if (write_commit) begin
         case (aw_word)
           ADDR_CONFIG: begin
@@ -231,10 +240,12 @@ module ete_csr (
           ADDR_IRQ_ENABLE: begin
             if (w_strb[0]) begin
               irq_enable <= w_data[0];
+              blink_irq_enable <= w_data[1];
             end
           end
           ADDR_IRQ_STATUS: begin
             irq_clear <= w_strb[0] & w_data[0];
+            blink_irq_clear <= w_strb[0] & w_data[1];
           end
           default: begin
           end
@@ -278,8 +289,8 @@ module ete_csr (
       ADDR_CONFIG: reg_rdata = {5'd0, cfg_blink_threshold, 8'd0, cfg_margin};
       ADDR_THRESHOLD: reg_rdata = {16'd0, cfg_thr_frac};
       ADDR_SEED: reg_rdata = {16'd0, cfg_seed};
-      ADDR_IRQ_ENABLE: reg_rdata = {31'd0, irq_enable};
-      ADDR_IRQ_STATUS: reg_rdata = {31'd0, irq_pending};
+      ADDR_IRQ_ENABLE: reg_rdata = {30'd0, blink_irq_enable, irq_enable};
+      ADDR_IRQ_STATUS: reg_rdata = {30'd0, blink_pending, irq_pending};
       ADDR_STATUS: reg_rdata = {19'd0, last_overflow, last_found, last_blink, core_in_reset, core_busy, frames_done};
       default: reg_rdata = 32'd0;
     endcase
@@ -396,16 +407,22 @@ module ete_csr (
   // that lands in the second cycle would otherwise be lost.
   assign clear_edge = irq_clear & ~clear_seen;
   assign pending_next = result_event | (irq_pending & ~clear_edge);
+  assign blink_clear_edge = blink_irq_clear & ~blink_clear_seen;
+  assign blink_pending_next = (result_event & result_blink) | (blink_pending & ~blink_clear_edge);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_seen <= 1'b0;
       irq_pending <= 1'b0;
+      blink_clear_seen <= 1'b0;
+      blink_pending <= 1'b0;
       irq <= 1'b0;
     end else begin
       clear_seen <= irq_clear;
       irq_pending <= pending_next;
-      irq <= pending_next & irq_enable;
+      blink_clear_seen <= blink_irq_clear;
+      blink_pending <= blink_pending_next;
+      irq <= (pending_next & irq_enable) | (blink_pending_next & blink_irq_enable);
     end
   end
 

@@ -23,8 +23,6 @@ step() {
 step signoff-function signoff run signoff/getxo_ete.toml --only lock,design,bench,coverage,mutants \
   --out build/signoff-ci/function
 step model-tests python3 model/test_model.py
-step eco-sources make eco-src
-step eco-function signoff run signoff/getxo_ete_eco.toml --only lock,design,bench --out build/signoff-ci/eco
 
 # FLOW THROUGH GLOBAL PLACEMENT
 step flow-placement make ci-flow
