@@ -731,9 +731,44 @@ that edge samples.
        reciprocal addressed to it, a sample into columns 3 and 4 of row r, or,
        in column 5 only, the start of a system, which loads one
      - while the entry is not written
+   * - ``u_pass_ctrl.g_prefetch[s].u_clock_gate``, s from 0 to L - 1
+       (release 1.2)
+     - prefetch slot s (``g_prefetch[s].word_q``, one hypothesis word)
+     - the hypothesis SRAM returns the prefetch read of slot s
+       (``fetch_pending_q`` high with ``fetch_pending_slot_q`` = s), or slot s
+       is filled with zeros past hypothesis 63 (``fetch_skip`` high with
+       ``fetch_slot_q`` = s)
+     - for the rest of the pass, while the lanes score with the slot loaded
+       before
+   * - ``u_select.u_best_gate`` (release 1.2)
+     - best hypothesis (``best_count_q``, ``best_index_q``, ``best_word_q``)
+     - a pass result beats the best so far (``take`` high)
+     - between improvements
+   * - ``u_select.u_result_gate`` (release 1.2)
+     - result holding register (``res_tvalid_q``, ``res_tlast_q``,
+       ``res_tdata_q``, ``beat1_q``)
+     - a result is loaded (``load`` high) or a beat is transferred
+       (``res_tvalid`` and ``res_tready`` high)
+     - while no result waits, and while a beat waits for ``res_tready``
+   * - ``u_raw_buffer.u_bank<b>.u_clock_gate`` and
+       ``u_compact_buffer.u_bank<b>.u_clock_gate``, b from 0 to 3
+       (release 1.2)
+     - none; the gated clock is the clock pin of the bank's macro
+     - a port of the buffer requests bank b at edge k: a write on port 0 or
+       1, or a read on port A, B or C, whose index is b modulo 4, whether or
+       not the read wins the bank
+     - every edge without a request to bank b, also while ``rst`` is high
+   * - ``u_pass_ctrl.u_hyp_sram.u_clock_gate`` (release 1.2)
+     - none; the gated clock is the clock pin of the hypothesis macro
+     - a solver write, a prefetch read, a score write or a window read
+       request (``hyp_wr_en``, ``write_request``, ``fetch_read`` or
+       ``hyp_win_req`` high) at edge k
+     - every edge without one of these
 
-Each gate is also open at every edge at which the registered reset ``rst`` is
-high, so the synchronous reset reaches the registers behind it. A reset edge
+Each register gate is also open at every edge at which the registered reset
+``rst`` is high, so the synchronous reset reaches the registers behind it. The
+SRAM gates are not: a macro has no reset, and its gate opens only with an
+access, because its enable is the macro's chip enable ``ce_in``. A reset edge
 empties the ingest and compaction pipelines, so a beat or raw read from before
 it no longer holds the sum or pipe gate open. In ``shift`` mode every gate is
 held open, because ``scan_en`` drives the test enable of the cell.
@@ -1220,6 +1255,253 @@ scan enable nets that gain a flop, and the scan hops into and out of the new
 flops.
 The clock tree keeps its buffers and places. Each of chains 0 and 3 grows by
 two flops, to 999.
+
+Power
+=====
+
+Release 1.2 recovers power without changing the function, the ports, the
+register map or the outline of release 1.1. Sign-off's power check runs the
+final netlist on the workload run (``+test=workload``, the locked ``worst``
+case set, 56,946 ``clk`` cycles) at the typical corner. The figures below for
+release 1.1 are those of run eco2 (66.45 mW), split by ``scripts/power_table.py``
+from sign-off's instance report.
+
+Release 1.1 by group
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 12 12 12
+
+   * - Group
+     - Cells
+     - Liberty mW
+     - Locked mW
+     - Total mW
+   * - SRAM macros (9), clock energy and leakage
+     - 9
+     - 28.45
+     - 20.00
+     - 48.45
+   * - Clock tree, ``clk`` and ``axil_clk``, with the 38 gates
+     - 459
+     - 3.53
+     -
+     - 3.53
+   * - Registers behind the 38 gates
+     - 5,011
+     - 4.66
+     -
+     - 4.66
+   * - Registers on the ungated trees
+     - 2,967
+     - 4.04
+     -
+     - 4.04
+   * - Hold buffers
+     - 824
+     - 0.04
+     -
+     - 0.04
+   * - Other repair and port buffers
+     - 2,547
+     - 0.45
+     -
+     - 0.45
+   * - Combinational cells
+     - 41,803
+     - 5.28
+     -
+     - 5.28
+   * - Total
+     -
+     - 46.45
+     - 20.00
+     - 66.45
+
+The locked column is the requirements' per-macro power (2 mW for each 256x32
+macro, 4 mW for the 256x128 macro), which sign-off adds to every instance
+whatever it does. No design change moves it. Each macro also burns about
+3.03 mW of Liberty clock energy, because its ``clk`` rises at every edge whether
+or not ``ce_in`` is high, and 0.13 mW of leakage. Leakage is 1.23 mW in all, of
+which the macros hold 1.16 mW, so swapping standard cells to a higher threshold
+voltage buys little.
+
+By unit, the raw and compacted buffers take 20.6 and 20.7 mW (their macros),
+the pass controller 16.2 mW (the hypothesis macro, the four lanes and the
+prefetch slots), the solver 4.1 mW and everything else under 1 mW each.
+
+SRAM accesses
+-------------
+
+The own clock-gate check counts, for each macro, the edges at which a port
+requests it (section Clock gates). In the workload run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 12 38
+
+   * - Macros
+     - Edges with an access
+     - Share
+     - Accesses
+   * - raw buffer, each bank
+     - 1,536
+     - 2.7 %
+     - ingest writes of the three frames
+   * - compacted buffer, each bank
+     - 13,287 to 13,302
+     - 23.4 %
+     - compaction writes, one broadcast read every cycle over four banks, solver
+       sample reads, window reads
+   * - hypothesis SRAM
+     - 576
+     - 1.0 %
+     - solver writes, prefetch reads, score writes, window reads
+
+A macro clock that rises only at those edges saves its clock energy at every
+other edge: 11.8 mW over the raw banks, 9.3 mW over the compacted banks and
+3.0 mW on the hypothesis SRAM, 24.0 mW in all, which takes the workload power
+to about 42.4 mW.
+
+SRAM clock gates
+----------------
+
+Each wrapper (``ete_sram_256x32``, ``ete_sram_256x128``) puts its macro behind
+an ``ete_clock_gate`` (``u_clock_gate``) whose enable is the macro's own chip
+enable. The gate therefore opens at exactly the edges with an access: every
+write, every read port and the window reads, because all of them raise
+``ce_in``. A gate that missed an access would lose the access itself, so the
+locked testbench sees such a fault through the function, and the own
+clock-gate check sees a gate that opens without an access. The test enable is
+``scan_en``, so in shift mode the macros are clocked at every edge, as in
+release 1.1.
+
+The gate's latch closes at the rising edge of its own clock input, which comes
+earlier than the macro pin's edge by the gate's delay. The enable therefore has
+that delay, and the difference between the gate's setup time and the macro's
+``ce_in`` setup (50 ps), less time than ``ce_in`` has. In eco2 the worst
+``ce_in`` path had 220 ps of setup slack at SS with 5 % OCV, so the enable has
+about 150 ps to spare.
+
+The macro clock pin is 25 fF, and a 1x gate drives it with about 200 ps of
+slew at TT against the kit's 60 ps. The flow therefore gives each SRAM gate the
+kit's strongest gate cell, ``ICGx8DC_ASAP7_75t_R``, placed 4 um from the pin on
+the side facing the core, so that the gate alone drives the pin. Into 28 fF
+(the pin and its short wire) its Liberty tables give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Corner
+     - Delay
+     - Slew
+     - Clock pin slew limit
+   * - SS
+     - 50.5 ps
+     - 54.9 ps
+     -
+   * - TT
+     - 35.1 ps
+     - 34.5 ps
+     - 60 ps
+   * - FF
+     - 25.2 ps
+     - 24.0 ps
+     -
+
+The gate's own clock pin is 5.6 fF, five times a leaf buffer's input. Hung
+straight on the tree next to the register leaves, as first tried in run p1,
+four gates loaded one branch so much that a register leaf behind it came 47 ps
+late and failed sign-off's port skew. Each gate is therefore fed by a buffer
+of its own, a copy of the leaf buffer of the nearest ungated register, on the
+same net as that leaf buffer and placed beside the gate. This is the buffer
+that fed the macro pin directly in releases 1.0 and 1.1, so the tree's loads
+stay as they were. The gated branch arrives about one gate delay after a
+register leaf: by design, a macro sees its clock later than the registers that
+launch its address and capture ``rd_out``. That helps the setup of the macro
+inputs, costs the read paths the same time (their worst slack was 250 ps in
+eco2) and takes from the hold slack at the macro inputs (+21 ps at FF in eco2),
+which hold repair restores. The run record lists each gated branch's arrival
+at SS and FF against its launching and capturing registers.
+
+Register gates
+--------------
+
+The instance report ranks the ungated registers by the clock energy they burn
+against the toggle rate of their data. Three groups hold for most of a frame
+and are worth a gate each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 16 26
+
+   * - Registers
+     - Bits
+     - Clock mW
+     - Data toggles
+     - Gate
+   * - ``u_pass_ctrl.prefetch_q``, four slots (``g_prefetch[s].word_q``)
+     - 500
+     - 0.645
+     - 0.02 %
+     - ``g_prefetch[s].u_clock_gate``
+   * - ``u_select`` holding register (``res_tdata_q``, ``beat1_q``,
+       ``res_tvalid_q``, ``res_tlast_q``)
+     - 258
+     - 0.35
+     - under 0.01 %
+     - ``u_result_gate``
+   * - ``u_select`` best hypothesis (``best_word_q``, ``best_count_q``,
+       ``best_index_q``)
+     - 121
+     - 0.16
+     - under 0.01 %
+     - ``u_best_gate``
+
+Together they save about 1.1 mW less their gates and branch buffers, some
+0.1 mW. Their open conditions are in section Clock gates. The next groups
+(``u_solver.u_seq.coef_q`` at 0.23 mW and ``mantissa_q`` at 0.12 mW) are loaded
+at every solver step and are left as they are. The four lane gates are open at
+98.3 % of the edges, so the lanes offer nothing more.
+
+The 824 hold buffers burn 0.04 mW, so hold repair is not a power item. The
+clock tree takes 3.5 mW, most of it in the leaf buffers of registers that run
+every cycle. On full5's worst setup path the capturing register sits behind a
+gate whose branch comes 54 ps late. That skew helps the path and costs no
+power, so the tree is left as it is.
+
+Expected power and goal
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Change
+     - Workload power
+   * - Release 1.1, run eco2
+     -
+     - 66.45 mW
+   * - SRAM clock gates
+     - -24.05 mW
+     - 42.40 mW
+   * - Register gates, less their gates and buffers
+     - -1.0 mW
+     - 41.4 mW
+
+The project's own sign-off configuration holds ``power_mw`` to at most
+41.9 mW: the plan's 41.4 mW with 0.5 mW for the estimate of the register gates,
+whose savings come from the Liberty clock-pin energy at an assumed slew. It is
+below the 45 mW that release 1.2 must reach. ``macro_power_mw`` falls from
+48.4 to about 24.4 mW, ``clock_power_mw`` stays near 3.5 mW and
+``sequential_power_mw`` falls from 8.7 to about 7.6 mW.
+
+Idle power, with both clocks running and no frame, is measured by the same
+power check on a window of a testbench run in which no frame is processed.
+
 
 Power grid and clock tree
 =========================
