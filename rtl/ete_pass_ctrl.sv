@@ -190,7 +190,7 @@ module ete_pass_ctrl #(
   logic         fetch_want;
   logic         fetch_read;
   logic         fetch_skip;
-  logic [124:0] prefetch_q [NUM_LANES];
+  logic [124:0] prefetch_q [NUM_LANES];          // slot registers, in g_prefetch
   logic [127:0] sram_rdata;
 
   assign fetch_want = fetch_active_q & (fetch_slot_q != SLOTS);
@@ -230,13 +230,27 @@ module ete_pass_ctrl #(
   // When NUM_LANES does not divide 64, the slots of the last pass past hypothesis 63 are loaded with
   // zeros. Their lanes are then rejected, count nothing and get no score write.
   for (genvar slot = 0; slot < NUM_LANES; slot++) begin : g_prefetch
-    always_ff @(posedge clk) begin
+    logic         slot_clk;
+    logic [124:0] word_q;
+
+    // Each slot holds its word for a whole pass, so its clock runs only when the slot is written.
+    ete_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (((fetch_pending_q & (fetch_pending_slot_q == 3'(slot))) |
+                     (fetch_skip & (fetch_slot_q == 3'(slot)))) | rst),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
       if (fetch_pending_q & (fetch_pending_slot_q == 3'(slot))) begin
-        prefetch_q[slot] <= sram_rdata[124:0];
+        word_q <= sram_rdata[124:0];
       end else if (fetch_skip & (fetch_slot_q == 3'(slot))) begin
-        prefetch_q[slot] <= '0;
+        word_q <= '0;
       end
     end
+
+    assign prefetch_q[slot] = word_q;
   end
 
   always_ff @(posedge clk) begin
@@ -285,7 +299,8 @@ module ete_pass_ctrl #(
   end
 
   ete_sram_256x128 u_hyp_sram (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (sram_ce),
     .we    (sram_we),
     .addr  (sram_addr),

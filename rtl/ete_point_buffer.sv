@@ -2,6 +2,7 @@
 module ete_point_buffer (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        wr0_en,
   input  logic [9:0]  wr0_index,
@@ -85,7 +86,8 @@ module ete_point_buffer (
 
   // BANKS
   ete_sram_256x32 u_bank0 (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -94,7 +96,8 @@ module ete_point_buffer (
   );
 
   ete_sram_256x32 u_bank1 (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -103,7 +106,8 @@ module ete_point_buffer (
   );
 
   ete_sram_256x32 u_bank2 (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
@@ -112,7 +116,8 @@ module ete_point_buffer (
   );
 
   ete_sram_256x32 u_bank3 (
-    .clk   (clk),
+    .clk         (clk),
+    .test_enable (scan_en),
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),

@@ -4,6 +4,7 @@ module ete_select #(
 ) (
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        scan_en,
 
   // FRAME
   input  logic                        frame_start,
@@ -135,7 +136,16 @@ module ete_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic best_clk;
+
+  ete_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (take | rst),
+    .test_enable (scan_en),
+    .gclk        (best_clk)
+  );
+
+  always_ff @(posedge best_clk) begin
     if (take) begin
       best_count_q <= candidate_count;
       best_index_q <= result_index;
@@ -165,9 +175,19 @@ module ete_select #(
   logic [127:0] res_tdata_q;
   logic [127:0] beat1_q;
 
+  logic         result_clk;
+
   assign load = info_valid_q & (done_q | info_blink_q) & ~res_tvalid_q;
 
-  always_ff @(posedge clk) begin
+  // The holding register changes only on a load or a beat transfer.
+  ete_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (load | (res_tvalid_q & res_tready) | rst),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (rst) begin
       res_tvalid_q <= 1'b0;
       res_tlast_q <= 1'b0;
@@ -187,7 +207,7 @@ module ete_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     if (load) begin
       beat1_q <= beat1;
     end

@@ -220,6 +220,7 @@ module getxo_ete #(
   ete_point_buffer u_raw_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr0_en     (raw_wr0_en),
     .wr0_index  (raw_wr0_index),
     .wr0_data   (raw_wr0_data),
@@ -305,6 +306,7 @@ module getxo_ete #(
   ete_point_buffer u_compact_buffer (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .wr0_en     (cmp_wr_en),
     .wr0_index  (cmp_wr_index),
     .wr0_data   (cmp_wr_data),
@@ -464,6 +466,7 @@ module getxo_ete #(
   ) u_select (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .frame_info_valid (frame_info_valid),
     .frame_cx         (frame_cx),
