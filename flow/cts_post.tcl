@@ -1,4 +1,4 @@
-global sram_clock_nets
+global sram_clock_gates
 set block [ord::get_db_block]
 
 # The net above a clock net once its buffers and inverters are passed.
@@ -21,15 +21,15 @@ proc tree_root {net} {
   }
 }
 
-# SRAM CLOCK PINS
-# Each SRAM gets a clock buffer of its own, a copy of the leaf buffer of the nearest register on its old
-# clock, fed from the same net. The SRAM then sees the register latency, and its clock pin (25 fF, as
-# much as some fifty flops) loads no register leaf.
+# SRAM CLOCK GATES
+# Each SRAM gate is fed by a buffer of its own, a copy of the leaf buffer of the nearest register on its
+# old clock, on the same net. The gated branch then runs as deep as a register leaf. The gate's clock pin
+# (5.6 fF) stays off the shared tree nets, where four gates on one net made a register leaf 47 ps late.
 set index 0
-dict for {name net_name} $sram_clock_nets {
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] found x y
+dict for {gate_name entry} $sram_clock_gates {
+  lassign $entry sram_name net_name
+  set gate [$block findInst $gate_name]
+  lassign [[[$block findInst $sram_name] findITerm clk] getAvgXY] found x y
   set best ""
   set best_distance 0
   foreach inst [$block getInsts] {
@@ -48,7 +48,7 @@ dict for {name net_name} $sram_clock_nets {
     }
   }
   if {$best eq ""} {
-    error "no register leaf for the clock of $name"
+    error "no register leaf for the clock of $sram_name"
   }
   set leaf_buffer ""
   foreach iterm [$best getITerms] {
@@ -57,18 +57,17 @@ dict for {name net_name} $sram_clock_nets {
     }
   }
   if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
-    error "the leaf net [$best getName] of $name has no buffer to copy"
+    error "the leaf net [$best getName] of $sram_name has no buffer to feed its gate beside"
   }
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$sram getBBox]
-  set outward [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -3 : 3}]
-  set dbu [$block getDbUnitsPerMicron]
-  $buffer setLocation [expr {$x + $outward * $dbu}] $y
+  [$gate findITerm CLK] connect $net
+  lassign [$gate getLocation] gate_x gate_y
+  set outward [expr {$gate_x < $x ? -3 : 3}]
+  $buffer setLocation [expr {$gate_x + $outward * [$block getDbUnitsPerMicron]}] $gate_y
   $buffer setPlacementStatus PLACED
   incr index
 }

@@ -116,7 +116,22 @@ proc stitch_chains {chains input_nets register_flops lockup file_name} {
         }
       }
     }
-    $output_port connect $previous
+
+    # The last flop may also drive logic, so the port gets a buffer of its own beside the pin.
+    set buffer [$block findInst scan_out_buffer_$chain]
+    if {$buffer eq "NULL"} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+      [$buffer findITerm Y] connect [odb::dbNet_create $block scan_out_buffered_$chain]
+      set pin_box [[lindex [$output_port getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {max([$core xMin], min([$core xMax], [$pin_box xMin]))}]
+      set y [expr {max([$core yMin], min([$core yMax], [$pin_box yMin]))}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $previous
+    $output_port connect [[$buffer findITerm Y] getNet]
   }
   close $record
 }

@@ -66,20 +66,28 @@ set register_flops [leaf_order [dict get $flops register_clock] [pin_arrivals ax
 set chains [cut_chains $register_flops $core_flops $chain_count]
 
 # RESTITCH
+# Each chain starts again from the net that fed its first flop, since placement repair may have replaced
+# the input buffer with others.
+set first_flops {}
+set chain -1
+set record [open $::env(SCAN_CHAIN_FILE)]
+foreach line [split [read $record] \n] {
+  if {[regexp {^chain (\d+) } $line -> chain]} {
+    continue
+  }
+  if {$chain >= 0 && ![dict exists $first_flops $chain] && [regexp {^\s+(\S+)\s} $line -> name]} {
+    dict set first_flops $chain $name
+  }
+}
+close $record
+set input_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lappend input_nets [[[$block findInst [dict get $first_flops $chain]] findITerm SI] getNet]
+}
 set lockup [$block findInst scan_lockup_0]
 [$lockup findITerm D] disconnect
 foreach inst [concat $register_flops $core_flops] {
   [$inst findITerm SI] disconnect
-}
-set input_nets {}
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set loads [$port_net getITerms]
-  set buffer [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "scan_in\[$chain\] drives no single input buffer"
-  }
-  lappend input_nets [[$buffer findITerm Y] getNet]
 }
 stitch_chains $chains $input_nets $register_flops $lockup \
   [file join [file dirname $::env(SCAN_CHAIN_FILE)] scan_chains_cts.txt]

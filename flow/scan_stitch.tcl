@@ -36,6 +36,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend input_nets [net_of $input_port "scan_in\[$chain\]"]
 }
 stitch_chains $chains $input_nets $register_flops $lockup $::env(SCAN_CHAIN_FILE)
+global_connect
 
 # PORT BUFFERS
 # The flow buffered the ports before the chains existed, when the scan inputs drove nothing.
