@@ -11,7 +11,16 @@ module clock_gates_tb;
   localparam int PIPE = 3;
   localparam int LANE0 = 4;
   localparam int ENTRY0 = LANE0 + LANES;
-  localparam int GATES = ENTRY0 + ROWS * COLUMNS;
+  localparam int PREFETCH0 = ENTRY0 + ROWS * COLUMNS;
+  localparam int BEST = PREFETCH0 + LANES;
+  localparam int RESULT = BEST + 1;
+  localparam int SRAM0 = RESULT + 1;
+  localparam int BANKS = 4;
+  localparam int RAW_BANK0 = SRAM0;
+  localparam int COMPACT_BANK0 = RAW_BANK0 + BANKS;
+  localparam int HYP_SRAM = COMPACT_BANK0 + BANKS;
+  localparam int GATES = HYP_SRAM + 1;
+  localparam int PORTS = 5;                        // write 0 and 1, read A, B and C
   localparam int PRINTED_VIOLATIONS = 10;
 
   // The main bench runs unchanged and keeps its own stimulus and result checks.
@@ -43,6 +52,36 @@ module clock_gates_tb;
     end
   end
 
+  for (genvar slot = 0; slot < LANES; slot++) begin : g_prefetch
+    assign gated_clock[PREFETCH0 + slot] = bench.dut.u_pass_ctrl.g_prefetch[slot].u_clock_gate.gclk;
+    assign gate_enable[PREFETCH0 + slot] = bench.dut.u_pass_ctrl.g_prefetch[slot].u_clock_gate.enable;
+  end
+
+  assign gated_clock[BEST] = bench.dut.u_select.u_best_gate.gclk;
+  assign gate_enable[BEST] = bench.dut.u_select.u_best_gate.enable;
+  assign gated_clock[RESULT] = bench.dut.u_select.u_result_gate.gclk;
+  assign gate_enable[RESULT] = bench.dut.u_select.u_result_gate.enable;
+
+  // SRAM gates
+  assign gated_clock[RAW_BANK0 + 0] = bench.dut.u_raw_buffer.u_bank0.u_clock_gate.gclk;
+  assign gate_enable[RAW_BANK0 + 0] = bench.dut.u_raw_buffer.u_bank0.u_clock_gate.enable;
+  assign gated_clock[RAW_BANK0 + 1] = bench.dut.u_raw_buffer.u_bank1.u_clock_gate.gclk;
+  assign gate_enable[RAW_BANK0 + 1] = bench.dut.u_raw_buffer.u_bank1.u_clock_gate.enable;
+  assign gated_clock[RAW_BANK0 + 2] = bench.dut.u_raw_buffer.u_bank2.u_clock_gate.gclk;
+  assign gate_enable[RAW_BANK0 + 2] = bench.dut.u_raw_buffer.u_bank2.u_clock_gate.enable;
+  assign gated_clock[RAW_BANK0 + 3] = bench.dut.u_raw_buffer.u_bank3.u_clock_gate.gclk;
+  assign gate_enable[RAW_BANK0 + 3] = bench.dut.u_raw_buffer.u_bank3.u_clock_gate.enable;
+  assign gated_clock[COMPACT_BANK0 + 0] = bench.dut.u_compact_buffer.u_bank0.u_clock_gate.gclk;
+  assign gate_enable[COMPACT_BANK0 + 0] = bench.dut.u_compact_buffer.u_bank0.u_clock_gate.enable;
+  assign gated_clock[COMPACT_BANK0 + 1] = bench.dut.u_compact_buffer.u_bank1.u_clock_gate.gclk;
+  assign gate_enable[COMPACT_BANK0 + 1] = bench.dut.u_compact_buffer.u_bank1.u_clock_gate.enable;
+  assign gated_clock[COMPACT_BANK0 + 2] = bench.dut.u_compact_buffer.u_bank2.u_clock_gate.gclk;
+  assign gate_enable[COMPACT_BANK0 + 2] = bench.dut.u_compact_buffer.u_bank2.u_clock_gate.enable;
+  assign gated_clock[COMPACT_BANK0 + 3] = bench.dut.u_compact_buffer.u_bank3.u_clock_gate.gclk;
+  assign gate_enable[COMPACT_BANK0 + 3] = bench.dut.u_compact_buffer.u_bank3.u_clock_gate.enable;
+  assign gated_clock[HYP_SRAM] = bench.dut.u_pass_ctrl.u_hyp_sram.u_clock_gate.gclk;
+  assign gate_enable[HYP_SRAM] = bench.dut.u_pass_ctrl.u_hyp_sram.u_clock_gate.enable;
+
   initial begin
     gate_name[BEAT] = "u_ingest.u_beat_gate";
     gate_name[SUM] = "u_ingest.u_sum_gate";
@@ -56,7 +95,47 @@ module clock_gates_tb;
         gate_name[ENTRY0 + row * COLUMNS + col] = $sformatf("u_solver.u_seq.g_row[%0d].g_col[%0d].u_gate", row, col);
       end
     end
+    for (int slot = 0; slot < LANES; slot++) begin
+      gate_name[PREFETCH0 + slot] = $sformatf("u_pass_ctrl.g_prefetch[%0d].u_clock_gate", slot);
+    end
+    gate_name[BEST] = "u_select.u_best_gate";
+    gate_name[RESULT] = "u_select.u_result_gate";
+    for (int bank = 0; bank < BANKS; bank++) begin
+      gate_name[RAW_BANK0 + bank] = $sformatf("u_raw_buffer.u_bank%0d.u_clock_gate", bank);
+      gate_name[COMPACT_BANK0 + bank] = $sformatf("u_compact_buffer.u_bank%0d.u_clock_gate", bank);
+    end
+    gate_name[HYP_SRAM] = "u_pass_ctrl.u_hyp_sram.u_clock_gate";
   end
+
+  // BUFFER PORT REQUESTS
+  // A read request counts for its bank whether or not it wins the bank, so a waiting window read
+  // keeps its bank open.
+  logic [PORTS-1:0]       raw_port_request;
+  logic [PORTS-1:0][9:0]  raw_port_index;
+  logic [PORTS-1:0]       compact_port_request;
+  logic [PORTS-1:0][9:0]  compact_port_index;
+
+  assign raw_port_request = {bench.dut.u_raw_buffer.wr0_en, bench.dut.u_raw_buffer.wr1_en,
+                             bench.dut.u_raw_buffer.rd_a_en, bench.dut.u_raw_buffer.rd_b_en,
+                             bench.dut.u_raw_buffer.rd_c_req};
+  assign raw_port_index = {bench.dut.u_raw_buffer.wr0_index, bench.dut.u_raw_buffer.wr1_index,
+                           bench.dut.u_raw_buffer.rd_a_index, bench.dut.u_raw_buffer.rd_b_index,
+                           bench.dut.u_raw_buffer.rd_c_index};
+  assign compact_port_request = {bench.dut.u_compact_buffer.wr0_en, bench.dut.u_compact_buffer.wr1_en,
+                                 bench.dut.u_compact_buffer.rd_a_en, bench.dut.u_compact_buffer.rd_b_en,
+                                 bench.dut.u_compact_buffer.rd_c_req};
+  assign compact_port_index = {bench.dut.u_compact_buffer.wr0_index, bench.dut.u_compact_buffer.wr1_index,
+                               bench.dut.u_compact_buffer.rd_a_index, bench.dut.u_compact_buffer.rd_b_index,
+                               bench.dut.u_compact_buffer.rd_c_index};
+
+  function automatic logic [BANKS-1:0] bank_requests(input logic [PORTS-1:0] request, input logic [PORTS-1:0][9:0] index);
+    logic [BANKS-1:0] banks;
+    banks = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (request[port]) banks[index[port] % BANKS] = 1'b1;
+    end
+    return banks;
+  endfunction
 
   // RISING EDGES
   // A rise is only recorded here. It is judged half a cycle later, because a gated clock and clk
@@ -98,6 +177,11 @@ module clock_gates_tb;
     logic        forced;
     logic [29:0] entry_written;
     logic        system_start;
+    logic [BANKS-1:0] raw_banks;
+    logic [BANKS-1:0] compact_banks;
+    logic        hyp_request;
+    logic        slot_returned;
+    logic        slot_zeroed;
 
     reset_sample = bench.dut.rst;
     scan_sample = bench.dut.scan_en;
@@ -120,6 +204,28 @@ module clock_gates_tb;
     for (int entry = 0; entry < ROWS * COLUMNS; entry++) begin
       open_expected[ENTRY0 + entry] = forced | entry_written[entry] | ((entry % COLUMNS == COLUMNS - 1) & system_start);
     end
+
+    // Prefetch slots
+    for (int slot = 0; slot < LANES; slot++) begin
+      slot_returned = bench.dut.u_pass_ctrl.fetch_pending_q & (bench.dut.u_pass_ctrl.fetch_pending_slot_q == slot);
+      slot_zeroed = bench.dut.u_pass_ctrl.fetch_skip & (bench.dut.u_pass_ctrl.fetch_slot_q == slot);
+      open_expected[PREFETCH0 + slot] = forced | slot_returned | slot_zeroed;
+    end
+
+    // Selector
+    open_expected[BEST] = forced | bench.dut.u_select.take;
+    open_expected[RESULT] = forced | bench.dut.u_select.load | (bench.dut.res_tvalid & bench.dut.res_tready);
+
+    // SRAM gates open only with an access, never for reset
+    raw_banks = bank_requests(raw_port_request, raw_port_index);
+    compact_banks = bank_requests(compact_port_request, compact_port_index);
+    hyp_request = bench.dut.u_pass_ctrl.hyp_wr_en | bench.dut.u_pass_ctrl.write_request
+                | bench.dut.u_pass_ctrl.fetch_read | bench.dut.u_pass_ctrl.hyp_win_req;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      open_expected[RAW_BANK0 + bank] = scan_sample | raw_banks[bank];
+      open_expected[COMPACT_BANK0 + bank] = scan_sample | compact_banks[bank];
+    end
+    open_expected[HYP_SRAM] = scan_sample | hyp_request;
   endtask
 
   task automatic advance_model();
@@ -141,6 +247,7 @@ module clock_gates_tb;
   string   first_violation = "";
   int      total_rises [GATES];
   int      free_rises [GATES];                     // outside reset and scan
+  int      open_edges [GATES];
 
   initial void'($value$plusargs("gate_min_rises=%d", min_rises));
 
@@ -157,8 +264,9 @@ module clock_gates_tb;
     bit      rose;
     realtime off_time;
 
-    forced = reset_sample | scan_sample;
     for (int gate = 0; gate < GATES; gate++) begin
+      // Reset forces only the register gates open. A macro has no reset, so its gate must stay shut.
+      forced = scan_sample | (reset_sample & (gate < SRAM0));
       rose = pending_rises[gate] > 0;
       off_time = first_rise_time[gate] != clk_rise_time ? first_rise_time[gate] : last_rise_time[gate];
 
@@ -173,16 +281,19 @@ module clock_gates_tb;
           violation(gate, "enable", "rose although its enable was clear before the edge");
         end
         else if (rose && !open_expected[gate]) begin
-          violation(gate, "hold", "opened in a cycle in which its registers must hold");
+          violation(gate, "hold", gate < SRAM0 ? "opened in a cycle in which its registers must hold"
+                                               : "opened at an edge without an access to its macro");
         end
         else if (!rose && open_expected[gate]) begin
-          violation(gate, "load", "stayed closed in a cycle in which its registers must load");
+          violation(gate, "load", gate < SRAM0 ? "stayed closed in a cycle in which its registers must load"
+                                               : "stayed closed at an edge with an access to its macro");
         end
       end
 
       if (rose) begin
+        open_edges[gate]++;
         total_rises[gate] += pending_rises[gate];
-        if (!forced) free_rises[gate] += pending_rises[gate];
+        if (!(reset_sample | scan_sample)) free_rises[gate] += pending_rises[gate];
       end
       pending_rises[gate] = 0;
     end
@@ -220,6 +331,9 @@ module clock_gates_tb;
       if (failure == "" && free_rises[gate] < min_rises) begin
         failure = $sformatf("gate %s rose %0d times outside reset, fewer than %0d", gate_name[gate], free_rises[gate], min_rises);
       end
+    end
+    for (int gate = SRAM0; gate < GATES; gate++) begin
+      $display("SRAM GATE %s open %0d of %0d edges", gate_name[gate], open_edges[gate], checked_edges);
     end
     $display("CLOCK GATES %0d clk edges checked, %0d gates, %0d violations", checked_edges, GATES, violations);
 
