@@ -264,7 +264,18 @@ DRC_DRAWS ?= build/signoff/$(DESIGN)_eco
 drc-windows: eco
 	@mkdir -p $(ECO_BUILD)/reports
 	$(PYTHON_EXE) scripts/drc_windows.py --start $(BUILD)/final/$(DESIGN).def --final $(ECO_BUILD)/final/$(DESIGN).def \
-	  --draws $(addsuffix /drc,$(DRC_DRAWS)) --report $(ECO_BUILD)/reports/drc_windows.txt
+	  --lef-dir $(PLATFORM_DIR)/lef --draws $(addsuffix /drc,$(DRC_DRAWS)) --report $(ECO_BUILD)/reports/drc_windows.txt
+
+# DRC draws of the layout (DRC_CELL_DRAWS) against the SRAM clock gates and their feed buffers: fails while
+# a draw has still to judge the window of one of them.
+DRC_CELL_DRAWS ?= build/signoff/$(DESIGN)
+DRC_CELLS ?= u_raw_buffer.u_bank?.u_clock_gate.u_icg u_compact_buffer.u_bank?.u_clock_gate.u_icg \
+  u_pass_ctrl.u_hyp_sram.u_clock_gate.u_icg sram_clock_buffer_*
+.PHONY: drc-cells
+drc-cells: gds
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py --cells $(DRC_CELLS) --final $(BUILD)/final/$(DESIGN).def \
+	  --lef-dir $(PLATFORM_DIR)/lef --draws $(addsuffix /drc,$(DRC_CELL_DRAWS)) --report $(BUILD)/reports/drc_cells.txt
 
 # HAND-OFF VIEWS
 # The timing models are written from constraints without the port drivers, which would otherwise be
