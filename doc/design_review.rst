@@ -350,3 +350,201 @@ changed RTL was signed off again in run full5.
      - low
      - Both counts without the SRAMs: 50,306 against 50,253.
      - Synthesis of the patched copy in ``make eco``
+
+
+Review of the release 1.2 power plan
+====================================
+
+Cases 35 to 48 come from a review of the release 1.2 plan (*Getxo-ETE
+Specification*, sections Power and Clock gates) against the RTL and flow
+hooks that carry it. Each case was worked through the RTL and, where a run
+exists, through the layout of run p2, which was built from the same RTL. Rows
+with severity "none" record a case that the design handles, with the evidence.
+
+All ten testbench runs passed under the clock-gate monitor (``make -f
+scripts/checks.mk check-clock-gates``, 53 gates, 0 violations) on the release
+1.2 RTL. The monitor was not seen to fail on a bad copy in this review.
+``make check-xprop`` and ``make check-scan`` were not run on the 1.2 RTL or
+netlist. The figures for run p2 come from its sign-off reports and from a
+timing report (``report_checks`` to the named pins) read from p2's routed
+database, SS parasitics and the functional constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 35
+     - A window read at an edge with no other access. On the compacted
+       buffer, port C raises its bank's ``ce`` when it wins the bank
+       (``rd_c_take``), and the gate's enable is that ``ce``, so the bank is
+       clocked at exactly that edge. On the hypothesis SRAM, ``sram_ce``
+       contains ``hyp_win_req``. The raw buffer has no window port (ports B
+       and C are tied off in ``getxo_ete``), and raw points reach software
+       only as survivors in frame-centred form through PTS_WINDOW, so no raw
+       bank gate has to open for a window read.
+     - none
+     - None needed.
+     - ``test=window`` in run p2 on the RTL (check ``bench``) and both
+       netlists (check ``gatesim``). Under the monitor the hypothesis gate
+       opened at 2,560 and each compacted bank gate at 8,918 to 9,024 of
+       78,997 edges, with no violation.
+   * - 36
+     - A read whose data is captured after its gate has closed. Every
+       consumer takes the data at the edge after the access (window capture
+       in ``WIN_CAPTURE``, prefetch slot on ``fetch_pending_q``, skid
+       register in the stall cycle, compaction and solver reads on their
+       registered valids), so the design does not rely on ``rd_out``. The
+       gated macro sees no edge between accesses, however, so the macro
+       model never drives ``rd_out`` unknown in ``func`` mode. A consumer
+       that sampled one edge late would now pass every bench run whenever
+       its bank is idle in between, as a point-window read outside scoring
+       is. The check that found case 4 therefore no longer acts.
+     - low
+     - Open. A bench monitor is needed that fails when a read port's data
+       is used at any edge other than the one after its bank's access.
+     - Open. The behaviour itself is exercised by ``test=window`` and both
+       ``test=stalls`` runs in p2.
+   * - 37
+     - Back-to-back frames, with ingest writing frame f + 1 into the raw
+       buffer while frame f is scored. Each write raises ``write_hit`` and
+       with it the bank's ``ce``, so the bank gate opens at every write.
+       Compaction of frame f has released the raw buffer before the first
+       beat of frame f + 1 is taken, so no read and write meet on a raw
+       bank.
+     - none
+     - None needed.
+     - ``test=workload`` in p2, three frames, 18,763 cycles worst latency.
+       Under the monitor each raw bank gate opened at 1,536 of 56,946 edges.
+   * - 38
+     - A scoring stall that holds the broadcast address. During the stall
+       ``point_rd_en`` is low, so the broadcast does not clock its bank. The
+       solver's sample read on port B opens only its own bank. The skid
+       register takes the word read at the edge that began the stall at the
+       end of the stall cycle, before any later access to that bank can
+       change ``rd_out``.
+     - none
+     - None needed.
+     - ``test=stalls,seed=1`` and ``test=stalls,seed=2`` in p2 (checks
+       ``bench`` and ``gatesim``) and under the monitor
+   * - 39
+     - A blink frame. No hypothesis is written or scored, so the hypothesis
+       SRAM and the broadcast stay idle, and ``take`` never rises, so
+       ``u_best_gate`` stays closed. ``load`` (``info_blink_q`` in place of
+       ``done_q``) opens ``u_result_gate``, and beat 0 carries zeros in the
+       best fields because ``found`` is low.
+     - none
+     - None needed.
+     - ``test=ordinary`` (sets survivors and lowblink) and
+       ``test=interrupts`` in p2, and both under the monitor
+   * - 40
+     - Each reset alone and both in mid-frame. The three new register gates
+       are open while ``rst`` is high, which ``u_result_gate`` needs to
+       clear ``res_tvalid_q`` and ``res_tlast_q``. The SRAM gates are not
+       forced open. A write presented in the reset's first cycle still
+       clocks its bank, which does no harm because the contents are
+       discarded. A register-side reset returns ``win_state`` to idle, so
+       ``hyp_win_req`` and ``pts_win_req`` fall at that edge and no bank sees
+       a request after it.
+     - none
+     - None needed.
+     - ``test=resets`` in p2 (checks ``bench`` and ``gatesim``, four start
+       states) and under the monitor. ``make check-xprop`` was not run on
+       1.2.
+   * - 41
+     - Scan shift and capture. All 53 gates take ``scan_en`` on their test
+       enable, so in shift every macro is clocked at every edge with
+       ``ce_in``, ``we_in``, ``addr_in`` and ``wd_in`` driven from the flops
+       being shifted. The macros take random reads and writes and lose their
+       contents, as in release 1.1, and the chains never see ``rd_out``
+       because the scan flops take their scan input. In capture each SRAM
+       gate follows its ``ce``. Software must not expect window contents
+       across a scan test, as after a core reset.
+     - none
+     - None needed.
+     - Check ``slack`` in p2, both modes. ``make check-scan`` was not run on
+       a 1.2 netlist.
+   * - 42
+     - The plan gives the SRAM gate enable about 150 ps of setup slack at SS
+       with 5% OCV, taken from eco2's 220 ps at ``ce_in`` less the gate delay
+       and a small setup difference. In p2 the worst enable
+       (``u_raw_buffer.u_bank0``, from ``u_ingest.beat_valid_q``) has
+       95.8 ps against 218.8 ps at its ``ce_in``. The ICGx8DC setup is
+       133.9 ps there (about 108 to 185 ps over the SS table) against 50 ps
+       for ``ce_in`` and about 60 ps for the ICGx1. Four hold buffers for the
+       later macro clock sit on the ``ce`` net ahead of the branch to the
+       gate, so the enable pays for them too.
+     - low
+     - The plan's figure is corrected to p2's. No design change is needed
+       while the slack is positive. If it must grow, the hold buffers can be
+       placed after the branch to the gate.
+     - Run p2, checks ``slack`` and ``corners``. Other SS enables: hypothesis
+       SRAM 177.9 ps, compacted banks 196.4 ps and more,
+       ``u_best_gate`` 134.2 ps, ``u_result_gate`` from ``res_tready``
+       164.6 ps. Worst macro input hold at FF is +30.1 ps.
+   * - 43
+     - Can a new register gate miss a load? Each enable is the union of the
+       load conditions of the registers behind it. ``g_prefetch[s]`` opens on
+       the slot's prefetch return or zero fill, ``u_best_gate`` on ``take``,
+       and ``u_result_gate`` on ``load`` or a beat transfer, which covers
+       ``beat1_q`` as well.
+     - none
+     - None needed.
+     - Monitor, all ten runs (0 load and 0 hold violations), and check
+       ``coverage`` in p2 (100% of lines). ``fetch_skip`` is constant 0 at
+       four lanes, so the zero fill is exercised by no run.
+   * - 44
+     - The ``rst`` term in the enables of ``g_prefetch[s]`` and
+       ``u_best_gate`` opens them in reset, but ``word_q``, ``best_count_q``,
+       ``best_index_q`` and ``best_word_q`` have no reset branch, as in 1.1.
+       The term clears nothing.
+     - low
+     - Optional. Removing it also needs a change to the rule in section
+       Clock gates and to the monitor, which expect every register gate
+       open in reset.
+     - Reading of ``rtl/ete_pass_ctrl.sv`` and ``rtl/ete_select.sv``
+   * - 45
+     - Section Power grid and clock tree still describes release 1.1. It says
+       that ``flow/cts_pre.tcl`` disconnects the SRAM clock pins and that the
+       leaf-buffer copy drives only the SRAM clock pin, placed 3 um outside
+       the macro. In 1.2 the gate's clock input is disconnected, the ICGx8DC
+       drives the pin from 4 um, and the copy feeds the gate from 3 um
+       beyond it.
+     - low
+     - The two items are rewritten to match section SRAM clock gates.
+     - Document change, no test
+   * - 46
+     - Section SRAM accesses lists the raw buffer's accesses as ingest writes
+       of the three frames. Its 1,536 edges a bank are 768 writes and 768
+       compaction reads (1,024 points a frame over four banks, three frames).
+     - low
+     - The compaction reads are added to that row. The figure stands.
+     - Monitor on ``test=workload`` (1,536 of 56,946 edges each)
+   * - 47
+     - The power outcome against the plan. p2 measured 40.66 mW against the
+       plan's 41.4 mW and the goal of 41.9 mW. ``macro_power_mw`` is 24.39
+       (planned 24.4) and ``sequential_power_mw`` 7.58 (planned 7.6), while
+       ``clock_power_mw`` is 3.10, not the planned 3.5. p2 fails check
+       ``record``, which still holds eco2's 66.444 mW.
+     - none
+     - The record is updated with the release's sign-off run.
+     - Run p2, check ``power`` on ``test=workload`` at TT
+   * - 48
+     - Sign-off check ``rtl`` ends in ERROR in p2 but passed in p1. The
+       report reads "these cells are in no Liberty file and no [[macro]]:
+       $mem_v2" and then, from the fallback reader, a syntax error at
+       ``rtl/ete_pkg.sv`` line 16. Between p1 and p2 only
+       ``ete_pass_ctrl.sv``, ``ete_select.sv`` and ``getxo_ete.sv`` changed
+       (the register gates). A read of the same RTL with the slang frontend,
+       flattened and with memories mapped, left no ``$mem_v2`` cell. The
+       cause is the prefetch array ``prefetch_q``, written from four gated
+       clocks in one unpacked array, which the check's reader takes for a
+       memory with four write ports.
+     - high
+     - Each slot is now a register of its own, ``g_prefetch[s].word_q``,
+       and ``prefetch_q`` only joins them (RTL commit of release 1.2).
+     - Run p3, check ``rtl``: 7 of 7 items passed.

@@ -1348,7 +1348,7 @@ requests it (section Clock gates). In the workload run:
    * - raw buffer, each bank
      - 1,536
      - 2.7 %
-     - ingest writes of the three frames
+     - ingest writes and compaction reads of the three frames, 768 each
    * - compacted buffer, each bank
      - 13,287 to 13,302
      - 23.4 %
@@ -1381,8 +1381,12 @@ The gate's latch closes at the rising edge of its own clock input, which comes
 earlier than the macro pin's edge by the gate's delay. The enable therefore has
 that delay, and the difference between the gate's setup time and the macro's
 ``ce_in`` setup (50 ps), less time than ``ce_in`` has. In eco2 the worst
-``ce_in`` path had 220 ps of setup slack at SS with 5 % OCV, so the enable has
-about 150 ps to spare.
+``ce_in`` path had 220 ps of setup slack at SS with 5 % OCV. We expected about
+150 ps to spare at the gate. The layout of run p2 gave 96 ps at the gate of raw
+bank 0, against 219 ps at that macro's ``ce_in``, because the large gate's
+setup at SS is 134 ps and because the hold buffers that the later macro clock
+needs sit on the enable net before it reaches the gate (design review,
+case 42).
 
 The macro clock pin is 25 fF, and a 1x gate drives it with about 200 ps of
 slew at TT against the kit's 60 ps. The flow therefore gives each SRAM gate the
@@ -1567,14 +1571,16 @@ to each rail.
 Both clocks enter at the south edge. The tree is built by the flow's stock
 clock-tree step, with two changes.
 
-* Before the tree is built, ``flow/cts_pre.tcl`` disconnects the clock pins of
-  the nine SRAMs. The tree builder would otherwise give them a macro tree of
-  their own, clocked well ahead of the registers.
+* Before the tree is built, ``flow/cts_pre.tcl`` takes the nine SRAM clock
+  gates off the tree, makes each an ``ICGx8DC_ASAP7_75t_R`` and places it 4 um
+  from its macro's clock pin (release 1.2; in 1.0 and 1.1 the macro clock pins
+  themselves came off). The tree builder would otherwise give the SRAMs a tree
+  of their own, clocked well ahead of the registers.
 * After the tree is built, ``flow/cts_post.tcl`` finds for each SRAM the
   nearest register on its old clock and copies that register's leaf buffer.
-  The copy is fed from the same net, drives only the SRAM clock pin and is
-  placed 3 um outside the macro beside that pin. The SRAM thus sees the
-  register latency, and its 25 fF clock pin loads no register leaf. The same
+  The copy is fed from the same net, drives only the SRAM's gate and is placed
+  beside it. The SRAM thus sees the register latency plus the gate's delay,
+  and the gate's 5.6 fF clock pin loads no tree net (section Power). The same
   script then reads the constraints again, because the port budgets count from
   the mean clock arrival, and repairs setup and then hold (10 ps margin).
 

@@ -151,6 +151,42 @@ Every draw passed. The script counts a net as rerouted when its wiring in the DE
 extents come from the via shapes in each window's GDS, and two window files with no vias (inside
 an SRAM) were left out.
 
+Window accounting corrected (release 1.2 work)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 12 nets between 126 and 138 are the nets that the ECO deleted with its 12 removed cells
+(``_009610_``, ``_009612_`` to ``_009615_``, ``_009619_``, ``_009621_``, ``_037089_``,
+``_037622_`` to ``_037624_`` and ``net4810``). Sign-off counts a net that is absent from either
+layout, while the script read only the nets of the 1.1 DEF. It now counts 88 rerouted, 38 added
+and 12 removed nets, 138 in all. The window extents were read from via shapes, which left out
+two window files and stretched the others by their 0.6 um margin, so a wire just outside a
+judged window was taken as judged. Each window file is now placed on sign-off's 10 um grid of
+the die (19 x 13 = 247 windows, the count in every draw's report). The script was rerun on the
+rebuilt 1.0 and 1.1 DEFs of run rebuild11 and the same 30 draws:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Before
+     - After
+   * - Nets changed
+     - 126
+     - 138 (sign-off 138)
+   * - Window files placed
+     - 1,498 of 1,500
+     - 1,500 of 1,500
+   * - Distinct windows judged
+     - 191
+     - 193 of 247
+   * - Windows that hold a change
+     - 42, all judged
+     - 37, 36 judged
+
+Six wire statements of net ``_008500_`` (M4 to M6, y 27.42 to 27.86 um) lie in window c01r02,
+which none of the 30 draws judged. That window of the 1.1 layout stays open.
+
 Own checks on the ECO layout
 ----------------------------
 
