@@ -78,7 +78,8 @@ def read_instances(folder):
             values = [float(field) for field in fields[2:]]
         except ValueError:
             fail(f"{path}:{number}: a power figure is not a number")
-        if not all(math.isfinite(value) and value >= 0.0 for value in values):
+        # Liberty tables may hold slightly negative internal energy, so only a real draw below zero fails.
+        if not all(math.isfinite(value) and value >= -1e-12 for value in values):
             fail(f"{path}:{number}: a power figure is negative or not finite")
         if abs(sum(values[:3]) - values[3]) > 1e-5 * values[3] + 1e-15:
             fail(f"{path}:{number}: total_w is not the sum of the three parts")
