@@ -40,6 +40,21 @@ foreach inst [$block getInsts] {
     add_label -position [list $middle $label_bottom] -anchor center -color white "hypotheses"
   }
 }
+# SRAM CLOCK GATES
+# Each SRAM's gate and the buffer that feeds it sit beside the macro's clock pin, in a colour of their own,
+# and a letter G marks each gate, since the wires above hide cells of this size.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match ICGx8DC* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* $name]} {
+    gui::highlight_inst $name 0
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      add_label -position [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu - 2.5}]] -anchor center -color yellow -size 18 "G"
+    }
+  }
+}
+
 foreach {buffer edges} $banks {
   set middle [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
   set text [expr {$buffer eq "raw" ? "raw buffer" : "compacted buffer"}]
