@@ -1,17 +1,17 @@
 name,figure,value
 getxo_ete,bench_latency_cycles,18763
-getxo_ete,cell_area_um2,7863.61
+getxo_ete,cell_area_um2,7909.99
 getxo_ete,core_area_um2,20647.4
 getxo_ete,die_area_um2,22151.3
 getxo_ete,excepted_endpoints,0
 getxo_ete,exceptions,2
-getxo_ete,hold_slack_ns,0.011203
+getxo_ete,hold_slack_ns,0.010539
 getxo_ete,period_ns,0.889
-getxo_ete,power_mw,66.4439
-getxo_ete,setup_slack_ns,0.025945
-getxo_ete,synth_cells,50253
-getxo_ete,timed_endpoints,33162
-getxo_ete,wire_length_um,328487
+getxo_ete,power_mw,40.6093
+getxo_ete,setup_slack_ns,0.028164
+getxo_ete,synth_cells,50178
+getxo_ete,timed_endpoints,33208
+getxo_ete,wire_length_um,335719
 getxo_ete_eco,bench_latency_cycles,18763
 getxo_ete_eco,cell_area_um2,7866.86
 getxo_ete_eco,core_area_um2,20647.4
