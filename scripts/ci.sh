@@ -35,6 +35,7 @@ step stall-reach make check-stall
 step inlier-latency make check-latency
 step solver-cycles make check-solver
 step clock-gates make check-clock-gates
+step interrupt-edges make check-interrupt-edges
 step reset-xprop make check-xprop
 
 echo "$passed passed, $failed failed"
