@@ -611,3 +611,40 @@ earlier, seed 3, 13 and 107 are caught by ``make check-clock-gates``, and seed 3
 92 are proved equivalent. Eight stay open with the attempts above: default 19, 93, 99 and 101,
 and seed 2, 26, 99 and 101 and seed 3, 29. The own check and the proofs do not change sign-off's
 count, which runs only the top-level bench, so the seed-3 draw stays at 26 of 30.
+
+
+Draws on the release 1.2 RTL
+----------------------------
+
+Release 1.2 adds nine SRAM gates and six register gates, so sign-off drew its three sets again on
+the RTL of commit ``a769ef0`` (runs full12, mut2_12 and mut3_12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Draw
+     - All
+     - Control
+     - Survivors
+   * - default
+     - 29 of 30
+     - 17 of 20
+     - 19; 93, 99, 101
+   * - seed 2
+     - 29 of 30
+     - 17 of 20
+     - 26; 92, 99, 101
+   * - seed 3
+     - 26 of 30
+     - 18 of 20
+     - 13, 19, 26, 29; 104, 107
+
+Every survivor has the text of its 1.1 namesake, apart from seed 3, 13. That mutant now holds
+the test enable of ``u_compact_buffer.u_bank2.u_clock_gate`` at 1, so the macro is clocked at
+every edge and only the power changes. Run m13 made the same fault on bank 2 of a copy of the
+point buffer (both buffers, since they share the module) and ran ``make check-clock-gates``: every
+run failed, the first violation at edge 2 with rule enable on ``u_raw_buffer.u_bank2.u_clock_gate``.
+The other survivors keep their rows above, so the same eight stay open. The seed-3 draw sits on
+its bar of 26 of 30 in sign-off's count, as in 1.1. The proofs of the rows above were not run
+again on the 1.2 RTL.
