@@ -548,3 +548,36 @@ database, SS parasitics and the functional constraints.
      - Each slot is now a register of its own, ``g_prefetch[s].word_q``,
        and ``prefetch_q`` only joins them (RTL commit of release 1.2).
      - Run p3, check ``rtl``: 7 of 7 items passed.
+   * - 49
+     - Finding of the 1.1 review: the locked testbench accepts the interrupt
+       set edge at V or V + 1 (V being the edge that shows beat 0), although
+       *Getxo-ETE Interface*, section Interrupt, fixes V + 1 for both flags.
+     - medium
+     - The locked testbench stays as it is. ``tb/interrupt_edges_tb.sv``
+       wraps it and holds pending, blink pending and ``irq`` to V + 1
+       exactly, for every result of every run.
+     - ``make check-interrupt-edges``: all ten runs pass, 229 set edges, 102
+       pending and 42 blink-pending rises at V + 1. On a copy with
+       ``tests/faults/irq_set_early.patch`` (flags set at V) all ten runs
+       fail, while the locked testbench passes them.
+   * - 50
+     - Finding of the 1.1 review: the DRC window script counted 126 rerouted
+       nets where sign-off counted 138, and left out two window files
+       without vias.
+     - low
+     - The 12 are the nets that the ECO deleted with its removed cells. The
+       script now counts them and places each window file on sign-off's
+       10 um grid.
+     - 1.1 record, section DRC of the changed layout: 138 nets, 1,500 of
+       1,500 window files placed. One window of the 1.1 layout (c01r02)
+       holds a rerouted wire that no 1.1 draw judged and stays open.
+   * - 51
+     - Finding of the 1.1 review: eight mutant survivors stay open, and the
+       1.2 RTL gives new draws.
+     - low
+     - The three draws were made again on the 1.2 RTL. Their survivors are
+       1.1's, apart from seed 3, 13, now the test enable of an SRAM gate
+       held at 1.
+     - Runs full12, mut2_12, mut3_12 and m13 (``make check-clock-gates``
+       fails on seed 3, 13); the record of the mutant draws lists the eight
+       that stay open.

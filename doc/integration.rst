@@ -219,25 +219,38 @@ for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
 M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
 clock tree.
 
-Sign-off's power check gave 66.4 mW for the workload run (``test=workload``,
-``func`` mode, TT corner) in run full5.
+Release 1.2 gates each SRAM's clock by access. Sign-off's power check gave
+40.6 mW for the workload run (``test=workload``, ``func`` mode, TT corner) in
+run full12, against 66.4 mW for releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 52 24 24
 
    * - Group
-     - Power
-   * - SRAM macros
+     - 1.2 (full12)
+     - 1.1 (eco2)
+   * - SRAM macros, of which 20 mW is the fixed figure per macro
+     - 24.4 mW
      - 48.4 mW
    * - registers
+     - 7.6 mW
      - 8.7 mW
    * - combinational cells
+     - 5.6 mW
      - 5.8 mW
    * - clock tree
+     - 3.0 mW
      - 3.5 mW
    * - total
+     - 40.6 mW
      - 66.4 mW
+
+With both clocks running and no frame, the block draws 30.6 mW (run idle1, a
+window of the register run before its first frame), of which 21.2 mW are the
+macros. The SRAM share scales with the accesses: a frame stream that keeps the
+compacted buffer busier than the workload run raises it, by up to 3.0 mW for
+each macro clocked at every edge.
 
 The SRAM figure is an estimate, because the macros have only a typical
 Liberty view. The activity comes from a simulation without cell delays, so
@@ -379,6 +392,23 @@ chip it changes:
   hand-off constraints differ only in their comment on the clock arrivals,
   where the ``axil_clk`` mean at SS moves from 262.7 to 263.0 ps.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function with the SRAM clocks gated by
+access, and ``make views`` writes its views as for 1.0. For the chip it
+changes:
+
+* the power: 40.6 mW for the workload run and 30.6 mW idle (section Power);
+* the netlist and chain file: 15 new clock gates, nine SRAM gate feed buffers
+  and eight scan output buffers. The chains hold 998 and 997 flops, so the
+  patterns must be regenerated;
+* the timing models, SPEF and hand-off constraints, written again from the new
+  layout. The block's own slacks are setup +28.2 ps at SS and hold +10.5 ps
+  (run full12), and ``make views-check`` passes on them;
+* not the LEF (byte for byte that of 1.1), pins, outline, power grid, register
+  map or ID.
+
 Estimates
 =========
 
@@ -387,6 +417,6 @@ these figures are estimates:
 
 * the timing of every path that starts or ends at a macro, at SS and FF alike,
   which sign-off derates by 10% in place of the 5% on cells;
-* the SRAM share of the power (48.4 mW of 66.4 mW) and with it the IR drop,
+* the SRAM share of the power (24.4 mW of 40.6 mW in 1.2) and with it the IR drop,
   which rest on the Liberty and on the power per macro given above;
 * the GDS, in which the macros are empty cells.

@@ -789,6 +789,11 @@ Releases
      - Blink interrupt: IRQ_ENABLE[1], IRQ_STATUS[1] and the blink term of
        ``irq``. ID reads 0x4554_4502. No port, clock, mode, reset rule or
        timing budget changes.
+   * - 1.2
+     - Power recovery: the SRAM clocks are gated by access, and three
+       register groups get gates of their own. The ports, registers, timing
+       budgets and behaviour are those of 1.1, so 1.2 shares the 1.1 register
+       map and ID 0x4554_4502.
 
 Software written for 1.0 runs on 1.1 if it wrote 0 to the reserved bits, as
 it should. Bit 1 of IRQ_ENABLE and IRQ_STATUS was reserved in 1.0 and now acts,
