@@ -1679,4 +1679,8 @@ short four-state simulation in which no control output is unknown after reset
 that holds the placed design to the utilization setting, outline, keep-outs,
 north pin order, macro orientation, chains and routing layers above. The
 placed netlist of the CI flow is proved equivalent to the RTL
-(``make equivalence``).
+(``make equivalence``). Since release 1.2, ``make check-clock-gates`` also
+holds the SRAM gates to section Clock gates, ``make check-interrupt-edges``
+holds both interrupt flags to the set edge V + 1 that the locked testbench
+does not pin down, and ``make check-macro-clocks`` fails a layout in which a
+macro clock pin is driven by anything but its own gate.
