@@ -284,6 +284,72 @@ something are linked in the last column.
      - 53,611
      - 7,867
      - `release 1.1 ECO <r11_eco.rst>`_
+   * - p1
+     - before ``a884d4a``
+     - sign-off, SRAM gates on the tree
+     - +11.1
+     - 0
+     - +11.7
+     - 0
+     - 0 (router)
+     - 49,942
+     - 7,905
+     - `release 1.2 <r12_power.rst>`_
+   * - p3
+     - ``a769ef0``
+     - sign-off, 28 passed, record moved
+     - +28.2
+     - 0
+     - +10.5
+     - 0
+     - 0 (router)
+     - 50,178
+     - 7,910
+     - `release 1.2 <r12_power.rst>`_
+   * - full12
+     - ``a769ef0``
+     - SIGNOFF PASS 28, recorded, 40.61 mW
+     - +28.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 50,178
+     - 7,910
+     - `release 1.2 <r12_power.rst>`_
+   * - release12
+     - ``a769ef0``
+     - SIGNOFF PASS 29 with ``--release``
+     - +28.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 50,178
+     - 7,910
+     - `release 1.2 <r12_power.rst>`_
+   * - idle1
+     - ``a769ef0``
+     - power window of the register run, 30.59 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.2 <r12_power.rst>`_
+   * - rebuild11
+     - ``537994d``
+     - ``make eco`` in a fresh clone, four SHA-256 of fresh11eco
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - `release 1.2 <r12_power.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
@@ -292,7 +358,8 @@ Mutant draws with other seeds and their survivors are recorded in
 `mutant draws <r07_mutants.rst>`_.
 
 The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
-``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout.
+``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout, ``checks12`` on full12's layout
+(with the clock-gate, interrupt-edge and macro-clock checks).
 The CI test command (``.ci/run``) passed 10 of 10 steps in a fresh clone with an empty
 ``HOME`` at commit ``01ebf6a``, in 8 minutes 26 seconds. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state

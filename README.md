@@ -9,131 +9,112 @@ two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.125 GHz 
 
 ![Routed layout](doc/layout.png)
 
-The picture is written by `make image` from the routed layout of run full5: the eight point-buffer
-SRAMs along the north edge under the stream pins, the hypothesis SRAM against the east edge, the
+The picture is written by `make image` from the routed layout of run full12: the eight point-buffer
+SRAMs along the north edge under the stream pins, each with its clock gate (G) beside its clock pin, the hypothesis SRAM against the east edge, the
 register pins on the west edge and the clock, reset and scan pins on the south edge. The placement
 by unit is drawn in the specification, section Floorplan.
 
 ## Targets and results
 
-Every figure below comes from run full5, the sign-off run of the layout built at commit `6dbbc92`,
-or from the own checks on that layout (run checks5), unless the run column says otherwise. The
-release runs of commit `01ebf6a` (release1 and fresh1) gave the same layout and figures.
+Release 1.2 is the current release. Every figure below comes from run full12, the sign-off run
+of the layout built at commit `a769ef0`, or from the own checks on that layout (run checks12),
+unless the run column says otherwise. Where 1.2 moved a figure, release 1.1's (run eco2, on the
+1.0 layout with the ECO) stands beside it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +25.9 ps (func, SS) | full5 |
-| Hold slack, both modes, every corner | >= 0 | +11.2 ps (FF) | full5 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | full5 (bench `workload`) |
-| Solver cycles a hypothesis | <= 200 | 198 | `make check-solver` (checks5) |
-| Point read to inlier decision | <= 9 cycles | 9 | `make check-latency` (checks5) |
-| Static IR drop per rail | <= 3% | 1.97% VDD, 2.30% VSS | full5 |
-| SLVT share of cells | <= 28% | 10.3% | `make check-slvt` (checks5) |
-| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | full5 |
-| Starting utilization | 54% | 54.2% | `make check-util` (checks5) |
-| Final utilization (cells, taps, macros) | | 58.9% | full5 |
-| Size | about 50,000 placed cells, at most 100,000 synthesized | 53,585 placed, 50,253 synthesized | full5 |
-| DRC | clean | 0 violations in the 50 of 247 windows that sign-off samples | full5 |
-| LVS, routing | clean | clean, 0 router violations | full5 |
-| Coverage, lines and branches | >= 90% | 100%, 100% (1 written exclusion) | full5 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | full5 |
-| North pins in the recorded order | exact | 198 in order | `make check-pins` (checks5) |
-| Scan shift through all 8 chains | every chain | 8 of 8, 7,973 flops | `make check-scan` (checks5) |
-| Stall reaches every lane and pipeline enable | next cycle, no exception | 2,328 lane and 50 broadcast registers | `make check-stall` (checks5) |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | `make check-xprop` (checks5) |
-| Clock arrival at port registers, clk / axil_clk, SS | balanced | 255 / 263 ps, skew 41.0 ps | full5 |
-| Hold buffers | | 825 (2,125 in full4) | full5 |
-| Power, workload run | | 66.4 mW (48.4 mW SRAM, estimate) | full5 |
+| Target | Limit | 1.2 | 1.1 | Run |
+|---|---|---|---|---|
+| **Power, workload run, TT** | plan 41.4 mW, at most 41.9 (own goal) and 45 | **40.6 mW** | 66.4 mW | full12 |
+| SRAM macro power (20 mW of it fixed per macro) | | 24.4 mW | 48.4 mW | full12 |
+| Clock tree power | | 3.0 mW | 3.5 mW | full12 |
+| Register power | | 7.6 mW | 8.7 mW | full12 |
+| Idle power, clocks running, no frame | | 30.6 mW | not measured | idle1 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +28.2 ps (func, SS) | +25.9 ps | full12 |
+| Hold slack, both modes, every corner | >= 0 | +10.5 ps | +11.4 ps | full12 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | full12 (bench `workload`) |
+| Solver cycles a hypothesis | <= 200 | 198 | 198 | `make check-solver` (checks12) |
+| Static IR drop per rail | <= 3% | 1.35% VDD, 1.29% VSS | 1.97%, 2.30% | full12 |
+| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | full12 |
+| Size | about 50,000 placed cells, at most 100,000 synthesized | 49,929 synthesized (50,178 with buffers and ties) | 50,306 | full12 |
+| SLVT share of cells | <= 28% | 9.3% | 10.3% (1.0) | `make check-slvt` (checks12) |
+| Starting and final utilization | 54% at the start | 54.2%, 58.7% | 54.2%, 58.9% (1.0) | `make check-util` (checks12) |
+| Clock gates | | 53 (9 SRAM, 44 register), each held to its rule in all ten runs | 38 | `make check-clock-gates` (checks12) |
+| SRAM clock pins | each behind its own gate | 9 of 9 | none gated | `make check-macro-clocks` (checks12) |
+| Interrupt set edge | V + 1 exactly | 229 set edges in ten runs | not checked | `make check-interrupt-edges` (checks12) |
+| Clock arrival at port registers, clk at SS | balanced | skew 11.3 ps | 31.7 ps | full12 |
+| DRC | clean | 0 violations in every window judged | | full12 and d12_N |
+| LVS, routing | clean | clean, 0 router violations | clean | full12 |
+| Coverage, lines and branches | >= 90% | 100%, 99.8% (1 written exclusion) | 100%, 100% | full12 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | full12 |
+| Mutants, seed 2 and seed 3 draws | >= 26/30, 14/20 | 29/30, 17/20 and 26/30, 18/20 | same | mut2_12, mut3_12 |
+| Scan shift through all 8 chains | every chain | 8 of 8, 7,977 flops | 8 of 8 | `make check-scan` (checks12) |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | `make check-xprop` (checks12) |
 
-Figures that rest on the SRAMs are estimates, because the kit gives them only a typical
-timing view and no layout. The design is one flat level, so there is no flat timing across a
-hierarchy to add.
+Figures that rest on the SRAMs are estimates, because the kit gives them only a typical timing
+view and no layout. The design is one flat level, so there is no flat timing across a hierarchy
+to add.
 
 ## Status
 
-**Signed off: SIGNOFF PASS** in run full5 (see [runs](runs/README.rst) and its
-[record](runs/r09_closure.rst)): 28 checks passed, and six had nothing to judge (no frozen
-start, no committed views, no antenna rules in the kit, no hardened sub-block, no listed fault,
-and record, because that run wrote `runs/signoff.csv`). The own checks (`make checks`) pass on
-the same layout. The RTL was frozen at commit `3ca69ac` with its outline, and changed since only
-for the findings of the review of the full4 layout (design review, cases 16 to 24), each named
-in its commit. `signoff/pending` is empty.
+**Release 1.2 is signed off: SIGNOFF PASS** in run full12 (`signoff run signoff/getxo_ete.toml
+--record`), 28 checks passed with the locked limits and the project's goal of at most 41.9 mW,
+and six had nothing to judge (no frozen start, no committed views, no antenna rules in the kit,
+no hardened sub-block, no listed fault, and record, because that run wrote `runs/signoff.csv`).
+Run release12 applied the release bars (`--release`): SIGNOFF PASS, 29 passed. The own checks
+(`make checks`, run checks12) and the view checks (`make views-check`) pass on the same layout. The plan and its figures are in
+*Getxo-ETE Specification*, section Power, the review of the plan in the design review (cases 35
+to 48), and the record in [runs/r12_power.rst](runs/r12_power.rst). `tb/pending` is empty.
 
-Closed since full4:
+What 1.2 changes:
 
-- The first reads after each reset have an exact outcome, which the bench checks.
-- The dead threshold saturation and M_F sign arm are gone, with their coverage exclusions.
-- The solver's cycles a hypothesis come from a committed check (198 against 200).
-- One set of macro models serves every bench.
-- The scan chains are ordered after the clock tree, which cut the hold buffers from 2,125 to 825.
-- The records hold the worst paths and the hold buffers by class, and the specification shows
-  the placement by unit and the global-route usage along the north edge.
-- The hand-off views are built and checked against the layout (`make views-check`).
+- Each SRAM wrapper gates its macro's clock on the macro's own chip enable, so a macro is
+  clocked only at the edges with an access (2.7% of the edges for a raw bank, 23.4% for a
+  compacted bank, 1.0% for the hypothesis SRAM in the workload run). That saves 24 mW.
+- The prefetch slots, the result holding register and the best hypothesis get gates of their
+  own (about 1.7 mW with their leaf buffers).
+- The flow makes each SRAM gate the kit's strongest gate cell, places it beside the macro's clock
+  pin and feeds it from a copy of the nearest register leaf buffer. Each scan output has a buffer
+  of its own.
+- Function, ports, register map and ID (revision 2) are those of 1.1. The locked bench is 1.1's.
 
 Open, and listed here because no check fails on them:
 
-- Eight surviving mutants of the default, seed-2 and seed-3 draws stay open: the checker gave no
-  answer even with invariant hints. Of the others, two are caught by the clock-gate check
-  (`make check-clock-gates`) and two are proved equivalent under invariants
-  (`make prove-survivors`); the [record of the mutant draws](runs/r07_mutants.rst) lists every
-  attempt. The seed-3 draw sits on its bar of 26 of 30 in sign-off's count, which runs only
-  the top-level bench.
-- DRC judged 50 of the die's 247 windows of the 1.0 layout, as sign-off samples a die of this
-  size. For the 1.1 layout, 30 draws judged 191 windows.
-- The rtl check proves all but 1,229 of 24,575 compare points, which rest on its random runs.
-- The solver leaves 2 cycles of its 200-cycle budget a hypothesis.
+- DRC judged the windows of the SRAM gates that the draws d12_N reached (run record); the rest
+  stay open, listed there.
+- With gated macros, the macro model no longer drives `rd_out` unknown at an edge without an
+  access, so a late read of held data would pass the bench (design review, case 36). No monitor
+  was written.
+- The bench never raises `scan_en`, so the gates' shift behaviour rests on the cell model.
+- Eight surviving mutants of the default, seed-2 and seed-3 draws stay open as in 1.1 (the
+  [record of the mutant draws](runs/r07_mutants.rst)); seed 3, 13 is now on an SRAM gate and
+  caught by the clock-gate check (run m13). The seed-3 draw sits on its bar of 26 of 30.
+- The rtl check proves all but 1,223 of 24,596 compare points, which rest on its random runs.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
-- The register block can hold a read and a write at once, and the interface gives the order.
-- Sign-off's bench takes the clock gate from the kit's cell, not from `tests/models`.
+- In the 1.1 layout one rerouted wire lies in a DRC window that no 1.1 draw judged
+  ([1.1 record](runs/r11_eco.rst)).
 
-## Release 1.0
+## Releases
 
-Version 1.0 is the design of commit `01ebf6a`, tagged `v1.0` on the commit that records its
-runs (later commits up to the tag change documents, records, the solver check and the tool
-folder, which sign-off does not read). Run release1 applied the release bars
-(`signoff run signoff/getxo_ete.toml --release`) and gave SIGNOFF PASS with 29 checks passed.
-Run fresh1 ran `make signoff` in a fresh clone with an empty `build/` and reproduced this
-README's figures exactly, with the own checks and the view checks passing
-([release record](runs/r10_release.rst)).
+| Release | Tag | Design commit | Rebuild from a clone of the tag |
+|---|---|---|---|
+| 1.0 | `v1.0` | `01ebf6a` (tag on `51b1a42`) | `make gds`, then `make signoff` |
+| 1.1 | `v1.1` | `d55279c` (patch and ECO stage; tag on `537994d`) | `make eco`, then `make signoff` (both configurations) |
+| 1.2 | `v1.2` | `a769ef0` (later commits up to the tag change records, documents and checks) | `make gds`, then `make signoff` |
 
-## Release 1.1: blink interrupt
+The lock holds the limits and bench of the newest release. An older release rebuilt next to
+today's lock is therefore judged against the limits and bench of a later release, and its
+`signoff lock` can fail where the files differ. Run rebuild11 showed that the 1.1 layouts still
+rebuild: in a fresh clone of `537994d` with an empty `build/`, `make eco` took 3 min 29 s and
+wrote the four files with the SHA-256 that runs full6, eco2 and ecorelease1 judged (1.0 DEF
+`00941e37…`, 1.0 netlist `6e8ecb74…`, 1.1 DEF `cfd3264b…`, 1.1 netlist `c82b67cb…`).
 
-Release 1.1 adds a blink interrupt (IRQ_ENABLE[1], IRQ_STATUS[1] and a blink term in `irq`,
-ID revision 2; *Getxo-ETE Interface*, sections Interrupt and Releases). It is an ECO on the
-routed 1.0 database: `rtl/` and the 1.0 scripts are unchanged, the RTL and bench change is
-`eco/blink_interrupt.patch`, and `make eco` applies it to a copy, resynthesizes the copy and
-edits, places and routes only the changed cones in the 1.0 database (plan in *Getxo-ETE
-Specification*, section Release 1.1; record in [runs/r11_eco.rst](runs/r11_eco.rst)).
-`make` still rebuilds the 1.0 DEF and netlist bit for bit (run rebuild10), and
-`signoff/getxo_ete_eco.toml` signs the ECO off with the same locked limits, a `[frozen]` table
-on the 1.0 DEF and goals on the size of the change.
+Release 1.0 and 1.1 in short:
 
-| Figure | 1.0 (full5) | 1.1 (eco2) |
-|---|---|---|
-| Setup slack, SS, func | +25.9 ps | +25.9 ps |
-| Hold slack, FF | +11.2 ps | +11.4 ps |
-| Cells added, removed, resized, moved | | 38, 12, 0, 0 (goals 38, 12, 0, 0) |
-| Nets rerouted | | 138 (goal 150) |
-| Placed cells | 53,585 | 53,611 |
-| Bench runs | 9 | 10 (`+test=interrupts` added) |
-| DRC windows judged | 50 of 247 | 191 of 247 over 30 draws, every changed window among them |
-
-Status of 1.1: **SIGNOFF PASS** in run eco2 (`signoff run signoff/getxo_ete_eco.toml --record`),
-29 checks passed with the locked limits, the `[frozen]` table and the goals; the own checks
-(`make checks-eco`) pass on the ECO layout, and so do its views (`make views-check-eco`). Run
-ecorelease1 applied the release bars (`--release`): SIGNOFF PASS, 30 passed. In a fresh clone with an empty
-`build/`, `make eco` rebuilt the 1.0 and ECO layouts with the checksums that these runs judged
-(run fresh11eco), and `make signoff` then gave SIGNOFF PASS for both configurations with every
-figure equal to this README's, and every own and view check passed (run fresh11,
-[run record](runs/r11_eco.rst)).
-`doc/eco_cells.png` marks the added and removed cells.
-
-Releases and their commits (a clone may carry no tags):
-
-| Release | Tag | Design commit |
-|---|---|---|
-| 1.0 | `v1.0` | `01ebf6a` (tag on `51b1a42`) |
-| 1.1 | `v1.1` | `d55279c` (patch and ECO stage; later commits up to the tag change records, documents, the views record script and the sign-off row) |
+- 1.0 (run full5, [record](runs/r09_closure.rst), [release](runs/r10_release.rst)): setup
+  +25.9 ps, hold +11.2 ps, 66.4 mW.
+- 1.1 (runs eco2 and ecorelease1, [record](runs/r11_eco.rst)): the blink interrupt as an ECO on
+  the routed 1.0 database (38 cells added, 12 removed, 138 nets rerouted), setup +25.9 ps, hold
+  +11.4 ps, 66.4 mW. The ECO stage (`flow/eco.tcl`, `scripts/eco_cones.py`, `make eco` with
+  `ECO_PATCH` and `ECO_CHANGES`) stays for a later change to the 1.2 database.
 
 ## Using it
 
@@ -181,12 +162,12 @@ full, with the clocks, resets, budgets, scan and power that the chip must respec
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Top-level self-checking testbench |
+| `tb/` | Top-level self-checking testbench (locked), the clock-gate and interrupt-edge monitors, and the open items (`tb/pending`) |
 | `model/` | Bit-exact reference model, case generator and the model's tests |
 | `tests/` | Generated cases, the latency and four-state benches, and the behavioural SRAM and clock-gate models (sign-off's bench runs use the SRAM models too) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree and stage scripts |
 | `scripts/` | Own checks, CI steps |
-| `signoff/` | Sign-off configuration, locked limits and open items |
+| `signoff/` | Sign-off configurations (the layout, and its idle power window) and locked limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs and records of the runs that decided something |
