@@ -350,6 +350,28 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.2 <r12_power.rst>`_
+   * - fresh12
+     - ``8911cff``
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS 28, figures equal
+     - +28.2
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 50,178
+     - 7,910
+     - `release 1.2 <r12_power.rst>`_
+   * - d12_2 to d12_15
+     - ``a769ef0``
+     - DRC draws, all pass, 176 windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release 1.2 <r12_power.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -365,8 +365,45 @@ and the function does not change. Run m13 applied the same fault to bank 2 of bo
 copy, and ``make check-clock-gates`` failed in every run (rule enable, first at edge 2). The
 other survivors keep their rows in ``runs/r07_mutants.rst``.
 
+DRC of the SRAM gates
+---------------------
+
+A draw judges 50 of the die's 247 windows. Beside full12's default draw we ran ``--only drc
+--seed N`` for N from 2 to 15, each with its own ``--out`` (runs d12_N), and ``make drc-cells``
+placed the nine SRAM gates and their nine feed buffers in the windows that the draws judged.
+Every draw passed::
+
+    draws: 15
+    distinct windows judged: 176
+    named cells: 18, judged: 15
+      not judged: u_raw_buffer.u_bank0.u_clock_gate.u_icg
+      not judged: u_raw_buffer.u_bank3.u_clock_gate.u_icg
+      not judged: sram_clock_buffer_5
+
+The gates and buffers lie in ten windows along the north edge and one beside the hypothesis
+SRAM. Two of them, c01r12 (raw bank 0's gate and its buffer) and c06r12 (raw bank 3's gate),
+were judged by none of the 15 draws, and stay open.
+
+From a fresh clone
+------------------
+
+Run fresh12 cloned commit ``8911cff`` into a new folder with an empty ``build/`` and ran
+``make signoff`` (80 min 27 s on a loaded machine, beside DRC draws). Synthesis and the flow
+rebuilt the DEF and the synthesized netlist of full12 byte for byte (SHA-256 ``103a7c33…`` and
+``459e5687…``). Sign-off gave::
+
+    SIGNOFF PASS getxo_ete: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with every figure equal to full12's (the record check passed). The lock check had nothing to
+judge, because that folder has no lock beside it. The own checks (SLVT, pins, utilization, macro
+clocks, stall reach, inlier latency, solver cycles, clock gates and interrupt edges in all ten
+runs, scan shift, four-state run) and the view checks passed.
+
 Not run or open
 ---------------
+
+- DRC windows c01r12 and c06r12, which hold two SRAM gates and one feed buffer, were judged by
+  no draw (section DRC of the SRAM gates).
 
 - The model of the macros drives ``rd_out`` unknown at an edge without an access. A gated macro
   sees no such edge, so a late read of held data would no longer show as unknown in any run

@@ -41,7 +41,7 @@ unless the run column says otherwise. Where 1.2 moved a figure, release 1.1's (r
 | SRAM clock pins | each behind its own gate | 9 of 9 | none gated | `make check-macro-clocks` (checks12) |
 | Interrupt set edge | V + 1 exactly | 229 set edges in ten runs | not checked | `make check-interrupt-edges` (checks12) |
 | Clock arrival at port registers, clk at SS | balanced | skew 11.3 ps | 31.7 ps | full12 |
-| DRC | clean | 0 violations in every window judged | | full12 and d12_N |
+| DRC | clean | 0 violations in 176 of 247 windows over 15 draws | 191 of 247 over 30 draws | full12 and d12_2 to d12_15 |
 | LVS, routing | clean | clean, 0 router violations | clean | full12 |
 | Coverage, lines and branches | >= 90% | 100%, 99.8% (1 written exclusion) | 100%, 100% | full12 |
 | Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | full12 |
@@ -60,7 +60,8 @@ to add.
 and six had nothing to judge (no frozen start, no committed views, no antenna rules in the kit,
 no hardened sub-block, no listed fault, and record, because that run wrote `runs/signoff.csv`).
 Run release12 applied the release bars (`--release`): SIGNOFF PASS, 29 passed. The own checks
-(`make checks`, run checks12) and the view checks (`make views-check`) pass on the same layout. The plan and its figures are in
+(`make checks`, run checks12) and the view checks (`make views-check`) pass on the same layout,
+and `make signoff` from a fresh clone reproduced it (run fresh12). The plan and its figures are in
 *Getxo-ETE Specification*, section Power, the review of the plan in the design review (cases 35
 to 48), and the record in [runs/r12_power.rst](runs/r12_power.rst). `tb/pending` is empty.
 
@@ -78,8 +79,9 @@ What 1.2 changes:
 
 Open, and listed here because no check fails on them:
 
-- DRC judged the windows of the SRAM gates that the draws d12_N reached (run record); the rest
-  stay open, listed there.
+- DRC: 15 draws judged 176 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
+  buffers. Windows c01r12 and c06r12 (the gates of raw banks 0 and 3) were judged by no draw
+  ([run record](runs/r12_power.rst)).
 - With gated macros, the macro model no longer drives `rd_out` unknown at an edge without an
   access, so a late read of held data would pass the bench (design review, case 36). No monitor
   was written.
@@ -102,7 +104,10 @@ Open, and listed here because no check fails on them:
 
 The lock holds the limits and bench of the newest release. An older release rebuilt next to
 today's lock is therefore judged against the limits and bench of a later release, and its
-`signoff lock` can fail where the files differ. Run rebuild11 showed that the 1.1 layouts still
+`signoff lock` can fail where the files differ. Run fresh12 cloned commit `8911cff` into an empty
+folder and ran `make signoff` (80 min on a loaded machine): the DEF and synthesized netlist of
+full12 byte for byte, SIGNOFF PASS with every figure equal to this README's, and every own and
+view check passed. Run rebuild11 showed that the 1.1 layouts still
 rebuild: in a fresh clone of `537994d` with an empty `build/`, `make eco` took 3 min 29 s and
 wrote the four files with the SHA-256 that runs full6, eco2 and ecorelease1 judged (1.0 DEF
 `00941e37…`, 1.0 netlist `6e8ecb74…`, 1.1 DEF `cfd3264b…`, 1.1 netlist `c82b67cb…`).
