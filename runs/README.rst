@@ -361,9 +361,9 @@ something are linked in the last column.
      - 50,178
      - 7,910
      - `release 1.2 <r12_power.rst>`_
-   * - d12_2 to d12_15
+   * - d12_2 to d12_17
      - ``a769ef0``
-     - DRC draws, all pass, 176 windows judged
+     - DRC draws, all pass, 180 windows judged
      - n/a
      - n/a
      - n/a
