@@ -361,14 +361,25 @@ something are linked in the last column.
      - 50,178
      - 7,910
      - `release 1.2 <r12_power.rst>`_
-   * - d12_2 to d12_17
+   * - d12_2 to d12_19
      - ``a769ef0``
-     - DRC draws, all pass, 180 windows judged
+     - DRC draws, all pass, 182 windows judged
      - n/a
      - n/a
      - n/a
      - n/a
      - 0
+     - n/a
+     - n/a
+     - `release 1.2 <r12_power.rst>`_
+   * - ci12
+     - ``eea890d``
+     - CI test command (``.ci/run``) in a fresh clone, empty ``HOME``: 12 of 12 steps, 23 min beside DRC draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
      - n/a
      - n/a
      - `release 1.2 <r12_power.rst>`_

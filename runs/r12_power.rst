@@ -369,12 +369,12 @@ DRC of the SRAM gates
 ---------------------
 
 A draw judges 50 of the die's 247 windows. Beside full12's default draw we ran ``--only drc
---seed N`` for N from 2 to 17, each with its own ``--out`` (runs d12_N), and ``make drc-cells``
+--seed N`` for N from 2 to 19, each with its own ``--out`` (runs d12_N), and ``make drc-cells``
 placed the nine SRAM gates and their nine feed buffers in the windows that the draws judged.
 Every draw passed::
 
-    draws: 17
-    distinct windows judged: 180
+    draws: 19
+    distinct windows judged: 182
     named cells: 18, judged: 15
       not judged: u_raw_buffer.u_bank0.u_clock_gate.u_icg
       not judged: u_raw_buffer.u_bank3.u_clock_gate.u_icg
@@ -382,7 +382,7 @@ Every draw passed::
 
 The gates and buffers lie in ten windows along the north edge and one beside the hypothesis
 SRAM. Two of them, c01r12 (raw bank 0's gate and its buffer) and c06r12 (raw bank 3's gate),
-were judged by none of the 17 draws, and stay open.
+were judged by none of the 19 draws, and stay open.
 
 From a fresh clone
 ------------------
@@ -398,6 +398,13 @@ with every figure equal to full12's (the record check passed). The lock check ha
 judge, because that folder has no lock beside it. The own checks (SLVT, pins, utilization, macro
 clocks, stall reach, inlier latency, solver cycles, clock gates and interrupt edges in all ten
 runs, scan shift, four-state run) and the view checks passed.
+
+CI
+--
+
+The CI test command (``.ci/run``) ran in a fresh clone of commit ``eea890d`` with an empty
+``HOME`` (run ci12) and passed 12 of 12 steps in 23 min, with the new ``interrupt-edges`` step,
+while DRC draws shared the machine.
 
 Not run or open
 ---------------

@@ -41,7 +41,7 @@ unless the run column says otherwise. Where 1.2 moved a figure, release 1.1's (r
 | SRAM clock pins | each behind its own gate | 9 of 9 | none gated | `make check-macro-clocks` (checks12) |
 | Interrupt set edge | V + 1 exactly | 229 set edges in ten runs | not checked | `make check-interrupt-edges` (checks12) |
 | Clock arrival at port registers, clk at SS | balanced | skew 11.3 ps | 31.7 ps | full12 |
-| DRC | clean | 0 violations in 180 of 247 windows over 17 draws | 191 of 247 over 30 draws | full12 and d12_2 to d12_17 |
+| DRC | clean | 0 violations in 182 of 247 windows over 19 draws | 191 of 247 over 30 draws | full12 and d12_2 to d12_19 |
 | LVS, routing | clean | clean, 0 router violations | clean | full12 |
 | Coverage, lines and branches | >= 90% | 100%, 99.8% (1 written exclusion) | 100%, 100% | full12 |
 | Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | full12 |
@@ -79,7 +79,7 @@ What 1.2 changes:
 
 Open, and listed here because no check fails on them:
 
-- DRC: 17 draws judged 180 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
+- DRC: 19 draws judged 182 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
   buffers. Windows c01r12 and c06r12 (the gates of raw banks 0 and 3) were judged by no draw
   ([run record](runs/r12_power.rst)).
 - With gated macros, the macro model no longer drives `rd_out` unknown at an edge without an
