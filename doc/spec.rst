@@ -8,8 +8,8 @@ between them by a set margin, and then scores 64 random five-point conics
 against those points. The best conic, both eyelid curves and a blink flag leave
 as one two-beat result per frame.
 
-The block is hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner
-(0.63 V, 100 C). It holds 50,253 synthesized cells (53,585 after placement,
+The block is hardened flat in ASAP7 at 1.25 GHz (800 ps, release 1.3; 889 ps
+up to release 1.2) at the SS corner (0.63 V, 100 C). It holds 50,253 synthesized cells (53,585 after placement,
 clock tree and repair, run full5) and nine SRAM macros. The headset processor places two
 instances, one per eye camera. What is seen at the ports and registers,
 including the result and memory word formats, is given in *Getxo-ETE
@@ -26,7 +26,7 @@ Targets
    * - Target
      - Value
    * - Core clock ``clk``
-     - 889 ps at SS, 0.63 V, 100 C
+     - 800 ps at SS, 0.63 V, 100 C (889 ps up to release 1.2)
    * - Setup and hold
      - met in ``func`` and ``shift`` at SS with 5% OCV, hold also at FF
    * - Starting utilization
@@ -662,10 +662,14 @@ while scoring runs the pass controller registers it into ``stall_q``. The stall
 and the solver's read therefore fall in the same cycle. In the
 stall cycle the solver's read takes the bank, and every pipeline register of
 the broadcast path and the lanes, the inlier counters, the drain counter and
-the broadcast chip enables hold. The kit's SRAM model drives ``rd_out``
-unknown on every edge without ``ce_in``, so a one-word skid register after the
-bank mux catches the word in flight when the stall begins, and the broadcast
-takes it from there.
+the broadcast chip enables hold. The word read for the broadcast at the edge
+that starts a stall is on the bank mux only during the stall cycle: at the next
+edge the solver's sample read may access the same bank, whose macro output
+then changes to the sample word, and port A's bank select follows the read
+index. A one-word skid register after the bank mux therefore catches that word
+in the stall cycle, and the broadcast takes it from there. Release 1.1 gave the
+kit model's unknown output at edges without ``ce_in`` as the reason. Since
+release 1.2 a macro sees no edge without an access, so that no longer applies.
 
 The lane registers sit behind clock gates whose enables include ``~stall_q``.
 Each gate is forced open while its domain is in reset, so the synchronous
@@ -722,8 +726,13 @@ that edge samples.
    * - ``u_pass_ctrl.g_lane[n].u_lane.u_clock_gate``, n from 0 to L - 1
      - every lane register: hypothesis, broadcast copy, P1 to P4, S1,
        decision, inlier count
-     - ``stall_q`` is low
-     - in every stall cycle (``stall_q`` high)
+     - ``stall_q`` is low and the pass controller reads or drains a pass
+       (``state_q`` is ``RUN`` or ``DRAIN``) or loads the lanes
+       (``lane_load`` high); release 1.2 opened it whenever ``stall_q`` was
+       low
+     - in every stall cycle (``stall_q`` high), and from the end of a
+       pass's drain through its score writes, the wait for the next
+       hypotheses and the time between frames (release 1.3)
    * - ``u_solver.u_seq.g_row[r].g_col[c].u_gate``, r from 0 to 4, c from 0
        to 5
      - matrix entry (r, c)
@@ -731,6 +740,24 @@ that edge samples.
        reciprocal addressed to it, a sample into columns 3 and 4 of row r, or,
        in column 5 only, the start of a system, which loads one
      - while the entry is not written
+   * - ``u_solver.u_frame_gate`` (release 1.3)
+     - the solver's frame registers: frame state, lid and hypothesis
+       counters, frame settings, pupil box, centre and extent, survivors,
+       lid results, the pulses ``compact_start``, ``sum_take``,
+       ``frame_info_valid`` and ``score_start``, ``hyp_written``
+     - the solver's frame state is not ``FRAME_IDLE``, or ``sum_valid`` is
+       high
+     - between frames: from the edge that returns the frame state to
+       ``FRAME_IDLE`` until sums wait for the next frame
+   * - ``u_solver.u_seq.u_engine_gate`` (release 1.3)
+     - every register of the linear-solve engine outside the matrix
+       entries: engine state, op generator and op register, scoreboard,
+       permutation, pivot tracking, multiplier, subtractor and divider,
+       LFSR, sample request and data, solution and check registers
+     - the solver accepts a frame's sums (frame state ``FRAME_IDLE`` and
+       ``sum_valid`` high), or the frame state is ``FRAME_LID``,
+       ``FRAME_DECIDE`` or ``FRAME_HYPOTHESES``
+     - through compaction, in ``FRAME_END`` and between frames
    * - ``u_pass_ctrl.g_prefetch[s].u_clock_gate``, s from 0 to L - 1
        (release 1.2)
      - prefetch slot s (``g_prefetch[s].word_q``, one hypothesis word)
@@ -961,12 +988,12 @@ Clocks, resets and modes
      - Setup uncertainty
      - Hold uncertainty
    * - ``clk``
-     - 0.889 ns
+     - 0.8 ns (0.889 ns up to release 1.2)
      - 5.0 ns
      - 27 ps
      - 8 ps
    * - ``axil_clk``
-     - 1.778 ns
+     - 1.6 ns (1.778 ns up to release 1.2)
      - 5.0 ns
      - 53 ps
      - 8 ps
@@ -1505,6 +1532,352 @@ below the 45 mW that release 1.2 must reach. ``macro_power_mw`` falls from
 
 Idle power, with both clocks running and no frame, is measured by the same
 power check on a window of a testbench run in which no frame is processed.
+
+
+Speed grade
+===========
+
+Release 1.3 runs ``clk`` at 1.25 GHz (800 ps) and ``axil_clk`` at 625 MHz
+(1,600 ps), still synchronous and edge-aligned. The corner, the 5% OCV, the
+uncertainties (setup 27 ps on ``clk`` and 53 ps on ``axil_clk``, hold 8 ps)
+and the port budgets in picoseconds stay as in release 1.2, because the front
+end and the fabric keep their delays: streams 311 ps in and 356 ps out,
+AXI4-Lite 978 ps, interrupt 445 ps. Each reset keeps half of its clock's
+period (400 ps for ``rst_n``, 800 ps for ``axil_rst_n``). Function, ports, pin
+order, register map and ID (revision 2) do not change, and every result stays
+bit for bit.
+
+Power must stay within release 1.2's budget: at most 45 mW on the workload at
+1.25 GHz, and idle power no higher than the 30.6 mW that 1.2 measured. A result
+leaves about 15 us after a frame's last point, far less than a camera frame
+period, so the block idles most of the time and idle power counts as much as
+workload power.
+
+Trial at 800 ps
+---------------
+
+Run trial13 took the 1.2 RTL and flow unchanged, with only the constraints set to
+800 and 1,600 ps, through the whole flow, and sign-off judged its timing and
+power. No endpoint failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Stage (run trial13)
+     - Setup slack
+     - Hold slack
+   * - synthesis estimate
+     - -9 ps
+     -
+   * - placement, ideal clocks
+     - +27.8 ps
+     - +19.3 ps
+   * - after the clock tree and repair
+     - +9.2 ps
+     - +30.3 ps
+   * - global route (flow)
+     - +10.7 ps
+     -
+   * - sign-off, SS and FF
+     - +18.6 ps
+     - +10.4 ps
+
+The worst path of each unit at sign-off (``scripts/unit_slack.py``, setup at
+SS with 5% OCV) lies within 6 ps of the others, as in 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 12 50
+
+   * - Unit
+     - Endpoints
+     - Within 30 ps
+     - Worst
+     - Worst path
+   * - compaction
+     - 1,032
+     - 3
+     - +18.6 ps
+     - ``up_a_q`` to ``p1_up_inner_q`` (14 cells), the lid term
+   * - compacted buffer
+     - 186
+     - 1
+     - +20.4 ps
+     - ``u_compact.cmp_wr_index`` to bank 1's ``addr_in`` (16 cells)
+   * - lanes
+     - 4,660
+     - 22
+     - +20.9 ps
+     - ``t2_stage5_q`` to ``t2v_high_stage6_q`` (16 cells), the 22 x 5 product
+   * - solver frame
+     - 526
+     - 2
+     - +21.9 ps
+     - ``xmax_q`` to ``extent_q`` (24 cells), the span compare
+   * - ingest
+     - 2,276
+     - 7
+     - +23.0 ps
+     - ``s1_v`` to ``s2_u2v`` (18 cells), a sum product
+   * - solver engine
+     - 2,586
+     - 4
+     - +24.9 ps
+     - ``best_row_q`` to ``op_q`` (20 cells), the op generator
+   * - other units
+     - 3,159
+     - 0
+     - +47.0 ps or more
+     -
+
+Every path closed with sizing and the flow's choice of threshold voltage, at
+9.7% SLVT cells against the limit of 28%. The path that bound full12
+(``hypothesis_q`` to ``lid_saturated_q``, 23 cells) no longer leads. No unit
+needs an RTL change for timing, so release 1.3 adds no pipeline stage:
+
+* The lanes keep 9 of 9 cycles from point read to inlier count
+  (``make check-latency``), with the decision at edge 8 and the count at edge 9.
+* The solver keeps 198 cycles a hypothesis against the budget of 200
+  (``make check-solver``), so lane counts 3 to 5 keep their latency limits.
+  The workload run of the 1.3 RTL measures 18,763 cycles at four lanes, and
+  builds with ``NUM_LANES`` set gave 24,770 at three and 15,857 at five lanes,
+  against limits of 25,525, 20,000 and 16,685, the figures of release 1.0. The budget of section Latency budget is
+  counted in cycles and does not change.
+* The stall stays one register. ``stall_q`` reaches the 50 broadcast and
+  pass-control registers through their enables and the lane registers through
+  the enables of the four lane gates, in the next cycle and with no timing
+  exception. Its worst path in trial13, through the hypothesis SRAM arbitration into the
+  register block's window state, had +88.5 ps of setup slack.
+
+The margins are thin, so the flow keeps its repair and hold margins and any
+last violation is mended by a scripted ECO stage on the routed database.
+
+SRAM paths and the clock tree
+-----------------------------
+
+The macro access stays at 218 ps in the typical-only view with its 10%
+derate. ``scripts/macro_clocks.py`` on run trial13 gave the figures below at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 14 14
+
+   * - SRAM (run trial13)
+     - Macro clock, SS
+     - Input setup slack
+     - Read setup slack
+     - Enable setup slack
+     - Input hold slack, FF
+   * - raw bank 0
+     - 294.4 ps
+     - +101.9 ps
+     - +254.6 ps
+     - +226.6 ps
+     - +25.7 ps
+   * - raw bank 1
+     - 289.4 ps
+     - +133.6 ps
+     - +260.7 ps
+     - +232.8 ps
+     - +26.3 ps
+   * - raw bank 2
+     - 287.3 ps
+     - +50.6 ps
+     - +334.2 ps
+     - +153.4 ps
+     - +27.7 ps
+   * - raw bank 3
+     - 286.7 ps
+     - +259.5 ps
+     - +329.9 ps
+     - +150.6 ps
+     - +28.9 ps
+   * - compacted bank 0
+     - 281.2 ps
+     - +131.0 ps
+     - +181.5 ps
+     - +175.8 ps
+     - +32.4 ps
+   * - compacted bank 1
+     - 280.9 ps
+     - +20.4 ps
+     - +183.6 ps
+     - +189.3 ps
+     - +33.0 ps
+   * - compacted bank 2
+     - 305.7 ps
+     - +92.7 ps
+     - +181.7 ps
+     - +202.3 ps
+     - +30.6 ps
+   * - compacted bank 3
+     - 306.0 ps
+     - +58.0 ps
+     - +188.5 ps
+     - +155.6 ps
+     - +24.2 ps
+   * - hypothesis SRAM
+     - 304.8 ps
+     - +57.9 ps
+     - +148.3 ps
+     - +162.8 ps
+     - +29.3 ps
+
+The worst input slack moved from +94.2 ps in full12 to +20.4 ps at compacted bank 1, in
+line with the 89 ps of period taken away, and the hold buffers on the macro
+inputs (912 in full12) stay, because at FF the gated macro clock arrives after
+the launching registers. The tree keeps its insertion-delay target of 270 ps,
+and trial13 measured 261 ps at the port registers. The port skew bar falls to 5% of
+800 ps (40 ps), and trial13 measured 14.7 ps. Each SRAM's gated branch stays a copy
+of the nearest register leaf buffer followed by its gate, so the macro clock
+arrives with the registers that launch and capture it (table above).
+
+The port paths keep their budgets in picoseconds, so each loses the 89 ps of
+period on the inside of the block. Run trial13 gave these worst setup slacks at SS
+(``scripts/unit_slack.py``), with every hold slack at FF at +10.5 ps or more:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports (run trial13)
+     - Budget
+     - Setup slack
+   * - point stream in
+     - 311 ps
+     - +62.7 ps
+   * - result stream in (``res_tready``)
+     - 311 ps
+     - +91.3 ps
+   * - point stream out (``pt_tready``)
+     - 356 ps
+     - +260.4 ps
+   * - result stream out
+     - 356 ps
+     - +175.8 ps
+   * - interrupt
+     - 445 ps
+     - +170.4 ps
+   * - AXI4-Lite in and out, at 1,600 ps
+     - 978 ps
+     - +219.2 ps
+   * - ``rst_n`` and ``axil_rst_n``
+     - 400 and 800 ps
+     - +148.0 ps
+
+Idle clock gates
+----------------
+
+Run idle1 measured 30.59 mW at 889 ps with no frame in progress. Of the
+10.6 mW above the locked macro power, the lanes' registers took 3.18 mW, the
+solver engine's 1.77 mW, the solver's frame registers 0.36 mW and the clock
+tree 2.94 mW, because all of them were clocked at every edge. Release 1.3 adds
+three gates, each an ``ete_clock_gate`` with ``scan_en`` as test enable:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 30 22
+
+   * - Gate
+     - Registers
+     - Enable
+     - Open on the workload
+   * - lane gates ``u_pass_ctrl.g_lane[n].u_lane.u_clock_gate`` (changed)
+     - 2,328
+     - ``~stall_q`` and (pass controller in ``RUN`` or ``DRAIN``, or
+       ``lane_load``), or ``rst``
+     - 87.2% of edges
+   * - ``u_solver.u_seq.u_engine_gate`` (new)
+     - 1,293
+     - frame state ``FRAME_LID``, ``FRAME_DECIDE`` or ``FRAME_HYPOTHESES``,
+       or sums accepted, or ``rst``
+     - 66.5% of edges
+   * - ``u_solver.u_frame_gate`` (new)
+     - 263
+     - frame state not ``FRAME_IDLE``, or ``sum_valid``, or ``rst``
+     - 72.0% of edges
+
+The open fractions are counted on the 1.2 RTL's workload run from the states
+that form each enable. None of the gates costs a cycle. The lanes hold from
+the end of a pass's drain, when the last count has landed and every stage valid
+is low, through the score writes and the wait for the next hypotheses. The
+engine is idle with its pipelines drained through compaction, in
+``FRAME_END`` and between frames, and nothing starts it there. Between frames
+all three gates are closed.
+
+The ingest and compaction control registers (0.10 and 0.07 mW idle) and the
+selection and pass-control registers (0.20 and 0.15 mW) stay ungated, since a
+gate there would save less than 0.3 mW in all. The register block runs on
+``axil_clk`` and must answer accesses at any time.
+
+Power at 1.25 GHz
+-----------------
+
+The estimate starts from run trial13's power report at 800 ps, which already
+carries the faster layout, and takes away each gate's share: the register
+clock energy of its registers times the fraction of edges at which it is
+closed, and the clock tree's power in proportion to its share of the 7,978
+registers, for the leaf buffers behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Step
+     - Workload
+     - Idle
+     - Note
+   * - 1.2 at 889 ps (full12, idle1)
+     - 40.61 mW
+     - 30.59 mW
+     - measured
+   * - 1.2 scaled to 800 ps, locked macro power and leakage held
+     - 42.8 mW
+     - 31.6 mW
+     - estimate
+   * - 1.2 RTL laid out at 800 ps (run trial13)
+     - 43.53 mW
+     - 31.99 mW
+     - measured
+   * - lane gates
+     - -0.76 mW
+     - -4.62 mW
+     - estimate
+   * - engine gate
+     - -0.92 mW
+     - -2.57 mW
+     - estimate
+   * - frame gate
+     - -0.14 mW
+     - -0.52 mW
+     - estimate
+   * - release 1.3, plan
+     - 41.7 mW
+     - 24.3 mW
+     -
+
+The project's own sign-off configuration holds ``power_mw`` on the workload to
+at most 42.2 mW and idle power to at most 24.8 mW, the plan's figures with
+0.5 mW each for the estimate of the leaf buffers and the gates' own power. Both
+lie within the release's caps of 45 and 30.6 mW. The idle window is given in
+cycles, from cycle 23 to cycle 855 of the register run after its reset, which
+ends before the run's first beat at any period; at 800 ps that is 18.4 to
+684 ns.
+
+Tests of the changes
+--------------------
+
+* The locked testbench sees each gate through the function. A lane gate that
+  closed too early loses counts, and an engine gate that missed a start or a
+  draw hangs the solver or changes a result.
+* ``make check-clock-gates`` holds the changed lane gates and both new gates to
+  section Clock gates, open at exactly the stated edges, in every testbench
+  run. It is seen to fail on a fault patch for each gate.
+* ``make check-latency`` and ``make check-solver`` hold the 9 cycles and the
+  198 cycles, and the workload run the latency limit.
+* The scan shift check and the four-state run cover the new gates in shift
+  mode and after reset.
 
 
 Power grid and clock tree
