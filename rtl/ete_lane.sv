@@ -4,6 +4,7 @@ module ete_lane (
   input  logic         rst,
   input  logic         scan_en,
   input  logic         stall,
+  input  logic         active,
   input  logic         load,
   input  logic [124:0] load_word,
   input  logic [2:0]   load_shift,
@@ -19,7 +20,9 @@ module ete_lane (
   logic gate_enable;
   logic lane_clk;
 
-  assign gate_enable = ~stall | rst;
+  // The lanes run only while a pass loads, reads or drains (active), and never in a stall cycle. Between
+  // passes and between frames every lane register holds, so the gate stays closed.
+  assign gate_enable = (~stall & active) | rst;
 
   ete_clock_gate u_clock_gate (
     .clk         (clk),

@@ -380,12 +380,20 @@ module ete_pass_ctrl #(
   end
 
   // LANES
+  // The lanes' clocks run while a pass loads its hypotheses, reads its points or drains the pipeline.
+  // At the end of the drain the last point's count has landed and every stage valid is low, so the
+  // lanes hold through the score writes, the wait for the next hypotheses and the time between frames.
+  logic lanes_active;
+
+  assign lanes_active = (state_q == RUN) | (state_q == DRAIN) | lane_load;
+
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane
     ete_lane u_lane (
       .clk         (clk),
       .rst         (rst),
       .scan_en     (scan_en),
       .stall       (stall_q),
+      .active      (lanes_active),
       .load        (lane_load),
       .load_word   (prefetch_q[lane]),
       .load_shift  (shift_q),

@@ -125,11 +125,27 @@ module ete_solver
   assign blink_limit = (blink_threshold_q > 11'd5) ? blink_threshold_q : 11'd5;
   assign blink = survivors_q < blink_limit;
 
+  // FRAME AND ENGINE CLOCK GATES
+  // The frame registers change only when a frame is accepted or while one is in progress, so their gate
+  // is closed between frames. The engine runs only while the lids are solved, the hypotheses are decided
+  // on and the hypotheses are solved; it is idle through compaction and between frames.
+  logic frame_clk;
+  logic engine_active;
+
+  ete_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (sum_valid | (state_q != FRAME_IDLE) | rst),
+    .test_enable (scan_en),
+    .gclk        (frame_clk)
+  );
+
+  assign engine_active = accept | (state_q == FRAME_LID) | (state_q == FRAME_DECIDE) | (state_q == FRAME_HYPOTHESES);
+
   assign start_lid = accept | (lid_done & ~lower_q);
   assign start_hyp = ((state_q == FRAME_DECIDE) & ~blink) | (hyp_done & (index_q != 6'(HYPOTHESES - 1)));
   assign seed_load = (state_q == FRAME_DECIDE);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       state_q <= FRAME_IDLE;
       frame_number_q <= '0;
@@ -183,7 +199,7 @@ module ete_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (accept) begin
       lower_q <= 1'b0;
     end else if (lid_done) begin
@@ -198,7 +214,7 @@ module ete_solver
 
   // FRAME CAPTURE
   // Configuration is held from the moment the sums are accepted until the next frame.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (accept) begin
       margin <= cfg_margin;
       thr_frac_q <= cfg_thr_frac;
@@ -223,7 +239,7 @@ module ete_solver
   logic [9:0]  extent;
   logic [9:0]  spans [4];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (accept) begin
       pupil_any_q <= pupil_any;
       xmin_q <= xmin;
@@ -252,7 +268,7 @@ module ete_solver
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (geometry_update) begin
       cx <= pupil_any_q ? x_sum[10:1] : 10'd512;
       cy <= pupil_any_q ? y_sum[10:1] : 10'd512;
@@ -285,7 +301,7 @@ module ete_solver
 
   // FRAME STATUS
   // Values seen by other units outside a frame are reset so that they are never unknown.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (rst) begin
       survivors_q <= '0;
       blink_threshold_q <= '0;
@@ -330,7 +346,7 @@ module ete_solver
   // LID RESULTS
   assign lid_valid = (lower_q ? lo_cols3_q : up_cols3_q) & ~engine_singular & ~lid_saturated;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge frame_clk) begin
     if (lid_done & ~lower_q) begin
       up_a <= lid_valid ? lid_a : 16'h0000;
       up_b <= lid_valid ? lid_b : 16'h0000;
@@ -354,6 +370,7 @@ module ete_solver
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
+    .active       (engine_active),
     .start_lid    (start_lid),
     .start_hyp    (start_hyp),
     .done         (engine_done),

@@ -6,6 +6,7 @@ module ete_solver_seq
   input  logic               rst,
   input  logic               scan_en,
 
+  input  logic               active,
   input  logic               start_lid,
   input  logic               start_hyp,
   output logic               done,
@@ -131,6 +132,20 @@ module ete_solver_seq
     end
   endfunction
 
+  // ENGINE CLOCK GATE
+  // Every register of the engine outside the matrix runs on engine_clk, which the solver enables while a
+  // frame's lid solves, its hypothesis decision or its hypotheses run (active). Outside those phases the
+  // engine is idle with its pipelines drained: no start, draw, sample or result comes, and no register
+  // that an output or a later solve reads would change. The matrix entries keep their own gates on clk.
+  logic engine_clk;
+
+  ete_clock_gate u_engine_gate (
+    .clk         (clk),
+    .enable      (active | rst),
+    .test_enable (scan_en),
+    .gclk        (engine_clk)
+  );
+
   // STATE
   engine_t          state_q;
   logic             hypothesis_q;
@@ -200,7 +215,7 @@ module ete_solver_seq
   sfloat_t            mul_result;
 
   ete_fp_mul u_mul (
-    .clk     (clk),
+    .clk     (engine_clk),
     .a_m     (mul_a_m),
     .a_e     (mul_a_e),
     .b_m     (mul_b_m),
@@ -217,7 +232,7 @@ module ete_solver_seq
   sfloat_t            sub_result;
 
   ete_fp_sub u_sub (
-    .clk       (clk),
+    .clk       (engine_clk),
     .a_m       (sub_a.m),
     .a_e       (sub_a.e),
     .b_m       (sub_b.m),
@@ -235,7 +250,7 @@ module ete_solver_seq
   sfloat_t divide_result;
 
   ete_divider u_divider (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst       (rst),
     .start     (divide_start),
     .divisor_m (divide_operand.m),
@@ -250,7 +265,7 @@ module ete_solver_seq
   logic [15:0] draw_state;
 
   ete_lfsr u_lfsr (
-    .clk        (clk),
+    .clk        (engine_clk),
     .load       (seed_load),
     .seed       (seed),
     .advance    (draw),
@@ -493,7 +508,7 @@ module ete_solver_seq
 
   assign load_op = (state_q == ENGINE_RUN) & (~op_q.valid | consume);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       op_q.valid <= 1'b0;
       second_q <= 1'b0;
@@ -635,7 +650,7 @@ module ete_solver_seq
   end
 
   // PIPELINE TAGS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       mul_stage1_q <= '0;
       mul_stage2_q <= '0;
@@ -651,7 +666,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     mul_out_q <= mul_result;
     mul_hold_q <= mul_out_q;
   end
@@ -664,7 +679,7 @@ module ete_solver_seq
   assign divide_start = (pending_q | begin_now) & divide_ready;
   assign divide_operand = pending_q ? pending_value_q : best_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       pending_q <= 1'b0;
     end else if (begin_now & ~divide_ready) begin
@@ -674,7 +689,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (begin_now) begin
       pending_value_q <= best_q;
       pending_dest_q <= begin_dest;
@@ -778,7 +793,7 @@ module ete_solver_seq
   end
 
   // Only column 5 starts ready for a hypothesis, because it holds the constant one.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       ready_q <= '0;
     end else if (start_lid) begin
@@ -790,7 +805,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (start_lid | start_hyp) begin
       for (int row = 0; row < 5; row++) begin
         perm_q[row] <= 3'(row);
@@ -802,7 +817,7 @@ module ete_solver_seq
 
   // PIVOT TRACKING
   // Candidates for the next pivot arrive in increasing logical row order, so a tie keeps the first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       candidate_valid_q <= 1'b0;
     end else begin
@@ -817,7 +832,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (start_lid | start_hyp) begin
       found_q <= '0;
       expected_q <= start_lid ? 3'd3 : 3'd5;
@@ -837,7 +852,7 @@ module ete_solver_seq
   end
 
   // SAMPLES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       sample_req <= 1'b0;
       sample_valid_q <= 1'b0;
@@ -859,7 +874,7 @@ module ete_solver_seq
   assign sample_next = mul_stage2_q.valid & (mul_stage2_q.kind == MUL_DRAW);
 
   // SOLUTION CAPTURE
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (mul_stage2_q.valid & (mul_stage2_q.kind == MUL_SOLVE)) begin
       coef_q[mul_stage2_q.logical] <= mul_result;
     end
@@ -875,7 +890,7 @@ module ete_solver_seq
 
   assign finish_run = (state_q == ENGINE_RUN) & op_q.valid & (op_q.kind == OP_END) & drained;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       state_q <= ENGINE_IDLE;
       done <= 1'b0;
@@ -907,7 +922,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (start_lid | start_hyp) begin
       hypothesis_q <= start_hyp;
       size_q <= start_lid ? 3'd3 : 3'd5;
@@ -963,7 +978,7 @@ module ete_solver_seq
   // Lid values are taken from the mantissa registers, which a lid fills in its single check step.
   logic lid_saturated_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (check_step_q == 3'd0) begin
       lid_saturated_q <= |lane_saturated;
     end
@@ -993,7 +1008,7 @@ module ete_solver_seq
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst) begin
       check_step_q <= '0;
     end else if (state_q != ENGINE_CHECK) begin
@@ -1005,7 +1020,7 @@ module ete_solver_seq
 
   assign check_done = hypothesis_q ? (check_step_q == 3'd7) : (check_step_q == 3'd0);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (check_step_q == 3'd0) begin
       exponent_q <= largest + 14'sd8;
     end
@@ -1032,7 +1047,7 @@ module ete_solver_seq
   // The threshold product is read straight from the multiplier in the cycle the flag is formed.
   assign discriminant = 35'(square_b_q) - (35'(product_ac_q) <<< 2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge engine_clk) begin
     if (rst | start_hyp) begin
       accepted_q <= 1'b0;
     end else if (mul_stage2_q.valid & (mul_stage2_q.kind == MUL_CHECK_FT)) begin
