@@ -337,13 +337,17 @@ ci:
 	scripts/ci.sh
 
 # SIGN-OFF
-# Rebuilds the layout and its views, runs the sign-off command, then the own checks and the view checks,
-# and fails if any fails.
+# Rebuilds the layout and its views, runs the sign-off command, then its power check and goals on the idle
+# window, the own checks and the view checks, and fails if any fails.
 SIGNOFF_JOBS ?= 8
 signoff: gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 || status=1; \
 	tail -n 1 build/signoff-$(DESIGN).log; \
+	signoff run signoff/$(DESIGN)_idle.toml --only power,goals -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_idle.log 2>&1 \
+	  || status=1; \
+	grep -E "^(PASS|FAIL) +(power|goals) " build/signoff-$(DESIGN)_idle.log; \
+	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-$(DESIGN)_idle.log) -eq 2 ] || status=1; \
 	$(MAKE) views-record || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) views-check || status=1; \
 	exit $$status

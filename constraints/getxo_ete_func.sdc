@@ -1,8 +1,16 @@
 set_units -time ps -capacitance fF
 
 # CLOCKS
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name axil_clk -period 1778 [get_ports axil_clk]
+# Release 1.3 runs clk at 1.25 GHz (800 ps) and axil_clk at half that rate, edge-aligned with it. A timing
+# session may set CLK_PERIOD_PS to judge the same layout at another speed grade (889 for 1.125 GHz).
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set clk_period $::env(CLK_PERIOD_PS)
+} else {
+  set clk_period 800
+}
+set axil_period [expr {2 * $clk_period}]
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name axil_clk -period $axil_period [get_ports axil_clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -setup 53 [get_clocks axil_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk axil_clk}]
@@ -53,9 +61,9 @@ set_output_delay {*}$register_clock -min 0 $axil_outputs
 # RESETS
 # Each reset feeds one entry register, so it is given half of its clock period and the rest is left to the
 # reset distribution outside the block.
-set_input_delay {*}$core_clock -max 444 [get_ports rst_n]
+set_input_delay {*}$core_clock -max [expr {$clk_period / 2}] [get_ports rst_n]
 set_input_delay {*}$core_clock -min 0 [get_ports rst_n]
-set_input_delay {*}$register_clock -max 889 [get_ports axil_rst_n]
+set_input_delay {*}$register_clock -max [expr {$axil_period / 2}] [get_ports axil_rst_n]
 set_input_delay {*}$register_clock -min 0 [get_ports axil_rst_n]
 
 # SCAN

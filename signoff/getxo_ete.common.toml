@@ -1,14 +1,6 @@
 patience = 3
 related_clocks = [["clk", "axil_clk"]]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/getxo_ete_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/getxo_ete_shift.sdc"]
-
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tests/models/fakeram7_256x32.sv"]

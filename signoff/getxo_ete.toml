@@ -6,8 +6,20 @@ synth = "build/getxo_ete/synth/getxo_ete.v"
 def = "build/getxo_ete/final/getxo_ete.def"
 gds = "build/getxo_ete/final/getxo_ete.gds"
 
-# Release 1.2 power recovery: the plan's 41.4 mW on the workload run, with 0.5 mW for the estimate of
-# the register gates' savings
+[[mode]]
+name = "func"
+sdc = ["constraints/getxo_ete_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/getxo_ete_shift.sdc"]
+
+# Release 1.3 speed grade: clk at 800 ps, and workload power at the plan's 41.7 mW with 0.5 mW for the
+# estimate of the idle gates' savings
+[[goal]]
+figure = "period_ns"
+max = 0.8
+
 [[goal]]
 figure = "power_mw"
-max = 41.9
+max = 42.2
