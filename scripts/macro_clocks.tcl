@@ -1,17 +1,7 @@
 # SRAM CLOCK BRANCHES
 # Paths into and out of each SRAM and into its gate's enable, at one corner, for
 # scripts/macro_clocks.py to tabulate.
-set corner $::env(REPORT_CORNER)
-set run $::env(REPORT_RUN)
-foreach lib [concat [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_*] \
-  [glob $::env(PLATFORM_DIR)/lib/NLDM/fakeram*_256x{32,128}.lib]] {
-  read_liberty $lib
-}
-read_db $run/layout/final.odb
-read_spef $run/parasitics/$corner.spef
-set ::clock_tree_built 1
-source $::env(REPORT_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] signoff_session.tcl]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 

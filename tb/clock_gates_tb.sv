@@ -14,7 +14,9 @@ module clock_gates_tb;
   localparam int PREFETCH0 = ENTRY0 + ROWS * COLUMNS;
   localparam int BEST = PREFETCH0 + LANES;
   localparam int RESULT = BEST + 1;
-  localparam int SRAM0 = RESULT + 1;
+  localparam int FRAME = RESULT + 1;
+  localparam int ENGINE = FRAME + 1;
+  localparam int SRAM0 = ENGINE + 1;
   localparam int BANKS = 4;
   localparam int RAW_BANK0 = SRAM0;
   localparam int COMPACT_BANK0 = RAW_BANK0 + BANKS;
@@ -62,6 +64,12 @@ module clock_gates_tb;
   assign gated_clock[RESULT] = bench.dut.u_select.u_result_gate.gclk;
   assign gate_enable[RESULT] = bench.dut.u_select.u_result_gate.enable;
 
+  // Solver frame and engine
+  assign gated_clock[FRAME] = bench.dut.u_solver.u_frame_gate.gclk;
+  assign gate_enable[FRAME] = bench.dut.u_solver.u_frame_gate.enable;
+  assign gated_clock[ENGINE] = bench.dut.u_solver.u_seq.u_engine_gate.gclk;
+  assign gate_enable[ENGINE] = bench.dut.u_solver.u_seq.u_engine_gate.enable;
+
   // SRAM gates
   assign gated_clock[RAW_BANK0 + 0] = bench.dut.u_raw_buffer.u_bank0.u_clock_gate.gclk;
   assign gate_enable[RAW_BANK0 + 0] = bench.dut.u_raw_buffer.u_bank0.u_clock_gate.enable;
@@ -100,6 +108,8 @@ module clock_gates_tb;
     end
     gate_name[BEST] = "u_select.u_best_gate";
     gate_name[RESULT] = "u_select.u_result_gate";
+    gate_name[FRAME] = "u_solver.u_frame_gate";
+    gate_name[ENGINE] = "u_solver.u_seq.u_engine_gate";
     for (int bank = 0; bank < BANKS; bank++) begin
       gate_name[RAW_BANK0 + bank] = $sformatf("u_raw_buffer.u_bank%0d.u_clock_gate", bank);
       gate_name[COMPACT_BANK0 + bank] = $sformatf("u_compact_buffer.u_bank%0d.u_clock_gate", bank);
@@ -182,6 +192,10 @@ module clock_gates_tb;
     logic        hyp_request;
     logic        slot_returned;
     logic        slot_zeroed;
+    string       pass_state;
+    logic        lanes_busy;
+    string       frame_state;
+    logic        frame_accept;
 
     reset_sample = bench.dut.rst;
     scan_sample = bench.dut.scan_en;
@@ -196,8 +210,13 @@ module clock_gates_tb;
     open_expected[SUM] = forced | bench.dut.frame_start | (|beats_in_flight);
     open_expected[PARAM] = forced | bench.dut.u_compact.compact_start;
     open_expected[PIPE] = forced | (|reads_in_flight);
+
+    // Lanes
+    // States are compared by name so that the monitor does not depend on the state encoding.
+    pass_state = bench.dut.u_pass_ctrl.state_q.name();
+    lanes_busy = (pass_state == "RUN") | (pass_state == "DRAIN") | bench.dut.u_pass_ctrl.lane_load;
     for (int lane = 0; lane < LANES; lane++) begin
-      open_expected[LANE0 + lane] = forced | ~bench.dut.u_pass_ctrl.stall_q;
+      open_expected[LANE0 + lane] = forced | (~bench.dut.u_pass_ctrl.stall_q & lanes_busy);
     end
     // The specification gives no rule for single matrix entries, so an entry must open exactly when
     // the scoreboard marks it written. Column 5 also loads its constant one at every system start.
@@ -215,6 +234,13 @@ module clock_gates_tb;
     // Selector
     open_expected[BEST] = forced | bench.dut.u_select.take;
     open_expected[RESULT] = forced | bench.dut.u_select.load | (bench.dut.res_tvalid & bench.dut.res_tready);
+
+    // Solver frame and engine
+    frame_state = bench.dut.u_solver.state_q.name();
+    frame_accept = (frame_state == "FRAME_IDLE") & bench.dut.u_solver.sum_valid;
+    open_expected[FRAME] = forced | (frame_state != "FRAME_IDLE") | bench.dut.u_solver.sum_valid;
+    open_expected[ENGINE] = forced | frame_accept | (frame_state == "FRAME_LID") | (frame_state == "FRAME_DECIDE")
+                          | (frame_state == "FRAME_HYPOTHESES");
 
     // SRAM gates open only with an access, never for reset
     raw_banks = bank_requests(raw_port_request, raw_port_index);
