@@ -1,17 +1,17 @@
 name,figure,value
 getxo_ete,bench_latency_cycles,18763
-getxo_ete,cell_area_um2,7909.99
+getxo_ete,cell_area_um2,8174.69
 getxo_ete,core_area_um2,20647.4
 getxo_ete,die_area_um2,22151.3
 getxo_ete,excepted_endpoints,0
 getxo_ete,exceptions,2
-getxo_ete,hold_slack_ns,0.010539
-getxo_ete,period_ns,0.889
-getxo_ete,power_mw,40.6093
-getxo_ete,setup_slack_ns,0.028164
-getxo_ete,synth_cells,50178
-getxo_ete,timed_endpoints,33208
-getxo_ete,wire_length_um,335719
+getxo_ete,hold_slack_ns,0.012207
+getxo_ete,period_ns,0.8
+getxo_ete,power_mw,41.6369
+getxo_ete,setup_slack_ns,0.018571
+getxo_ete,synth_cells,52224
+getxo_ete,timed_endpoints,33212
+getxo_ete,wire_length_um,336627
 getxo_ete_eco,bench_latency_cycles,18763
 getxo_ete_eco,cell_area_um2,7866.86
 getxo_ete_eco,core_area_um2,20647.4
