@@ -8,6 +8,7 @@ HELPER = "sdc.tcl"
 DELAY = re.compile(r"^set_(input|output)_delay\s+\{\*\}\$(\w+)\s+(.*)$", re.S)
 ARRIVAL = re.compile(r"^set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]$")
 NUMBER = re.compile(r"^-?\d+(\.\d*)?$")
+EXPRESSION = re.compile(r"\[expr \{([^{}\[\]]*)\}\]")
 
 
 def fail(reason):
@@ -52,19 +53,25 @@ def read_arrivals(path, corner):
     return arrivals
 
 
-def rewrite(kind, clock, words, arrival):
+# A delay given as a Tcl expression (a budget that follows the period) stays one, with the arrival
+# added, so that the hand-off keeps following the period that a session sets.
+def rewrite(kind, clock, words, arrival, expressions):
     sides = [word for word in words if word in ("-max", "-min")]
-    values = [index for index, word in enumerate(words) if NUMBER.match(word)]
+    values = [index for index, word in enumerate(words) if NUMBER.match(word) or word in expressions]
     if not values or words[values[0] - 1] in ("-clock", "-reference_pin"):
         fail(f"no delay value in set_{kind}_delay {' '.join(words)}")
     rest = [word for word in words if word not in ("-max", "-min")]
     position = rest.index(words[values[0]])
-    budget = float(words[values[0]])
     lines = []
     for side in sides or ["-max", "-min"]:
         moved = arrival["late" if side == "-max" else "early"]
-        delay = budget + moved if kind == "input" else budget - moved
-        updated = rest[:position] + [f"{delay:.1f}"] + rest[position + 1:]
+        if words[values[0]] in expressions:
+            sign = "+" if kind == "input" else "-"
+            delay = f"[expr {{({expressions[words[values[0]]]}) {sign} {moved:.1f}}}]"
+        else:
+            budget = float(words[values[0]])
+            delay = f"{budget + moved if kind == 'input' else budget - moved:.1f}"
+        updated = rest[:position] + [delay] + rest[position + 1:]
         lines.append(f"set_{kind}_delay -clock {clock} {side} {' '.join(updated)}")
     return lines
 
@@ -116,7 +123,12 @@ def main():
             if variable not in variables:
                 fail(f"${variable} is not a clock arrival: {stripped}")
             clock = variables[variable]
-            lines += rewrite(kind, clock, rest.split(" "), arrivals[clock])
+            expressions = {}
+            for number, match in enumerate(EXPRESSION.finditer(rest)):
+                expressions[f"@expression{number}"] = match.group(1)
+            for name, expression in expressions.items():
+                rest = rest.replace(f"[expr {{{expression}}}]", name, 1)
+            lines += rewrite(kind, clock, rest.split(" "), arrivals[clock], expressions)
             continue
         if re.search(r"mean_arrival|mean_clock_arrival|\{\*\}", stripped) or \
                 any(re.search(rf"\${name}\b", stripped) for name in variables):
