@@ -11,6 +11,10 @@ SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/getxo_ete_func.sdc
+
+# Synthesis keeps the 889 ps clock of release 1.2, so that the netlist's starting utilization stays at the
+# 54% that sized the outline. Placement and the clock-tree stage repair it to the constraints' 800 ps.
+SYNTH_PERIOD_PS := 889
 SHIFT_SDC := constraints/getxo_ete_shift.sdc
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -32,7 +36,7 @@ $(STAMPS)/$(1).sha256: $(3) FORCE
 	@{ sha256sum $(2); echo "$(4)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
-$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),,$(SYNTH_SETTINGS)))
+$(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),,$(SYNTH_SETTINGS) period=$(SYNTH_PERIOD_PS)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/north_pin_order.txt flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NETLIST),$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_common.tcl \
@@ -50,7 +54,7 @@ $(eval $(call stamp,gds,$(RESULTS)/5_route.odb flow/config.mk flow/final_rc.tcl,
 synth: $(SYNTH_NETLIST)
 define synthesize_netlist
 	@mkdir -p $(@D)
-	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(1)" SYNTH_SDC=$(FUNC_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_TOP=$(DESIGN) SYNTH_FILES="$(1)" SYNTH_SDC=$(FUNC_SDC) CLK_PERIOD_PS=$(SYNTH_PERIOD_PS) \
 	  SYNTH_OUT=$(@D) SYNTH_NETLIST=$@ SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(synthesize) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	@tail -4 $(@D)/synth.log
