@@ -33,7 +33,7 @@ The parameter ``NUM_LANES`` (default 4, legal 3 to 5) changes no port.
      - in
      - 1
      -
-     - core clock, 889 ps
+     - core clock, 800 ps (889 ps up to 1.2)
    * - ``axil_clk``
      - in
      - 1
@@ -157,7 +157,8 @@ The parameter ``NUM_LANES`` (default 4, legal 3 to 5) changes no port.
 Clocks
 ======
 
-``clk`` runs at 889 ps. ``axil_clk`` is ``clk`` divided by two and edge
+``clk`` runs at 800 ps (1.25 GHz) from release 1.3, and at 889 ps up to
+release 1.2. ``axil_clk`` is ``clk`` divided by two and edge
 aligned, so each rising edge of ``axil_clk`` coincides with a rising edge of
 ``clk``, and one more ``clk`` rising edge falls between two ``axil_clk`` rising
 edges. The two clocks are synchronous and all paths between them are timed. In
@@ -794,6 +795,12 @@ Releases
        register groups get gates of their own. The ports, registers, timing
        budgets and behaviour are those of 1.1, so 1.2 shares the 1.1 register
        map and ID 0x4554_4502.
+   * - 1.3
+     - Speed grade: ``clk`` at 800 ps and ``axil_clk`` at 1,600 ps, with the
+       port budgets of 1.2 in picoseconds and each reset budget at half of
+       its clock's period. The lanes and the solver stop their clocks between
+       frames. Ports, registers, behaviour, register map and ID 0x4554_4502
+       are those of 1.2.
 
 Software written for 1.0 runs on 1.1 if it wrote 0 to the reserved bits, as
 it should. Bit 1 of IRQ_ENABLE and IRQ_STATUS was reserved in 1.0 and now acts,

@@ -1653,6 +1653,13 @@ needs an RTL change for timing, so release 1.3 adds no pipeline stage:
 The margins are thin, so the flow keeps its repair and hold margins and any
 last violation is mended by a scripted ECO stage on the routed database.
 
+Synthesis at 800 ps sizes the logic up before placement. The first layout of
+the 1.3 RTL built so (run full13) started at 55.3% utilization, above the 54%
+that sized the outline (``make check-util`` allows 54.5%). Synthesis therefore
+keeps release 1.2's clock of 889 ps, which starts the netlist at 54.4%, and the
+repair after placement and after the clock tree takes it to 800 ps (run
+t13b).
+
 SRAM paths and the clock tree
 -----------------------------
 
