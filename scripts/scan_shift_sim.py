@@ -12,6 +12,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_netlist import Graph, Netlist, NetlistError, pin_directions
 
+# Repair may also use the kit's clock inverters (CKINVDC) on the scan paths.
+INVERTERS = ("INV", "CKINV")
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CELL_MODELS = os.path.join(FLOW_HOME, "platforms/asap7/verilog/stdcell")
 EXTRA_BITS = 8
@@ -86,7 +89,7 @@ def trace(graph, chain):
         elif master.startswith(("DLL", "DHL")):
             latches += 1
             net = pins.get("D")
-        elif master.startswith("INV"):
+        elif master.startswith(INVERTERS):
             inversions += 1
             net = pins.get("A")
         elif master.startswith(("BUF", "HB")):
@@ -104,9 +107,9 @@ def follows_buffers(graph, net, target):
         if net == target:
             return not inverted
         source = graph.driver.get(net)
-        if source is None or not graph.master[source[0]].startswith(("BUF", "HB", "INV")):
+        if source is None or not graph.master[source[0]].startswith(("BUF", "HB") + INVERTERS):
             return False
-        inverted ^= graph.master[source[0]].startswith("INV")
+        inverted ^= graph.master[source[0]].startswith(INVERTERS)
         net = graph.pins[source[0]].get("A")
     return False
 

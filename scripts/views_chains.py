@@ -8,6 +8,9 @@ sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from gate_netlist import Graph, Netlist, NetlistError, pin_directions
 
+# Repair may also use the kit's clock inverters (CKINVDC) on the scan paths.
+INVERTERS = ("INV", "CKINV")
+
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
 
@@ -40,7 +43,7 @@ def trace(graph, scan_in, scan_out):
         elif master.startswith(("DLL", "DHL")):
             found.append([name, "lockup", inversions])
             net = graph.pins[name].get("D")
-        elif master.startswith("INV"):
+        elif master.startswith(INVERTERS):
             inversions += 1
             net = graph.pins[name].get("A")
         elif master.startswith(("BUF", "HB")):
