@@ -342,14 +342,15 @@ ci:
 
 # SIGN-OFF
 # Rebuilds the layout and its views, runs the sign-off command, then its power check and goals on the idle
-# window, the own checks and the view checks, and fails if any fails.
+# window (with the bench and placement checks, which give the other goals' figures), the own checks and the
+# view checks, and fails if any fails.
 SIGNOFF_JOBS ?= 8
 signoff: gds views
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 || status=1; \
 	tail -n 1 build/signoff-$(DESIGN).log; \
-	signoff run signoff/$(DESIGN)_idle.toml --only power,goals -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_idle.log 2>&1 \
-	  || status=1; \
+	signoff run signoff/$(DESIGN)_idle.toml --only bench,placement,power,goals -j $(SIGNOFF_JOBS) \
+	  > build/signoff-$(DESIGN)_idle.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) +(power|goals) " build/signoff-$(DESIGN)_idle.log; \
 	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-$(DESIGN)_idle.log) -eq 2 ] || status=1; \
 	$(MAKE) views-record || status=1; \

@@ -8,7 +8,8 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Findings 1 to 11 come from that review. Cases 12 to 15 are further
 failing cases that the specification closes. Cases 25 to 27 come from the review of the
 1.0 layout, and cases 28 to 34 from the review of the release 1.1 plan, which
-worked resets, clears at the set edge and enables against pending through it. All fixes are part of *Getxo-ETE
+worked resets, clears at the set edge and enables against pending through it. Cases 52 to 65 come from the
+review of the release 1.3 plan (800 ps and three idle clock gates). All fixes are part of *Getxo-ETE
 Specification* and *Getxo-ETE Interface*.
 
 The last column names what exercises each case in the built design: a
@@ -581,3 +582,220 @@ database, SS parasitics and the functional constraints.
      - Runs full12, mut2_12, mut3_12 and m13 (``make check-clock-gates``
        fails on seed 3, 13); the record of the mutant draws lists the eight
        that stay open.
+
+
+Review of the release 1.3 plan
+==============================
+
+Cases 52 to 65 come from a review of the release 1.3 plan (*Getxo-ETE
+Specification*, section Speed grade) against the release 1.3 RTL: ``clk`` at
+800 ps, ``axil_clk`` at 1,600 ps, the lane gates closed between passes and the
+new engine and frame gates of the solver. Each case was worked through
+``ete_lane``, ``ete_pass_ctrl``, ``ete_solver`` and ``ete_solver_seq``. The
+timing figures come from the sign-off timing reports of run trial13 (the 1.2 RTL at
+800 ps) and run t13 (the first layout of the 1.3 RTL at 800 ps), read per
+endpoint at SS with 5% OCV and at FF. Neither run was repeated.
+
+On the 1.3 RTL all ten testbench runs, each with ``+period_ns=0.8``, passed
+under the monitor of ``make check-clock-gates`` (55 gates, 0 violations) and
+under the idle-gate monitor below. ``make check-latency`` (9 cycles) and ``make check-solver`` (198
+cycles) passed, as did ``make check-xprop`` (no control output unknown after
+reset) and ``make check-stall`` and ``make check-scan`` on the synthesized and
+final netlists of the t13 layout. ``make check-interrupt-edges`` and
+sign-off's netlist runs were not run in this review. Rows 61 and 63 asked for
+text corrections to section Speed grade, which were then made. The released
+layout is that of run final13, synthesized at 889 ps (section Speed grade), and
+its figures are in the run record of release 1.3.
+
+Two own checks were added:
+
+* ``make check-idle-gates`` repeats every testbench run at the core clock
+  period under ``tb/idle_gates_tb.sv``. Outside a stall, a closed lane, engine
+  or frame gate must leave nothing in flight (a stage valid, an inlier bit, a
+  lane load, an engine tag, start, sample or check step, a frame pulse or
+  waiting sums), and each case of this review must occur in at least one run,
+  apart from a stall in the first cycle of a pass, which no run reaches.
+* ``make check-pass-stalls`` drives the pass controller alone
+  (``tb/pass_stall_tb.sv``) with a burst of one or five stalls placed at each
+  cycle of every pass, from its first cycle to past its score writes, and
+  compares every inlier count with the count without stalls.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 52
+     - A stall in the cycle in which the lane gates open again, and in the
+       first cycle of a pass. ``lane_load`` contains ``advance``, so the gates
+       never reopen in a stall cycle. A stall there only moves the load one
+       edge later while the prefetch slots hold. In the first cycle of a pass
+       ``read_valid_q`` and ``data_valid_q`` are low, so the closed lanes lose
+       nothing and the first read waits one cycle. No testbench run reaches
+       the first-cycle case: over the ten runs the idle-gate monitor counted
+       0 stalls in the first cycle of a pass, and only 5 stalls with the next
+       hypotheses ready to load, all in ``test=workload``.
+     - low
+     - The design needs no change. ``make check-pass-stalls`` now places a
+       stall at every cycle of a pass (96 first-cycle stalls, 376 stalls with
+       a load waiting, 96 in the last drain cycle).
+     - ``make check-pass-stalls`` passes on 1.3. On a copy with
+       ``tests/faults/pass_first_read_stall.patch`` (the first read of a
+       pass ignores a stall) it fails with 22 wrong counts, while all ten
+       testbench runs pass that copy.
+   * - 53
+     - The lanes close at the end of a drain. The last point's count lands
+       at edge 9, the edge that leaves ``DRAIN``, and the gate is open there
+       because ``state_q`` is still ``DRAIN``. After it every stage valid and
+       ``inlier_q`` are low. A stall in the last drain cycle holds the drain
+       counter and the lanes together (375 times over the ten runs).
+     - none
+     - None needed.
+     - ``make check-idle-gates``, 0 violations in ten runs. On a copy with
+       ``tests/faults/lane_gate_drain.patch`` (the gates close at the last
+       drain edge) it fails in all ten runs, as the testbench itself does,
+       and ``make check-pass-stalls`` fails with 913 wrong counts.
+   * - 54
+     - Back-to-back frames. The frame gate is open from the accepting edge,
+       because ``sum_valid`` is in its enable, through the edge that returns
+       ``FRAME_END`` to ``FRAME_IDLE``, which also clears every frame pulse.
+       Each solve ends drained, and ``done`` clears at the edge that leaves
+       ``FRAME_LID`` or ``FRAME_HYPOTHESES`` while the engine gate is still
+       open, so no engine output such as ``sample_next`` is held while the
+       gate is closed. On the workload the gates were open at 87.2% (lanes),
+       72.0% (frame) and 66.6% (engine) of 56,946 edges, as the plan
+       counted.
+     - none
+     - None needed.
+     - ``test=workload`` under both monitors, 18,763 cycles worst latency,
+       as in 1.2
+   * - 55
+     - A blink frame. ``FRAME_DECIDE`` opens the engine gate for one edge,
+       at which only ``seed_load`` acts. The frame gate stays open through
+       ``FRAME_END``, where ``frame_info_valid`` clears. The selector loads
+       the result on ``info_blink_q``, and neither the lanes nor the
+       hypothesis SRAM are clocked.
+     - none
+     - None needed.
+     - ``test=ordinary`` (sets survivors and lowblink), ``test=interrupts``
+       and ``test=registers`` under both monitors, 92 blink frames in all
+   * - 56
+     - The first beat of a frame arrives while the idle gates are closed.
+       Beats reach only ingest, whose gates are unchanged, and ``pt_tready``
+       depends on ``busy_q`` and on the selector's ``pending_q``, neither of
+       them behind a new gate, so it behaves as *Getxo-ETE Interface*,
+       section Point stream, gives. ``sum_valid`` is in the frame gate's
+       enable and in ``accept``, so the accepting edge is always open.
+     - none
+     - None needed.
+     - Ten runs under both monitors: 4,829 beats taken with all six idle
+       gates closed, 231 frames accepted from a closed frame gate
+   * - 57
+     - A result waits on ``res_tready`` low as the block goes idle, while
+       the next frame's beats arrive. The lanes, engine and frame gates close
+       after the last pass. The beats of frame f + 1 are taken, but its
+       ``pt_tlast`` beat waits on ``last_allowed`` (``pending_q``, ungated)
+       until the result of frame f enters the holding register, so no frame
+       starts behind a closed gate.
+     - none
+     - None needed.
+     - ``test=backpressure`` under both monitors, results in order and
+       ``res_tdata`` stable
+   * - 58
+     - Register accesses during a frame and while idle, with window reads.
+       ``ete_csr`` runs on ``axil_clk`` and reads no register behind a new
+       gate. Hypothesis-window reads pass the pass controller's arbiter and
+       point-window reads port C of the compacted buffer, and neither is
+       behind a new gate. The configuration is taken at the accepting edge,
+       at which the frame gate is open.
+     - none
+     - None needed.
+     - ``test=window``, ``test=registers`` and both ``test=stalls`` runs:
+       1,462 register handshakes and 682 window requests with the idle gates
+       closed, 17,607 handshakes during a frame
+   * - 59
+     - Each reset alone and both in mid-frame, and a reset while the idle
+       gates are closed followed by an access. Each new enable contains the
+       registered ``rst``, which reaches the gate in the same cycle as the
+       ungated registers, so the first and the last reset edge are open.
+       ``axil_rst`` feeds no new gate, and the solver reads the configuration
+       only at the accepting edge.
+     - none
+     - None needed.
+     - ``test=resets`` and ``test=interrupts`` under both monitors: 86 core
+       and 24 register-side resets that began with the idle gates closed, 4
+       beats taken in the first cycle with ``pt_tready`` high after a core
+       reset. ``make check-xprop`` passes on 1.3.
+   * - 60
+     - The solver stays ahead of the passes with the most sample stalls.
+       The engine gate is open through ``FRAME_HYPOTHESES``, and stalls act
+       only on the pass controller, so the solver keeps 198 cycles a
+       hypothesis. Four hypotheses take 792 cycles against a 1,024-point
+       pass of 1,036 cycles and 20 stall cycles, and five take 990 cycles
+       against about 1,061.
+     - none
+     - None needed.
+     - ``make check-solver`` (198 cycles for every solved hypothesis, limit
+       200) and ``test=workload`` (18,763 cycles)
+   * - 61
+     - Section Speed grade gave the latencies at three, four and five lanes
+       as placeholders, not figures.
+     - low
+     - Filled in: 18,763 cycles at four lanes from the workload run of the
+       1.3 RTL, and 24,770 and 15,857 cycles from builds with ``NUM_LANES``
+       set to 3 and 5, against 25,525 and 16,685.
+     - ``test=workload`` at 0.8 ns, on the 1.3 RTL and on copies with
+       ``NUM_LANES`` set to 3 and 5 (runs lanes3 and lanes5; the testbench's
+       own 20,000-cycle limit fails the three-lane run, as it is the four-lane
+       limit)
+   * - 62
+     - Scan shift and capture through the new gates. All three take
+       ``scan_en`` on their test enable, which the 1.3 netlist keeps (SE on
+       buffered ``scan_en`` nets), so every flop behind them shifts. In
+       capture each gate follows its functional enable, as the 1.2 gates do.
+     - none
+     - None needed.
+     - ``make check-scan`` on the final netlist and chains of the t13
+       layout (8 chains, 0 shift errors). ``make check-stall`` on its
+       synthesized netlist: 2,328 lane registers behind gated clocks and 50
+       broadcast registers by their D input.
+   * - 63
+     - Section Speed grade gives ``s_axil_rready`` with 219 ps as the worst
+       input port path of trial13. That is the first path of the report, not the
+       worst. The worst is ``pt_tvalid`` to ``u_ingest.beat_count_q[6]`` with
+       62.7 ps (65.2 ps to the enable of ``u_beat_gate``), and 70.1 ps in
+       t13, so the stream input budget of 311 ps is the tightest port
+       budget.
+     - low
+     - Corrected: the section now gives each port group's worst setup slack
+       in a table, with the point stream inputs at +62.7 ps.
+     - Sign-off timing of runs trial13 and t13, setup at SS
+   * - 64
+     - The other port budgets at 800 ps. Setup slack at SS in trial13 and t13
+       is 175.8 and 179.8 ps for the stream outputs, 219.2 and 253.9 ps for
+       the AXI4-Lite inputs, 349.4 and 355.8 ps for its outputs, 170.4 and
+       171.9 ps for ``irq``, 148.0 and 186.5 ps for ``rst_n`` and 579.7 and
+       571.8 ps for ``axil_rst_n``. Hold at FF is at least 10.5 and 12.2 ps
+       (AXI4-Lite write data). The port skew at SS rose from 14.7 ps in trial13 to
+       36.7 ps in t13 (``u_select.frame_number_q[6]``), against the bar of
+       40 ps.
+     - none
+     - None needed. The port skew is close to its bar and is worth checking
+       in each later layout.
+     - Sign-off timing of runs trial13 and t13, checks ``slack`` and ``clocks``
+   * - 65
+     - SRAM gate enables and SRAM inputs at 800 ps with 5% OCV, at SS and
+       FF. The trial13 figures agree with the plan's table (enables 150.6 to
+       232.8 ps, inputs 20.4 ps at worst, input hold at FF 24.2 ps). In
+       t13 the worst enable has 89.9 ps (hypothesis SRAM, from
+       ``pass_base_q``), the worst input 24.3 ps (hypothesis SRAM
+       ``addr_in[3]``, a path that carries five hold buffers of 190 ps) and
+       the worst input hold at FF 26.5 ps. The hold buffers still fit, but
+       that address has little setup left for more of them.
+     - none
+     - None needed while every figure is positive.
+     - Sign-off timing of runs trial13 and t13, read per macro pin

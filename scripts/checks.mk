@@ -12,9 +12,9 @@ CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
 
 .PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop \
-  check-interrupt-edges check-macro-clocks
+  check-interrupt-edges check-macro-clocks check-idle-gates check-pass-stalls
 checks: check-slvt check-pins check-util check-macro-clocks check-stall check-latency check-solver check-clock-gates \
-  check-interrupt-edges check-scan check-xprop
+  check-interrupt-edges check-idle-gates check-pass-stalls check-scan check-xprop
 
 # LAYOUT
 check-slvt:
@@ -116,6 +116,54 @@ check-interrupt-edges:
 	        exit (bad > 0 || NR != runs || sum["pending_rises"] == 0 || sum["blink_rises"] == 0) }' \
 	  $(CHECK_OUT)/interrupt_edges/totals.txt || status=1; \
 	if [ $$status -eq 0 ]; then echo "INTERRUPT EDGES PASS all runs"; else echo "INTERRUPT EDGES FAIL"; fi; \
+	exit $$status
+
+# A burst of one or five stalls at each cycle of every pass, from the first cycle to past its score
+# writes, must leave every inlier count as without stalls.
+check-pass-stalls:
+	@mkdir -p $(CHECK_OUT)/pass_stalls
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pass_stall_tb \
+	  --Mdir $(CHECK_OUT)/pass_stalls/obj $(CHECK_RTL) $(CHECK_MODELS) tb/pass_stall_tb.sv \
+	  > $(CHECK_OUT)/pass_stalls/build.log 2>&1 || (tail -20 $(CHECK_OUT)/pass_stalls/build.log; exit 1)
+	timeout 300 $(CHECK_OUT)/pass_stalls/obj/Vpass_stall_tb < /dev/null | tee $(CHECK_OUT)/pass_stalls/run.log
+	@grep -q "^PASS STALLS PASS" $(CHECK_OUT)/pass_stalls/run.log
+
+CHECK_IDLE_TIMEOUT ?= 60
+CHECK_IDLE_PERIOD ?= $(shell python3 -c 'import json; print(json.load(open("$(CHECK_DESIGN)"))["clocks"][0]["period_ns"])')
+# Cases that the runs together must reach at least once. No bench run stalls the first cycle of a
+# pass, so check-pass-stalls covers that case and it is only counted here.
+CHECK_IDLE_CASES ?= stall_held_load stall_last_drain lane_reopen blink_frames accept_from_idle \
+  beats_idle register_idle register_busy window_idle core_reset_idle register_reset_idle beat_after_reset
+
+# Every run of the main bench is repeated at the core clock period while the lane, engine and frame
+# gates are watched. A closed gate must leave nothing in flight, and each case above must occur.
+check-idle-gates:
+	@mkdir -p $(CHECK_OUT)/idle_gates
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module idle_gates_tb \
+	  --Mdir $(CHECK_OUT)/idle_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/idle_gates_tb.sv \
+	  > $(CHECK_OUT)/idle_gates/build.log 2>&1 || (tail -20 $(CHECK_OUT)/idle_gates/build.log; exit 1)
+	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
+	  > $(CHECK_OUT)/idle_gates/runs.txt
+	@grep -q . $(CHECK_OUT)/idle_gates/runs.txt || (echo "IDLE GATES FAIL no bench runs in $(CHECK_DESIGN)"; exit 1)
+	@status=0; \
+	: > $(CHECK_OUT)/idle_gates/totals.txt; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g' -e 's/[^A-Za-z0-9_.-]/_/g'); \
+	  log=$(CHECK_OUT)/idle_gates/$$name.log; \
+	  timeout $(CHECK_IDLE_TIMEOUT) $(CHECK_OUT)/idle_gates/obj/Vidle_gates_tb $$plusargs +period_ns=$(CHECK_IDLE_PERIOD) \
+	    +verilator+quiet < /dev/null > $$log 2>&1 || status=1; \
+	  echo "$$plusargs: $$(tail -1 $$log)"; \
+	  tail -1 $$log | grep -q "^IDLE GATES PASS$$" || status=1; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
+	  grep "^IDLE GATES TOTALS " $$log >> $(CHECK_OUT)/idle_gates/totals.txt || status=1; \
+	done < $(CHECK_OUT)/idle_gates/runs.txt; \
+	awk -v runs=$$(wc -l < $(CHECK_OUT)/idle_gates/runs.txt) -v cases="$(CHECK_IDLE_CASES)" ' \
+	  { for (i = 4; i <= NF; i++) { if (split($$i, pair, "=") != 2 || pair[2] !~ /^[0-9]+$$/) bad++; sum[pair[1]] += pair[2] } } \
+	  END { count = split(cases, names, " "); \
+	        for (i = 1; i <= count; i++) { printf "IDLE GATES case %s %d\n", names[i], sum[names[i]]; if (sum[names[i]] == 0) missing++ } \
+	        exit (bad > 0 || NR != runs || count == 0 || missing > 0) }' \
+	  $(CHECK_OUT)/idle_gates/totals.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "IDLE GATES PASS all runs"; else echo "IDLE GATES FAIL"; fi; \
 	exit $$status
 
 check-xprop:

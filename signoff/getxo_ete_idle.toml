@@ -3,8 +3,8 @@ design = "design.json"
 
 # Idle power: the same layout and power check on a window of the register run in which both clocks run
 # and no frame has started. The window is cycles 23 to 855 after the start of the run, which end before
-# its first beat at any period (18.4 to 684 ns at 800 ps). Only the power group is run with this
-# configuration.
+# its first beat at any period (18.4 to 684 ns at 800 ps). Only the power, bench, placement and goals
+# checks are run with this configuration; bench and placement give the locked goals their figures.
 [files]
 synth = "build/getxo_ete/synth/getxo_ete.v"
 def = "build/getxo_ete/final/getxo_ete.def"
