@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*"
 export_stage = EXPORT_DATABASE=$(1) EXPORT_DEF=$(2) $(3) $(OPENROAD_EXE) -exit -no_init flow/export.tcl
 
-.PHONY: all synth floorplan place cts route gds views ci-flow equivalence early floorplan-check report image ci signoff FORCE
+.PHONY: all synth floorplan place cts route gds views ci-flow equivalence early floorplan-check report image ci signoff signoff-889 FORCE
 all: gds
 FORCE:
 
@@ -339,6 +339,16 @@ include scripts/proofs.mk
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
+
+# SIGN-OFF AT 889 PS
+# The same layout judged at the 1.125 GHz grade of release 1.2, with the design's clock targets at 889 and
+# 1,778 ps in a copy of design.json.
+signoff-889: gds
+	@mkdir -p build/signoff
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	  design["clocks"][0].update(period_ns=0.889, target_ns=0.889); design["clocks"][1].update(period_ns=1.778, target_ns=1.778); \
+	  json.dump(design, open(sys.argv[1], "w"), indent=2)' build/signoff/getxo_ete_889.json
+	signoff run signoff/$(DESIGN)_889.toml -j $(SIGNOFF_JOBS) --out build/signoff/grade889
 
 # SIGN-OFF
 # Rebuilds the layout and its views, runs the sign-off command, then its power check and goals on the idle
