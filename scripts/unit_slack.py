@@ -88,9 +88,12 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off output folder")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True, help="reStructuredText table to write")
+    parser.add_argument("--name", help="name of the run, for the file's first line")
     args = parser.parse_args()
 
-    lines = []
+    title = f"Endpoint slack by unit, run {args.name or args.run}"
+    lines = [f".. Written by scripts/unit_slack.py from the sign-off reports of run {args.name or args.run}.", "",
+             title, "=" * len(title), ""]
     for corner, check in (("SS", "setup"), ("FF", "hold")):
         report = timing_session(args.run, args.sdc, corner)
         ends = endpoints(report)
