@@ -12,6 +12,19 @@ getxo_ete,setup_slack_ns,0.009438
 getxo_ete,synth_cells,50484
 getxo_ete,timed_endpoints,33212
 getxo_ete,wire_length_um,341693
+getxo_ete_889,bench_latency_cycles,18763
+getxo_ete_889,cell_area_um2,7990.89
+getxo_ete_889,core_area_um2,20647.4
+getxo_ete_889,die_area_um2,22151.3
+getxo_ete_889,excepted_endpoints,0
+getxo_ete_889,exceptions,2
+getxo_ete_889,hold_slack_ns,0.006949
+getxo_ete_889,period_ns,0.889
+getxo_ete_889,power_mw,39.182
+getxo_ete_889,setup_slack_ns,0.098438
+getxo_ete_889,synth_cells,50484
+getxo_ete_889,timed_endpoints,33212
+getxo_ete_889,wire_length_um,341693
 getxo_ete_eco,bench_latency_cycles,18763
 getxo_ete_eco,cell_area_um2,7866.86
 getxo_ete_eco,core_area_um2,20647.4
