@@ -2,8 +2,9 @@
 Getxo-ETE Integration Notes
 ===========================
 
-Getxo-ETE is delivered as one flat hard block in ASAP7, timed at 889 ps on
-``clk`` at the SS corner (0.63 V, 100 C). The headset processor places two
+Getxo-ETE is delivered as one flat hard block in ASAP7, timed at 800 ps
+(1.25 GHz) on ``clk`` at the SS corner (0.63 V, 100 C) from release 1.3, and at
+889 ps up to release 1.2. The headset processor places two
 instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
@@ -72,7 +73,8 @@ The hand-off requires the placed north pins to match this order, which
 Clocks
 ======
 
-``clk`` is the core clock at 889 ps. ``axil_clk`` must be ``clk`` divided by
+``clk`` is the core clock at 800 ps (889 ps up to release 1.2). ``axil_clk``
+runs at 1,600 ps and must be ``clk`` divided by
 two in the SoC clock controller, with its rising edges aligned to every other
 rising edge of ``clk``. The block times all paths between the two clocks as
 synchronous, with an uncertainty of 8 ps for hold on both clocks and 27 ps
@@ -84,8 +86,8 @@ paths between the clocks.
 The block's ``axil_clk`` tree is padded at its port until it arrives with the
 ``clk`` tree, so both pins see about the same insertion delay. The table gives
 the mean clock arrival at the port registers after each pin, by sign-off's
-clock check in run full5. The port budgets count from these arrivals, so the
-chip must allow for them when it times the ports.
+clock check in run final13 (release 1.3). The port budgets count from these
+arrivals, so the chip must allow for them when it times the ports.
 
 .. list-table::
    :header-rows: 1
@@ -96,19 +98,19 @@ chip must allow for them when it times the ports.
      - ``axil_clk``
      - Port skew, ``clk``
    * - SS, 0.63 V, 100 C
-     - 254.9 ps
-     - 263.2 ps
-     - 31.7 ps
+     - 258.2 ps
+     - 262.4 ps
+     - 30.5 ps
    * - TT
-     - 178.7 ps
-     - 187.2 ps
-     - 21.8 ps
+     - 180.0 ps
+     - 185.0 ps
+     - 16.7 ps
    * - FF
-     - 136.6 ps
-     - 144.0 ps
-     - 16.6 ps
+     - 136.8 ps
+     - 141.4 ps
+     - 9.6 ps
 
-The skew over all registers of the block is 41.0 ps at SS. In the ``shift``
+The skew over all registers of the block is 40.5 ps at SS. In the ``shift``
 mode both clocks run at 5.0 ns with their rising edges together. Both clock
 pins are on the south edge, where the block's trees start.
 
@@ -160,11 +162,11 @@ met at FF. All minimum delays are 0.
      - 445 ps
    * - ``rst_n``
      - ``clk``
-     - 444 ps
+     - 400 ps (444 ps up to 1.2)
      -
    * - ``axil_rst_n``
      - ``axil_clk``
-     - 889 ps
+     - 800 ps (889 ps up to 1.2)
      -
    * - ``scan_in``, ``scan_out``
      - ``clk``
@@ -173,6 +175,45 @@ met at FF. All minimum delays are 0.
 
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pins, so the chip must add the latencies given under Clocks.
+
+Release 1.3 meets each budget at 800 ps with the slack below (run final13,
+setup at SS and hold at FF, 5% OCV), so the chip's own paths to and from the
+ports must fit within the budgets themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Ports
+     - Setup slack
+     - Hold slack
+   * - ``pt_tdata``, ``pt_tvalid``, ``pt_tlast`` in
+     - +24.0 ps
+     - +26.8 ps
+   * - ``pt_tready`` out
+     - +213.1 ps
+     - +67.2 ps
+   * - ``res_tready`` in
+     - +113.1 ps
+     - +37.2 ps
+   * - ``res_tdata``, ``res_tvalid``, ``res_tlast`` out
+     - +146.3 ps
+     - +62.4 ps
+   * - ``irq`` out
+     - +170.6 ps
+     - +65.6 ps
+   * - ``s_axil_*`` in
+     - +264.1 ps
+     - +6.9 ps
+   * - ``s_axil_*`` out
+     - +333.2 ps
+     - +56.9 ps
+   * - ``rst_n``
+     - +118.9 ps
+     - +39.0 ps
+   * - ``axil_rst_n``
+     - +568.2 ps
+     - +15.4 ps
 The stream ports face the abutting front end. The AXI4-Lite ports cross the
 die from the fabric. All outputs come from registers.
 
@@ -219,38 +260,52 @@ for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
 M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
 clock tree.
 
-Release 1.2 gates each SRAM's clock by access. Sign-off's power check gave
-40.6 mW for the workload run (``test=workload``, ``func`` mode, TT corner) in
-run full12, against 66.4 mW for releases 1.0 and 1.1.
+Release 1.3 runs at 1.25 GHz and stops the lanes and the solver outside a
+frame. Sign-off's power check gave 41.2 mW for the workload run
+(``test=workload``, ``func`` mode, TT corner) in run final13, against 40.6 mW
+for release 1.2 at 1.125 GHz and 66.4 mW for releases 1.0 and 1.1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Group
+     - 1.3 (final13)
      - 1.2 (full12)
      - 1.1 (eco2)
    * - SRAM macros, of which 20 mW is the fixed figure per macro
+     - 24.8 mW
      - 24.4 mW
      - 48.4 mW
    * - registers
+     - 7.3 mW
      - 7.6 mW
      - 8.7 mW
    * - combinational cells
+     - 6.3 mW
      - 5.6 mW
      - 5.8 mW
    * - clock tree
+     - 2.8 mW
      - 3.0 mW
      - 3.5 mW
    * - total
+     - 41.2 mW
      - 40.6 mW
      - 66.4 mW
 
-With both clocks running and no frame, the block draws 30.6 mW (run idle1, a
-window of the register run before its first frame), of which 21.2 mW are the
-macros. The SRAM share scales with the accesses: a frame stream that keeps the
+With both clocks running and no frame, the block draws 23.5 mW at 800 ps (run
+idle13, a window of the register run before its first frame), against 30.6 mW
+for release 1.2 at 889 ps (run idle1). Of the 23.5 mW, 21.2 mW are the macros.
+The SRAM share scales with the accesses: a frame stream that keeps the
 compacted buffer busier than the workload run raises it, by up to 3.0 mW for
 each macro clocked at every edge.
+
+The same layout also meets the 1.125 GHz grade of release 1.2: judged at
+889 ps (run grade889) it gives SIGNOFF PASS with +98.4 ps of setup slack, the
+same +6.9 ps of hold slack and 39.2 mW on the workload, against 40.6 mW for
+release 1.2. One set of views serves both grades, with the constraints set to
+889 ps through ``CLK_PERIOD_PS`` and the reset budgets at half of each period.
 
 The SRAM figure is an estimate, because the macros have only a typical
 Liberty view. The activity comes from a simulation without cell delays, so
@@ -287,13 +342,13 @@ both.
    * - Rail
      - Drop
      - Limit
-     - Worst point (full5)
+     - Worst point (final13)
    * - VDD
-     - 1.97% (13.8 mV)
+     - 1.25% (8.8 mV)
      - 3%
-     - compacted bank 1
+     - a lane 2 register near the hypothesis SRAM
    * - VSS
-     - 2.30% (16.1 mV)
+     - 1.33% (9.3 mV)
      - 3%
      - compacted bank 1
 
