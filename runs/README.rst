@@ -383,6 +383,160 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.2 <r12_power.rst>`_
+   * - trial13
+     - ``4fe34e7``, constraints at 800 ps
+     - GDS, ``--only timing`` and ``power``: the 1.2 RTL at 800 ps, 43.53 mW
+     - +18.6
+     - 0
+     - +10.4
+     - 0
+     - n/a
+     - 52,316
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - t13
+     - ``225ba4b``
+     - GDS, ``--only timing,power``: 1.3 RTL synthesized at 800 ps, 41.64 mW
+     - +18.6
+     - 0
+     - +12.2
+     - n/a
+     - n/a
+     - 52,233
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - full13
+     - ``fe81967``
+     - SIGNOFF PASS 28, recorded; ``make check-util`` failed (55.28% at the start)
+     - +18.6
+     - 0
+     - +12.2
+     - n/a
+     - 0
+     - 52,224
+     - 8,175
+     - `release 1.3 <r13_speed.rst>`_
+   * - t13b
+     - ``8be3977``
+     - GDS, ``--only timing,power``: synthesis at 889 ps, 41.20 mW
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - n/a
+     - 50,484
+     - 7,991
+     - `release 1.3 <r13_speed.rst>`_
+   * - final13
+     - ``8be3977``
+     - SIGNOFF PASS 28 at 800 ps with the goals, recorded, 41.20 mW
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 50,484
+     - 7,991
+     - `release 1.3 <r13_speed.rst>`_
+   * - idle13
+     - ``8f51ad8``
+     - idle power goal, 23.51 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - grade889
+     - ``b2942a3``
+     - SIGNOFF PASS 28 at 889 ps (``make signoff-889``), recorded, 39.18 mW
+     - +98.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 50,484
+     - 7,991
+     - `release 1.3 <r13_speed.rst>`_
+   * - release13
+     - ``b2942a3``
+     - SIGNOFF PASS 29 with ``--release``
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 50,484
+     - 7,991
+     - `release 1.3 <r13_speed.rst>`_
+   * - fresh13
+     - ``8f51ad8``
+     - ``make signoff`` in a fresh clone, SIGNOFF PASS 28, same DEF and netlist as final13
+     - +9.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 50,484
+     - 7,991
+     - `release 1.3 <r13_speed.rst>`_
+   * - rebuild12
+     - ``a769ef0``
+     - ``make gds`` in a fresh clone, full12's DEF and netlist
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 50,178
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - d13_2 to d13_N
+     - ``8be3977``
+     - DRC draws on the final13 layout, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - d12_20 to d12_N
+     - ``a769ef0``
+     - DRC draws on the rebuild12 layout, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - mut2_13, mut3_13, m15
+     - ``8c0969f``
+     - mutant draws with seeds 2 and 3: 28/30, 17/20 and 27/30, 18/20; m15: check-clock-gates catches seed 2, 15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
+   * - ci13
+     - ``8c0969f``
+     - CI test command (``.ci/run``) in a fresh clone, empty ``HOME``: 12 of 12 steps, 17 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.3 <r13_speed.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
@@ -392,7 +546,8 @@ Mutant draws with other seeds and their survivors are recorded in
 
 The own checks (``make checks``) ran on the layouts as follows: ``checks1`` on flow3,
 ``checks2`` on full2/full3's layout, ``checks4`` on full4's layout, ``checks5`` on full5's layout, ``checks12`` on full12's layout
-(with the clock-gate, interrupt-edge and macro-clock checks).
+(with the clock-gate, interrupt-edge and macro-clock checks), ``checks13`` on final13's layout (with
+the idle-gate and pass-stall checks).
 The CI test command (``.ci/run``) passed 10 of 10 steps in a fresh clone with an empty
 ``HOME`` at commit ``01ebf6a``, in 8 minutes 26 seconds. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state

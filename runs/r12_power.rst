@@ -382,7 +382,22 @@ Every draw passed::
 
 The gates and buffers lie in ten windows along the north edge and one beside the hypothesis
 SRAM. Two of them, c01r12 (raw bank 0's gate and its buffer) and c06r12 (raw bank 3's gate),
-were judged by none of the 19 draws, and stay open.
+were judged by none of the 19 draws.
+
+Later draws (release 1.3 work). Run rebuild12 rebuilt this layout from ``a769ef0`` in a folder of
+its own (``make gds``: the same DEF and netlist, SHA-256 ``103a7c33…`` and ``459e5687…``), and
+further draws ran on it with seeds 20 on, each with its own ``--out`` (runs d12_N). Every draw
+passed. By the time of this update::
+
+    draws: 21 (seeds 20 to 40)
+    distinct windows judged: 184
+    c06r12 judged by d37
+    c01r12 judged by no draw
+
+Window c06r12, with raw bank 3's gate, was judged by the draw with seed 37. Window c01r12, with
+raw bank 0's gate and its feed buffer, stays open. The draw weights windows by their signal
+wires, and these top-row windows come up rarely. The draws go on up to 40 with this record
+brought up to date.
 
 From a fresh clone
 ------------------
@@ -409,8 +424,8 @@ while DRC draws shared the machine.
 Not run or open
 ---------------
 
-- DRC windows c01r12 and c06r12, which hold two SRAM gates and one feed buffer, were judged by
-  no draw (section DRC of the SRAM gates).
+- DRC window c01r12, which holds raw bank 0's gate and its feed buffer, was judged by no draw;
+  c06r12 was judged by a later draw (section DRC of the SRAM gates).
 
 - The model of the macros drives ``rd_out`` unknown at an edge without an access. A gated macro
   sees no such edge, so a late read of held data would no longer show as unknown in any run
