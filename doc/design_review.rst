@@ -9,7 +9,8 @@ hazards. Findings 1 to 11 come from that review. Cases 12 to 15 are further
 failing cases that the specification closes. Cases 25 to 27 come from the review of the
 1.0 layout, and cases 28 to 34 from the review of the release 1.1 plan, which
 worked resets, clears at the set edge and enables against pending through it. Cases 52 to 65 come from the
-review of the release 1.3 plan (800 ps and three idle clock gates). All fixes are part of *Getxo-ETE
+review of the release 1.3 plan (800 ps and three idle clock gates), and cases 66 to 68 are the
+findings of the review of release 1.2. All fixes are part of *Getxo-ETE
 Specification* and *Getxo-ETE Interface*.
 
 The last column names what exercises each case in the built design: a
@@ -799,3 +800,35 @@ Two own checks were added:
      - none
      - None needed while every figure is positive.
      - Sign-off timing of runs trial13 and t13, read per macro pin
+   * - 66
+     - Finding of the 1.2 review: DRC windows c01r12 and c06r12, which hold
+       the gates of raw banks 0 and 3 and one feed buffer, were judged by
+       none of the 19 draws on the 1.2 layout. The draw weights windows by
+       their signal wires, so these top-row windows come up rarely.
+     - low
+     - The 1.2 layout was rebuilt from its design commit and further draws
+       ran on it. Seed 37 judged c06r12. c01r12 stays open until a draw
+       judges it, and the draws on the 1.3 layout, whose gates keep the same
+       places, leave the same two windows open so far.
+     - Runs rebuild12 and d12_20 onwards (record of release 1.2, section DRC
+       of the SRAM gates), d13_N (record of release 1.3); ``make drc-cells``
+   * - 67
+     - Finding of the 1.2 review: section Scoring pipeline and stall still
+       gave release 1.1's reason for the skid register, the model's unknown
+       output at edges without ``ce_in``, which a gated macro no longer sees.
+     - low
+     - The section now gives the reason that holds: the solver's sample read
+       at the edge that ends a stall may access the same bank, and port A's
+       bank select follows the read index. Case 4 above and case 36 keep the
+       history.
+     - ``test=stalls,seed=1`` and ``test=stalls,seed=2`` (check ``bench``
+       and ``gatesim`` in run final13), ``make check-pass-stalls``
+   * - 68
+     - Finding of the 1.2 review: a clone carries no tags, so the README's
+       rebuild column ("from a clone of the tag") could not be followed.
+     - low
+     - The README's release table gives the commit to check out for each
+       release, and the commands to run there.
+     - Run rebuild12 (``a769ef0``, ``make gds``, full12's DEF and netlist)
+       and run fresh13 (``8f51ad8``, ``make signoff``, final13's DEF and
+       netlist)
