@@ -2063,4 +2063,9 @@ placed netlist of the CI flow is proved equivalent to the RTL
 holds the SRAM gates to section Clock gates, ``make check-interrupt-edges``
 holds both interrupt flags to the set edge V + 1 that the locked testbench
 does not pin down, and ``make check-macro-clocks`` fails a layout in which a
-macro clock pin is driven by anything but its own gate.
+macro clock pin is driven by anything but its own gate. Since release 1.3,
+``make check-idle-gates`` repeats every testbench run and fails when a lane,
+engine or frame gate is closed while work of its registers (a point, count or
+load of a lane, a start, result or pulse of the solver) is still in flight, and ``make check-pass-stalls`` drives the pass controller alone
+with a stall at every cycle of a pass and compares each inlier count with the
+count without stalls.
