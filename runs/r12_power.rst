@@ -389,8 +389,8 @@ its own (``make gds``: the same DEF and netlist, SHA-256 ``103a7c33…`` and ``4
 further draws ran on it with seeds 20 on, each with its own ``--out`` (runs d12_N). Every draw
 passed. By the time of this update::
 
-    draws: 28 (seeds 20 to 44 and 51 to 53)
-    distinct windows judged: 189
+    draws: 32 (seeds 20 to 47 and 51 to 56)
+    distinct windows judged: 194
     c06r12 judged by d37
     c01r12 judged by no draw
 
