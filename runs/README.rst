@@ -493,7 +493,7 @@ something are linked in the last column.
      - 50,178
      - n/a
      - `release 1.3 <r13_speed.rst>`_
-   * - d13_2 to d13_N
+   * - d13_2 to d13_19, d13_25 to d13_33
      - ``8be3977``
      - DRC draws on the final13 layout, all pass
      - n/a
@@ -504,7 +504,7 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.3 <r13_speed.rst>`_
-   * - d12_20 to d12_N
+   * - d12_20 to d12_59
      - ``a769ef0``
      - DRC draws on the rebuild12 layout, all pass
      - n/a

@@ -387,17 +387,17 @@ were judged by none of the 19 draws.
 Later draws (release 1.3 work). Run rebuild12 rebuilt this layout from ``a769ef0`` in a folder of
 its own (``make gds``: the same DEF and netlist, SHA-256 ``103a7c33…`` and ``459e5687…``), and
 further draws ran on it with seeds 20 on, each with its own ``--out`` (runs d12_N). Every draw
-passed. By the time of this update::
+passed::
 
-    draws: 32 (seeds 20 to 47 and 51 to 56)
-    distinct windows judged: 194
-    c06r12 judged by d37
+    draws: 40 (seeds 20 to 59)
+    distinct windows judged: 199
+    c06r12 judged by d37, d49, d54
     c01r12 judged by no draw
 
-Window c06r12, with raw bank 3's gate, was judged by the draw with seed 37. Window c01r12, with
-raw bank 0's gate and its feed buffer, stays open. The draw weights windows by their signal
-wires, and these top-row windows come up rarely. The draws go on up to 40 with this record
-brought up to date.
+Window c06r12, with raw bank 3's gate, was judged by the draws with seeds 37, 49 and 54. Window
+c01r12, with raw bank 0's gate and its feed buffer, was judged by none of these 40 further
+draws, and stays open. The draw weights windows by their signal wires, and these top-row windows
+come up rarely.
 
 From a fresh clone
 ------------------

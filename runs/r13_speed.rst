@@ -417,10 +417,10 @@ DRC of the SRAM gates
 A draw judges 50 of the die's 247 windows. Beside final13's default draw we ran ``--only drc
 --seed N`` for N from 2 on, each with its own ``--out`` (runs d13_N), one or two at a time beside
 the other runs, and ``make drc-cells`` placed the nine SRAM gates and their nine feed buffers in
-the windows that the draws judged. Every draw passed. By the time of this record::
+the windows that the draws judged. Every draw passed::
 
-    draws: 22 (the default and seeds 2 to 16 and 25 to 30)
-    distinct windows judged: 192
+    draws: 28 (the default and seeds 2 to 19 and 25 to 33)
+    distinct windows judged: 194
     named cells: 18, judged: 15
       not judged: u_raw_buffer.u_bank0.u_clock_gate.u_icg
       not judged: u_raw_buffer.u_bank3.u_clock_gate.u_icg
@@ -428,8 +428,9 @@ the windows that the draws judged. Every draw passed. By the time of this record
 
 The gates keep 1.2's places, so the two windows that no draw judged are again c01r12 (raw bank
 0's gate and its feed buffer) and c06r12 (raw bank 3's gate), in the top row. On the 1.2 layout
-seed 37 judged c06r12, and c01r12 was still unjudged after 32 further draws (record of release
-1.2). The draws go on to 40 for each layout, and the record is brought up to date with them.
+seed 37 judged c06r12, and c01r12 was still unjudged after 40 further draws (record of release
+1.2). On the 1.3 layout 28 of the 40 draws ran before the release was recorded, and both windows
+stay open.
 
 From a fresh clone
 ------------------

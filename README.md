@@ -46,7 +46,7 @@ unless the run column says otherwise. Where 1.3 moved a figure, release 1.2's (r
 | Interrupt set edge | V + 1 exactly | 229 set edges in ten runs | same | `make check-interrupt-edges` (checks13) |
 | Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers through their gates, 50 broadcast registers | same | `make check-stall` (checks13) |
 | Port skew, clk at SS | <= 5% of the period | 30.5 ps (of 40) | 11.3 ps (of 44.5) | final13 |
-| DRC | clean | 0 violations in 192 of 247 windows over 22 draws | 182 of 247 over 19 draws | final13 and d13_N |
+| DRC | clean | 0 violations in 194 of 247 windows over 28 draws | 182 of 247 over 19 draws | final13 and d13_N |
 | LVS, routing | clean | clean, 0 router violations | clean | final13 |
 | Coverage, lines and branches | >= 90% | 100%, 99.7% (1 written exclusion) | 100%, 99.8% | final13 |
 | Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | final13 |
@@ -91,7 +91,7 @@ Open, and listed here because no check fails on them:
 - Margins are thinner than 1.2's: setup +9.4 ps at SS (the compaction write index into
   compacted bank 1, 11 of whose 17 cells are hold buffers) and hold +6.9 ps at FF (AXI4-Lite
   read address), with port skew at 30.5 of 40 ps.
-- DRC: 22 draws judged 192 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
+- DRC: 28 draws judged 194 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
   buffers. Windows c01r12 and c06r12 (the gates of raw banks 0 and 3, as in 1.2) were judged by no
   draw ([run record](runs/r13_speed.rst)).
 - The branch of the solver's frame state machine that stays idle without sums is no longer
@@ -106,8 +106,8 @@ Open, and listed here because no check fails on them:
   (run m15).
 - The rtl check proves most compare points and leaves the rest to its random runs.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
-- In the 1.2 layout, window c01r12 (raw bank 0's gate) is still judged by no draw after 32
-  further draws; c06r12 was judged by seed 37 ([1.2 record](runs/r12_power.rst)). In the 1.1
+- In the 1.2 layout, window c01r12 (raw bank 0's gate) is still judged by no draw after 40
+  further draws (seeds 20 to 59); c06r12 was judged by seeds 37, 49 and 54 ([1.2 record](runs/r12_power.rst)). In the 1.1
   layout one rerouted wire lies in a window that no 1.1 draw judged ([1.1 record](runs/r11_eco.rst)).
 
 ## Releases
