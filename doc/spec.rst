@@ -1887,6 +1887,156 @@ Tests of the changes
   mode and after reset.
 
 
+Spare cells
+===========
+
+Release 1.4 implements the frozen 1.3 RTL again with spare cells in the base
+layers, so that a later fix needs new metal and via masks only. Function,
+ports, pins, outline, clocks and targets are those of release 1.3. The spares
+are made by the flow (``flow/spares.tcl``), not by the RTL.
+
+What a late change needs
+------------------------
+
+The cluster mix follows the changes that this block has needed or is likely to
+need.
+
+* A register-map or interrupt change. The blink interrupt of release 1.1 took
+  34 gates and 4 scan flops, two on each clock, mostly 2-input NAND, NOR and
+  AND-OR terms of a write decode and a read select, and sign-off counted 138
+  nets rerouted, added or removed.
+* A changed compare or select in a control path. The kit has no mux cell, so a
+  2-to-1 select is an ``AO22`` or an ``AOI22`` with an inverter, and an
+  equality bit is an ``XOR2``.
+* A hold or setup fix on a single path: a buffer for delay or for drive.
+
+Cluster contents
+----------------
+
+A cluster holds 13 gates and its flops. Grid clusters stand among the core's
+800 ps paths, so their logic is LVT. The register clusters serve ``axil_clk``
+logic at 1,600 ps and the short interrupt paths, so RVT is enough there. The
+``BUFx2`` is RVT everywhere, because a hold fix wants its delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 14 38
+
+   * - Cell
+     - Per cluster
+     - Vt, grid
+     - Vt, register
+     - Use
+   * - ``NAND2x1``
+     - 2
+     - L
+     - R
+     - decode terms, AND with an inverter
+   * - ``NOR2x1``
+     - 2
+     - L
+     - R
+     - OR terms, enables
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - L
+     - R
+     - set and clear terms of a pending bit
+   * - ``AOI22x1``, ``AO22x1``
+     - 1 each
+     - L
+     - R
+     - 2-to-1 select of read data or a next state
+   * - ``XOR2x1``
+     - 1
+     - L
+     - R
+     - compare bit, polarity change
+   * - ``INVx2``
+     - 2
+     - L
+     - R
+     - polarity
+   * - ``BUFx2``
+     - 1
+     - R
+     - R
+     - hold delay
+   * - ``BUFx4``
+     - 1
+     - L
+     - R
+     - drive on a long net
+   * - ``SDFHx1``, on ``clk``
+     - 2
+     - R
+     - R
+     - new register
+   * - ``SDFHx1``, on ``axil_clk``
+     - none
+     - 
+     - 3
+     - new register-block register
+   * - ``TIELOx1``
+     - 2
+     - R
+     - R
+     - ties the cluster's inputs
+
+How many and where
+------------------
+
+Grid clusters stand on an 18 um grid over the core, starting 9 um in from its
+corner. A grid point that falls in a keep-out moves to the nearest free point
+within 8 um, and is dropped if there is none. The keep-outs are each macro
+with 3 um around it (its 2 um halo has no rows) and, beside each SRAM clock
+pin, 12 um to either side and 3 um above and below, where the SRAM clock gate
+and its feed buffer stand (4 and 7 um out from the pin).
+
+The register block is the only ``axil_clk`` logic, and it lies in several
+groups, the AXI4-Lite port registers along the west edge among them. A
+register cluster goes to the mean place of each of the four 10 um squares that
+hold most ``axil_clk`` flops after global placement, and one more to the
+interrupt register (``u_csr.irq_pending``). A grid cluster is added at the
+selector's mean place. Spare flops on ``axil_clk`` stand only in the register
+clusters, so that its tree does not spread over the die.
+
+The figures below are from the layout of run final14 (``scripts/spare_report.py``).
+
+.. include:: ../runs/r14_spares_table.rst
+
+That is 56 clusters, 1.65% of the cell area. The largest distance from any
+register to the nearest spare of each gate kind is 18.7 to 20.5 um. The
+interrupt register has two register clusters within 10 um (``spare_i0`` and
+``spare_r0``), with 13 gates, 2 ``clk`` flops and 3 ``axil_clk`` flops each.
+The 34 gates of the 1.1 change would have needed those two and a few grid
+clusters beside them. The eighth spare ``axil_clk`` flop is 29.9 um from the
+register block's mean place, but 83 um from the AXI4-Lite port registers on
+the west edge, the smallest of its four groups. Spare cells cost 0.53 mW on
+the workload at TT, nearly all of it the clock pins of the 127 spare flops
+and the tree that reaches them (run record of release 1.4).
+
+How they stand in the base
+--------------------------
+
+* Every gate input and every flop ``D`` is tied low by a ``TIELOx1`` of its
+  own cluster, with at most 16 inputs on one tie, so that a metal change can
+  free any single input. Outputs are left open.
+* Gates and ties are marked dont_touch when they are created, right after
+  global placement. Repair and the scan-order clean-up, which removes buffers
+  and inverters with open outputs, then keep them. The tie nets are dont_touch
+  too. An ECO clears the flag on the spares it uses.
+* Spare flops are ``SDFHx1_ASAP7_75t_R`` on the clock port's net before the
+  tree is built, so the tree builder puts them on ungated leaves and balances
+  the tree with them. Their scan enable is the net of the nearest scan flop.
+  They are stitched into the eight chains with the other flops, by place and
+  then by leaf, and the chain lengths stay balanced.
+* A spare flop is not marked dont_touch, because the tree builder stops on a
+  sink that may not be touched (sign-off command help, section closing, ECOs).
+* The starting utilization stays at 54.35%, because the spares enter after
+  global placement. The final utilization is 59.29% (run final14).
+
+
 Power grid and clock tree
 =========================
 
@@ -1958,13 +2108,15 @@ clock-tree step, with two changes.
   of their own, clocked well ahead of the registers.
 * After the tree is built, ``flow/cts_post.tcl`` finds for each SRAM the
   nearest register on its old clock and copies that register's leaf buffer.
-  The copy is fed from the same net, drives only the SRAM's gate and is placed
-  beside it. The SRAM thus sees the register latency plus the gate's delay,
-  and the gate's 5.6 fF clock pin loads no tree net (section Power). The same
-  script then reads the constraints again, because the port budgets count from
-  the mean clock arrival, and repairs setup and then hold (10 ps margin).
+  The copy drives only the SRAM's gate, so the gate's 5.6 fF clock pin loads
+  no tree net (section Power). Up to release 1.3 the copy was fed from the net
+  of the leaf buffer and placed beside the gate. Release 1.4 schedules each
+  branch against the registers that launch into its SRAM, as given below, and
+  places the copy beside the driver of the net it taps. The same script then
+  reads the constraints again, because the port budgets count from the mean
+  clock arrival, and repairs setup and then hold (10 ps margin).
 
-After the SRAM buffers, the same script holds ``clk`` to an insertion-delay
+Before the SRAM branches are tapped, the same script holds ``clk`` to an insertion-delay
 target of 270 ps (mean arrival at the registers at the slow corner), which is
 what the register tree reaches unaided, and stops the stage if ``clk`` is more
 than 20 ps over it. It then pads the ``axil_clk`` root with BUFx4 buffers,
@@ -1993,6 +2145,35 @@ full5.
 
 Synthesis maps to RVT and LVT cells, and repair may use SLVT within the 28%
 limit. The final layout has 10.3% SLVT cells (run checks5).
+
+
+SRAM branches (1.4)
+-------------------
+
+The SRAM views give one hold requirement, a flat 50 ps on every input in the
+typical view, and the cell derate scales only delays, so the 50 ps holds in
+full at the fast corner. With the gate fed from a register leaf, the SRAM clock
+arrived 24 to 32 ps after its launch registers at FF, so an SRAM input needed
+95 to 115 ps of data delay, and hold repair put 1,190 of its 1,619 buffers on
+SRAM inputs (run final13). The worst setup path, into compacted bank 1, had 11
+of them among its 17 cells.
+
+Release 1.4 therefore walks, for each SRAM, from the net above its register
+leaf up through the tree's buffers to the clock root. The launch registers are
+the registers and macros that reach the SRAM's inputs through logic alone. At
+each step all branches that are still late are tapped one net higher, and a
+branch stays at the first net from which its SRAM clock arrives at FF no later
+than the mean arrival of its launch registers. A tap is kept only when setup
+into the SRAM inputs keeps 30 ps and the gate's enable keeps its setup at the
+slow corner, before any repair; otherwise the branch steps one net down. All
+figures come from placement parasitics at this stage.
+
+The four raw-bank buffers hung on a BUFx2 branch net that the tree builder had
+sized for three leaves of 29 registers. Placed beside their gates, they added
+four pins and about 70 um of wire to that net, and its registers, the ingest
+port registers among them, arrived 27 to 31 ps late (port skew 30.5 ps at SS
+in run final13, against 40). The buffers now stand beside the tap's driver
+and carry the long wire themselves.
 
 
 Verification plan
