@@ -39,7 +39,7 @@ endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),,$(SYNTH_SETTINGS) period=$(SYNTH_PERIOD_PS)))
 $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
   flow/north_pin_order.txt flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NETLIST),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_common.tcl \
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_common.tcl flow/spares.tcl \
   flow/place_repair.tcl, \
   $(BUILD)/floorplan/$(DESIGN).def,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl \

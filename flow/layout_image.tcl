@@ -55,6 +55,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE CELLS
+# Spare cells are highlighted in a colour of their own, and a letter S marks each cluster at its first tie
+# cell.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    gui::highlight_inst $name 3
+    if {[string match spare_*_tie_0 $name]} {
+      set box [$inst getBBox]
+      add_label -position [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu) + 1.0}]] \
+        -anchor center -color cyan -size 12 "S"
+    }
+  }
+}
+
 foreach {buffer edges} $banks {
   set middle [expr {([tcl::mathfunc::min {*}$edges] + [tcl::mathfunc::max {*}$edges]) / 2.0 / $dbu}]
   set text [expr {$buffer eq "raw" ? "raw buffer" : "compacted buffer"}]

@@ -3,6 +3,7 @@ set db [ord::get_db]
 set chain_count $::env(SCAN_CHAINS)
 
 source $::env(FLOW_DIR)/scan_common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 # ORDER BY LOCATION
 # A serpentine over 10 um bands from the south edge keeps neighbours in a chain close together. The
