@@ -342,13 +342,15 @@ ci:
 
 # SIGN-OFF AT 889 PS
 # The same layout judged at the 1.125 GHz grade of release 1.2, with the design's clock targets at 889 and
-# 1,778 ps in a copy of design.json.
+# 1,778 ps in a copy of design.json, on the workload and on the idle window.
 signoff-889: gds
 	@mkdir -p build/signoff
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	  design["clocks"][0].update(period_ns=0.889, target_ns=0.889); design["clocks"][1].update(period_ns=1.778, target_ns=1.778); \
 	  json.dump(design, open(sys.argv[1], "w"), indent=2)' build/signoff/getxo_ete_889.json
 	signoff run signoff/$(DESIGN)_889.toml -j $(SIGNOFF_JOBS) --out build/signoff/grade889
+	signoff run signoff/$(DESIGN)_889_idle.toml --only bench,placement,power,goals -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/grade889_idle
 
 # SIGN-OFF
 # Rebuilds the layout and its views, runs the sign-off command, then its power check and goals on the idle
