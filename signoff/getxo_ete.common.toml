@@ -61,3 +61,8 @@ reason = "no writable register has a field above bit 26"
 module = "ete_pass_ctrl"
 text = ["default: begin"]
 reason = "state_q only ever holds the five state codes, so the default arm that returns an unused code to IDLE is never reached"
+
+[[coverage.exclude]]
+module = "ete_solver"
+text = ["if (sum_valid) begin"]
+reason = "the frame gate opens only with sum_valid, outside FRAME_IDLE or in reset, so FRAME_IDLE is never clocked without sums, as make prove-frame-idle-branch proves after reset with scan_en low. The text also takes the if arm of that line, which the runs reach."
