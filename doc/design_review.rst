@@ -407,10 +407,16 @@ database, SS parasitics and the functional constraints.
        its bank is idle in between, as a point-window read outside scoring
        is. The check that found case 4 therefore no longer acts.
      - low
-     - Open. A bench monitor is needed that fails when a read port's data
-       is used at any edge other than the one after its bank's access.
-     - Open. The behaviour itself is exercised by ``test=window`` and both
-       ``test=stalls`` runs in p2.
+     - Closed. The design needs no change. A bench monitor now fails when
+       a register takes an SRAM's read data at any edge other than the one
+       after a read of that SRAM by its own port.
+     - ``make check-sram-reads``, 0 violations in all ten runs, with every
+       SRAM read by a consumer (9,624 to 9,731 captures on each raw bank,
+       446,040 to 451,673 on each compacted bank, counting each lane's copy,
+       and 11,884 on the hypothesis SRAM). On a copy with
+       ``tests/faults/sram_late_read.patch`` (the window takes its data two
+       edges after the read) it fails in five runs, while the testbench
+       fails only ``test=window``.
    * - 37
      - Back-to-back frames, with ingest writing frame f + 1 into the raw
        buffer while frame f is scored. Each write raises ``write_hit`` and

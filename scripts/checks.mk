@@ -12,9 +12,9 @@ CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
 
 .PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop \
-  check-interrupt-edges check-macro-clocks check-idle-gates check-pass-stalls
+  check-interrupt-edges check-macro-clocks check-idle-gates check-pass-stalls check-sram-reads
 checks: check-slvt check-pins check-util check-macro-clocks check-stall check-latency check-solver check-clock-gates \
-  check-interrupt-edges check-idle-gates check-pass-stalls check-scan check-xprop
+  check-interrupt-edges check-idle-gates check-pass-stalls check-sram-reads check-scan check-xprop
 
 # LAYOUT
 check-slvt:
@@ -164,6 +164,44 @@ check-idle-gates:
 	        exit (bad > 0 || NR != runs || count == 0 || missing > 0) }' \
 	  $(CHECK_OUT)/idle_gates/totals.txt || status=1; \
 	if [ $$status -eq 0 ]; then echo "IDLE GATES PASS all runs"; else echo "IDLE GATES FAIL"; fi; \
+	exit $$status
+
+CHECK_SRAM_TIMEOUT ?= 60
+CHECK_SRAM_NAMES ?= raw_bank0 raw_bank1 raw_bank2 raw_bank3 compact_bank0 compact_bank1 compact_bank2 compact_bank3 hyp_sram
+CHECK_SRAM_CONSUMERS ?= compaction broadcast skid sample point_window window prefetch
+
+# Every run of the main bench is repeated while each register that takes an SRAM's read data is
+# watched. The read must have been issued by its own port at the edge before, because a gated macro
+# holds its output and an older read's data would pass the bench. Each SRAM and each consumer must
+# be seen taking data at least once over the runs.
+check-sram-reads:
+	@mkdir -p $(CHECK_OUT)/sram_reads
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module sram_reads_tb \
+	  --Mdir $(CHECK_OUT)/sram_reads/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/sram_reads_tb.sv \
+	  > $(CHECK_OUT)/sram_reads/build.log 2>&1 || (tail -20 $(CHECK_OUT)/sram_reads/build.log; exit 1)
+	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
+	  > $(CHECK_OUT)/sram_reads/runs.txt
+	@grep -q . $(CHECK_OUT)/sram_reads/runs.txt || (echo "SRAM READS FAIL no bench runs in $(CHECK_DESIGN)"; exit 1)
+	@status=0; \
+	: > $(CHECK_OUT)/sram_reads/totals.txt; \
+	while read -r plusargs; do \
+	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g' -e 's/[^A-Za-z0-9_.-]/_/g'); \
+	  log=$(CHECK_OUT)/sram_reads/$$name.log; \
+	  timeout $(CHECK_SRAM_TIMEOUT) $(CHECK_OUT)/sram_reads/obj/Vsram_reads_tb $$plusargs +verilator+quiet \
+	    < /dev/null > $$log 2>&1 || status=1; \
+	  grep "^SRAM READS VIOLATION " $$log | head -3; \
+	  echo "$$plusargs: $$(tail -1 $$log)"; \
+	  tail -1 $$log | grep -q "^SRAM READS PASS$$" || status=1; \
+	  grep -q "^BENCH PASS" $$log || status=1; \
+	  grep "^SRAM READS TOTALS " $$log >> $(CHECK_OUT)/sram_reads/totals.txt || status=1; \
+	done < $(CHECK_OUT)/sram_reads/runs.txt; \
+	awk -v runs=$$(wc -l < $(CHECK_OUT)/sram_reads/runs.txt) -v names="$(CHECK_SRAM_NAMES) $(CHECK_SRAM_CONSUMERS)" ' \
+	  { for (i = 4; i <= NF; i++) { if (split($$i, pair, "=") != 2 || pair[2] !~ /^[0-9]+$$/) bad++; sum[pair[1]] += pair[2] } } \
+	  END { count = split(names, keys, " "); \
+	        for (i = 1; i <= count; i++) { printf "SRAM READS captures %s %d\n", keys[i], sum[keys[i]]; if (sum[keys[i]] == 0) missing++ } \
+	        exit (bad > 0 || NR != runs || count == 0 || missing > 0) }' \
+	  $(CHECK_OUT)/sram_reads/totals.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "SRAM READS PASS all runs"; else echo "SRAM READS FAIL"; fi; \
 	exit $$status
 
 check-xprop:
