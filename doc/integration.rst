@@ -4,7 +4,8 @@ Getxo-ETE Integration Notes
 
 Getxo-ETE is delivered as one flat hard block in ASAP7, timed at 800 ps
 (1.25 GHz) on ``clk`` at the SS corner (0.63 V, 100 C) from release 1.3, and at
-889 ps up to release 1.2. The headset processor places two
+889 ps up to release 1.2. These notes describe release 1.4, whose base layers
+carry spare cells for later metal-only changes. The headset processor places two
 instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
@@ -86,7 +87,7 @@ paths between the clocks.
 The block's ``axil_clk`` tree is padded at its port until it arrives with the
 ``clk`` tree, so both pins see about the same insertion delay. The table gives
 the mean clock arrival at the port registers after each pin, by sign-off's
-clock check in run final13 (release 1.3). The port budgets count from these
+clock check in run final14 (release 1.4). The port budgets count from these
 arrivals, so the chip must allow for them when it times the ports.
 
 .. list-table::
@@ -98,19 +99,19 @@ arrivals, so the chip must allow for them when it times the ports.
      - ``axil_clk``
      - Port skew, ``clk``
    * - SS, 0.63 V, 100 C
-     - 258.2 ps
-     - 262.4 ps
-     - 30.5 ps
+     - 262.2 ps
+     - 250.5 ps
+     - 9.1 ps
    * - TT
-     - 180.0 ps
-     - 185.0 ps
-     - 16.7 ps
+     - 183.4 ps
+     - 178.4 ps
+     - 6.2 ps
    * - FF
-     - 136.8 ps
-     - 141.4 ps
-     - 9.6 ps
+     - 140.0 ps
+     - 137.4 ps
+     - 5.3 ps
 
-The skew over all registers of the block is 40.5 ps at SS. In the ``shift``
+The skew over all registers of the block is 25.2 ps at SS. In the ``shift``
 mode both clocks run at 5.0 ns with their rising edges together. Both clock
 pins are on the south edge, where the block's trees start.
 
@@ -176,7 +177,7 @@ met at FF. All minimum delays are 0.
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pins, so the chip must add the latencies given under Clocks.
 
-Release 1.3 meets each budget at 800 ps with the slack below (run final13,
+Release 1.4 meets each budget at 800 ps with the slack below (run final14,
 setup at SS and hold at FF, 5% OCV), so the chip's own paths to and from the
 ports must fit within the budgets themselves.
 
@@ -188,32 +189,32 @@ ports must fit within the budgets themselves.
      - Setup slack
      - Hold slack
    * - ``pt_tdata``, ``pt_tvalid``, ``pt_tlast`` in
-     - +24.0 ps
-     - +26.8 ps
+     - +40.4 ps
+     - +29.3 ps
    * - ``pt_tready`` out
-     - +213.1 ps
-     - +67.2 ps
+     - +241.0 ps
+     - +62.2 ps
    * - ``res_tready`` in
-     - +113.1 ps
-     - +37.2 ps
+     - +106.9 ps
+     - +28.9 ps
    * - ``res_tdata``, ``res_tvalid``, ``res_tlast`` out
-     - +146.3 ps
-     - +62.4 ps
+     - +135.7 ps
+     - +66.0 ps
    * - ``irq`` out
-     - +170.6 ps
-     - +65.6 ps
+     - +175.0 ps
+     - +59.1 ps
    * - ``s_axil_*`` in
-     - +264.1 ps
-     - +6.9 ps
+     - +236.1 ps
+     - +7.8 ps
    * - ``s_axil_*`` out
-     - +333.2 ps
-     - +56.9 ps
+     - +328.1 ps
+     - +60.3 ps
    * - ``rst_n``
-     - +118.9 ps
-     - +39.0 ps
+     - +152.5 ps
+     - +26.7 ps
    * - ``axil_rst_n``
-     - +568.2 ps
-     - +15.4 ps
+     - +568.3 ps
+     - +14.7 ps
 The stream ports face the abutting front end. The AXI4-Lite ports cross the
 die from the fabric. All outputs come from registers.
 
@@ -242,8 +243,9 @@ clocks shift at 200 MHz with rising edges together.
   ``axil_clk`` is low), which holds the last register-side bit for half a
   cycle against the skew between the two trees. Every chain ends on a core
   register.
-* The 7,973 scan flops are spread evenly, 997 to a chain except the last
-  (994). Every flop passes the inverse of its scan input on (from QN).
+* The 8,104 scan flops, 127 spare flops among them, are spread evenly, 1,013
+  to a chain. Every flop passes the inverse of its scan input on (from QN).
+  A spare flop's ``D`` is tied low until a metal change uses it.
 * The chains are ordered after the clock tree is built, the flops of one leaf
   of the tree together, so that few shift paths need hold buffers.
 
@@ -260,51 +262,54 @@ for VDD and nine for VSS. M8 and M9 carry only power, and signals use M2 to
 M7. The grid is described in *Getxo-ETE Specification*, section Power grid and
 clock tree.
 
-Release 1.3 runs at 1.25 GHz and stops the lanes and the solver outside a
-frame. Sign-off's power check gave 41.2 mW for the workload run
-(``test=workload``, ``func`` mode, TT corner) in run final13, against 40.6 mW
-for release 1.2 at 1.125 GHz and 66.4 mW for releases 1.0 and 1.1.
+Release 1.4 runs at 1.25 GHz and stops the lanes and the solver outside a
+frame. Sign-off's power check gave 41.7 mW for the workload run
+(``test=workload``, ``func`` mode, TT corner) in run final14, against 41.2 mW
+for release 1.3, 40.6 mW for release 1.2 at 1.125 GHz and 66.4 mW for releases
+1.0 and 1.1. The difference to 1.3 is the clock power of the 127 spare flops
+and of the tree that reaches them.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Group
+     - 1.4 (final14)
      - 1.3 (final13)
      - 1.2 (full12)
-     - 1.1 (eco2)
    * - SRAM macros, of which 20 mW is the fixed figure per macro
      - 24.8 mW
+     - 24.8 mW
      - 24.4 mW
-     - 48.4 mW
    * - registers
+     - 7.5 mW
      - 7.3 mW
      - 7.6 mW
-     - 8.7 mW
    * - combinational cells
+     - 6.2 mW
      - 6.3 mW
      - 5.6 mW
-     - 5.8 mW
    * - clock tree
+     - 3.3 mW
      - 2.8 mW
      - 3.0 mW
-     - 3.5 mW
    * - total
+     - 41.7 mW
      - 41.2 mW
      - 40.6 mW
-     - 66.4 mW
 
-With both clocks running and no frame, the block draws 23.5 mW at 800 ps (run
-idle13, a window of the register run before its first frame), against 30.6 mW
-for release 1.2 at 889 ps (run idle1). Of the 23.5 mW, 21.2 mW are the macros.
+With both clocks running and no frame, the block draws 24.0 mW at 800 ps (run
+idle14, a window of the register run before its first frame), against 23.5 mW
+for release 1.3 and 30.6 mW for release 1.2 at 889 ps (run idle1). Of the
+24.0 mW, 21.2 mW are the macros.
 The SRAM share scales with the accesses: a frame stream that keeps the
 compacted buffer busier than the workload run raises it, by up to 3.0 mW for
 each macro clocked at every edge.
 
 The same layout also meets the 1.125 GHz grade of release 1.2: judged at
-889 ps (run grade889) it gives SIGNOFF PASS with +98.4 ps of setup slack, the
-same +6.9 ps of hold slack and 39.2 mW on the workload, against 40.6 mW for
-release 1.2. One set of views serves both grades, with the constraints set to
+889 ps (run grade889) it gives SIGNOFF PASS with +109.5 ps of setup slack, the
+same +7.8 ps of hold slack and 39.7 mW on the workload, against 40.6 mW for
+release 1.2. Idle, it draws 23.7 mW at 889 ps (run grade889_idle). One set of views serves both grades, with the constraints set to
 889 ps through ``CLK_PERIOD_PS`` and the reset budgets at half of each period.
 
 The SRAM figure is an estimate, because the macros have only a typical
@@ -342,11 +347,11 @@ both.
    * - Rail
      - Drop
      - Limit
-     - Worst point (final13)
+     - Worst point (final14)
    * - VDD
-     - 1.25% (8.8 mV)
+     - 1.37% (9.6 mV)
      - 3%
-     - a lane 2 register near the hypothesis SRAM
+     - a clock buffer of lane 2 near the hypothesis SRAM
    * - VSS
      - 1.33% (9.3 mV)
      - 3%

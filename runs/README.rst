@@ -537,6 +537,83 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.3 <r13_speed.rst>`_
+   * - trial14c
+     - ``56b1f74`` with the spare flow
+     - SIGNOFF FAIL on record only (1.3 figures), 29 passed, spare plan as placed, 41.78 mW
+     - +25.9
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 50,484
+     - 8,104
+     - `release 1.4 <r14_spares.rst>`_
+   * - t14d
+     - ``cefabf2``
+     - SRAM branches scheduled, ``--only clocks,slack,electrical``: port skew 9.1 ps
+     - +20.5
+     - 0
+     - +7.8
+     - 0
+     - n/a
+     - 50,484
+     - 8,029
+     - `release 1.4 <r14_spares.rst>`_
+   * - final14
+     - ``8556158``
+     - SIGNOFF PASS 28 at 800 ps with the goals, recorded, 41.73 mW
+     - +20.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,484
+     - 8,029
+     - `release 1.4 <r14_spares.rst>`_
+   * - idle14
+     - ``8556158``
+     - idle power goal, 23.97 mW
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.4 <r14_spares.rst>`_
+   * - release14
+     - ``8556158``
+     - SIGNOFF PASS 29 with ``--release``
+     - +20.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,484
+     - 8,029
+     - `release 1.4 <r14_spares.rst>`_
+   * - grade889 (1.4), grade889_idle
+     - ``8556158``
+     - SIGNOFF PASS 29 at 889 ps, 39.66 mW; idle at 889 ps 23.67 mW
+     - +109.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,484
+     - 8,029
+     - `release 1.4 <r14_spares.rst>`_
+   * - checks14
+     - ``ea4020d``
+     - ``make checks`` and ``make views-check`` on final14's layout, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.4 <r14_spares.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -1,17 +1,17 @@
 name,figure,value
 getxo_ete,bench_latency_cycles,18763
-getxo_ete,cell_area_um2,7990.89
+getxo_ete,cell_area_um2,8029.06
 getxo_ete,core_area_um2,20647.4
 getxo_ete,die_area_um2,22151.3
 getxo_ete,excepted_endpoints,0
 getxo_ete,exceptions,2
-getxo_ete,hold_slack_ns,0.006949
+getxo_ete,hold_slack_ns,0.00777
 getxo_ete,period_ns,0.8
-getxo_ete,power_mw,41.2002
-getxo_ete,setup_slack_ns,0.009438
+getxo_ete,power_mw,41.7263
+getxo_ete,setup_slack_ns,0.02052
 getxo_ete,synth_cells,50484
-getxo_ete,timed_endpoints,33212
-getxo_ete,wire_length_um,341693
+getxo_ete,timed_endpoints,33466
+getxo_ete,wire_length_um,335718
 getxo_ete_889,bench_latency_cycles,18763
 getxo_ete_889,cell_area_um2,7990.89
 getxo_ete_889,core_area_um2,20647.4

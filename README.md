@@ -9,50 +9,48 @@ two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.25 GHz (
 
 ![Routed layout](doc/layout.png)
 
-The picture is written by `make image` from the routed layout of run final13: the eight point-buffer
+The picture is written by `make image` from the routed layout of run final14: the eight point-buffer
 SRAMs along the north edge under the stream pins, each with its clock gate (G) beside its clock pin, the
-hypothesis SRAM against the east edge, the register pins on the west edge and the clock, reset and scan
-pins on the south edge. The placement by unit is drawn in the specification, section Floorplan.
+hypothesis SRAM against the east edge, the 56 spare-cell clusters (S), the register pins on the west edge
+and the clock, reset and scan pins on the south edge. The placement by unit is drawn in the
+specification, section Floorplan.
 
 ## Targets and results
 
-Release 1.3 is the current release. Every figure below comes from run final13, the sign-off run
-of the layout built at commit `8be3977`, or from the own checks on that layout (run checks13),
-unless the run column says otherwise. Where 1.3 moved a figure, release 1.2's (run full12, at
-889 ps) stands beside it.
+Release 1.4 is the current release: the RTL of release 1.3, implemented again with spare cells in the
+base layers and the clock tree's SRAM branches scheduled against their launch registers. Every figure
+below comes from run final14, the sign-off run of the layout built at commit `8556158`, or from the own
+checks on that layout (run checks14), unless the run column says otherwise. Release 1.3's figures (run
+final13) stand beside them.
 
-| Target | Limit | 1.3 | 1.2 | Run |
+| Target | Limit | 1.4 | 1.3 | Run |
 |---|---|---|---|---|
-| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | 889 ps | final13 |
-| **Power, workload run, TT** | plan 41.7 mW, at most 42.2 (own goal) and 45 | **41.2 mW** | 40.6 mW | final13 |
-| **Idle power, clocks running, no frame** | plan 24.3 mW, at most 24.8 (own goal) and 30.6 | **23.5 mW** | 30.6 mW | idle13 (idle1) |
-| SRAM macro power (20 mW of it fixed per macro) | | 24.8 mW | 24.4 mW | final13 |
-| Clock tree power | | 2.8 mW | 3.0 mW | final13 |
-| Register power | | 7.3 mW | 7.6 mW | final13 |
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +9.4 ps (func, SS) | +28.2 ps | final13 |
-| Hold slack, both modes, every corner | >= 0 | +6.9 ps (FF) | +10.5 ps | final13 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | final13 (bench `workload`) |
-| Point read to inlier count | <= 9 cycles | 9 | 9 | `make check-latency` (checks13) |
-| Solver cycles a hypothesis | <= 200 | 198 | 198 | `make check-solver` (checks13) |
-| Static IR drop per rail | <= 3% | 1.25% VDD, 1.33% VSS | 1.35%, 1.29% | final13 |
-| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | final13 |
-| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,193 synthesized (50,484 with buffers and ties), 55,058 placed | 49,929 (50,178) | final13 |
-| SLVT share of cells | <= 28% | 11.95% | 9.3% | `make check-slvt` (checks13) |
-| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.35%, 59.11% | 54.2%, 58.7% | `make check-util` (checks13) |
-| Clock gates | | 55 (9 SRAM, 46 register), each held to its rule in all ten runs | 53 | `make check-clock-gates` (checks13) |
-| Idle gates leave nothing in flight | every run | 10 of 10 runs, 12 cases reached | | `make check-idle-gates` (checks13) |
-| Stall at every cycle of a pass | counts as without stalls | pass | | `make check-pass-stalls` (checks13) |
-| SRAM clock pins | each behind its own gate | 9 of 9 | 9 of 9 | `make check-macro-clocks` (checks13) |
-| Interrupt set edge | V + 1 exactly | 229 set edges in ten runs | same | `make check-interrupt-edges` (checks13) |
-| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers through their gates, 50 broadcast registers | same | `make check-stall` (checks13) |
-| Port skew, clk at SS | <= 5% of the period | 30.5 ps (of 40) | 11.3 ps (of 44.5) | final13 |
-| DRC | clean | 0 violations in 194 of 247 windows over 28 draws | 182 of 247 over 19 draws | final13 and d13_N |
-| LVS, routing | clean | clean, 0 router violations | clean | final13 |
-| Coverage, lines and branches | >= 90% | 100%, 99.7% (1 written exclusion) | 100%, 99.8% | final13 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | final13 |
-| Mutants, seed 2 and seed 3 draws | >= 26/30, 14/20 | 28/30, 17/20 and 27/30, 18/20 | 29/30, 17/20 and 26/30, 18/20 | mut2_13, mut3_13 |
-| Scan shift through all 8 chains | every chain | 8 of 8, 7,977 flops | 8 of 8 | `make check-scan` (checks13) |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | `make check-xprop` (checks13) |
+| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | 800 ps | final14 |
+| **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | 41.20 mW | final14 |
+| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | **23.97 mW** | 23.51 mW | idle14 |
+| Spare cells | about 1 to 2% of the cell area | 56 clusters, 972 cells, 1.65% | none | `scripts/spare_report.py` on final14 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +20.5 ps (func, SS) | +9.4 ps | final14 |
+| Hold slack, both modes, every corner | >= 0 | +7.8 ps (FF) | +6.9 ps | final14 |
+| Hold buffers, all and on SRAM inputs | | 487 and 58 | 1,619 and 1,190 | final14 |
+| Port skew, clk at SS, TT, FF | <= 5% of the period (40 ps) | 9.1, 6.2, 5.3 ps | 30.5, 16.7, 9.6 ps | final14 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | final14 (bench `workload`) |
+| Point read to inlier count | <= 9 cycles | 9 | 9 | `make check-latency` (checks14) |
+| Solver cycles a hypothesis | <= 200 | 198 | 198 | `make check-solver` (checks14) |
+| Static IR drop, worst rail | <= 3% | 1.37% | 1.33% | final14 |
+| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | final14 |
+| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,484 synthesized with buffers and ties, 54,795 placed (972 spares) | 50,484, 55,058 | final14 |
+| SLVT share of cells | <= 28% | 11.46% | 11.95% | `make check-slvt` (checks14) |
+| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.35%, 59.29% | 54.35%, 59.11% | `make check-util` (checks14) |
+| Scan shift through all 8 chains | every chain | 8 of 8, 8,104 flops (127 spare) | 7,977 flops | `make check-scan` (checks14) |
+| Clock gates, idle gates, pass stalls, interrupt edges | every run | pass, 10 of 10 runs each | same | checks14 |
+| SRAM read data taken one edge after its read | every run | 10 of 10 runs, every SRAM and consumer reached | not checked | `make check-sram-reads` (checks14) |
+| SRAM clock pins | each behind its own gate | 9 of 9 | 9 of 9 | `make check-macro-clocks` (checks14) |
+| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers, 50 broadcast registers | same | `make check-stall` (checks14) |
+| DRC | clean | 0 violations in sign-off's draw | 0 | final14 |
+| LVS, routing | clean | clean, 0 router violations | clean | final14 |
+| Coverage, lines and branches | >= 90% | 100%, 99.84% (2 written exclusions, one proved) | 100%, 99.67% | final14 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | final14 |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | `make check-xprop` (checks14) |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical timing
 view and no layout. The design is one flat level, so there is no flat timing across a hierarchy
@@ -60,55 +58,42 @@ to add.
 
 ## Status
 
-**Release 1.3 is signed off at 800 ps: SIGNOFF PASS** in run final13 (`signoff run
-signoff/getxo_ete.toml --record`), 28 checks passed with the locked limits and the project's goals
-(`clk` at 800 ps, workload power at most 42.2 mW), and six had nothing to judge (no frozen start,
-no committed views, no antenna rules in the kit, no hardened sub-block, no listed fault, and
-record, because that run wrote `runs/signoff.csv`). Run release13 applied the release bars (`--release`): SIGNOFF PASS, 29 passed. The idle configuration
-(`signoff/getxo_ete_idle.toml`) passed its goal of at most 24.8 mW with 23.5 mW (run idle13). The
-own checks (`make checks`, run checks13) and the view checks (`make views-check`) pass on the same
-layout. `make signoff` from a fresh clone of `8f51ad8` with an empty `build/` (run fresh13, 50 min) rebuilt final13's DEF and netlist byte for byte (SHA-256 `9b220bff…`, `0c5e5b9b…`), gave SIGNOFF PASS with every figure of this README, and passed the idle goal, the own checks and the view checks. The plan and its figures are in *Getxo-ETE Specification*, section Speed
-grade, the review of the plan in the design review (cases 52 to 65), and the record in
-[runs/r13_speed.rst](runs/r13_speed.rst). `tb/pending` is empty.
+**Release 1.4 is signed off at 800 ps: SIGNOFF PASS** in run final14 (`signoff run
+signoff/getxo_ete.toml --record`), 28 checks passed with the locked limits and the project's goals,
+and run release14 (`--release`) gave SIGNOFF PASS, 29 passed. The idle configuration passed its
+goal with 23.97 mW (run idle14). The own checks (`make checks`, run checks14) and the view checks
+(`make views-check`) pass on the same layout. The plan is in *Getxo-ETE Specification*, section
+Spare cells, and the record in [runs/r14_spares.rst](runs/r14_spares.rst). `tb/pending` is empty.
 
-The same layout is also signed off at 889 ps (run grade889, `make signoff-889`): SIGNOFF PASS, 28 passed, setup +98.4 ps, hold +6.9 ps, 39.2 mW on the workload against 1.2's 40.6 mW. One layout therefore serves both the 1.25 GHz and the 1.125 GHz grade.
+The same layout is also signed off at 889 ps (runs grade889 and grade889_idle, `make signoff-889`):
+SIGNOFF PASS, 29 passed, setup +109.5 ps, hold +7.8 ps, 39.66 mW on the workload and 23.67 mW idle.
+One layout therefore serves both the 1.25 GHz and the 1.125 GHz grade.
 
-What 1.3 changes:
+What 1.4 changes:
 
-- `clk` runs at 800 ps and `axil_clk` at 1,600 ps. The port budgets stay in picoseconds and
-  each reset budget is half of its clock's period (400 and 800 ps).
-- The lanes run only while a pass loads, reads or drains, the solver engine only through the lid
-  solves, the hypothesis decision and the hypotheses, and the solver's frame registers only during
-  a frame. Idle power falls from 30.6 to 23.5 mW, and no cycle is added.
-- Synthesis keeps the 889 ps clock, so that the netlist starts at the outline's 54% utilization,
-  and the flow's repair takes the layout to 800 ps. The timing trial showed that no unit needed
-  an RTL change for timing.
-- Function, ports, pin order, register map and ID (revision 2) are those of 1.2. The locked bench
-  is unchanged.
+- 56 clusters of spare cells (NAND2, NOR2, AOI21, OAI21, AOI22, AO22, XOR2, INV, BUF, scan flops on
+  `clk` and, beside the register block, on `axil_clk`) stand on an 18 um grid and beside the
+  register block, the interrupt register and the selector, inputs tied, so that a later fix needs
+  metal masks only. They cost 0.53 mW on the workload.
+- The SRAM clock branches are tapped higher in the tree, so each SRAM is clocked with the registers
+  that launch into it: the hold buffers on SRAM inputs fall from 1,190 to 58, and the worst setup
+  path is no longer an SRAM address.
+- The branch buffers stand beside their taps, which ends the late leaf behind the ingest port
+  registers: port skew 9.1 ps against 30.5.
+- The frame idle branch of the solver is proved unreachable and excluded with that proof; a new own
+  check holds every SRAM read to the edge after its read (design review case 36, closed).
 
 Open, and listed here because no check fails on them:
 
-- Margins are thinner than 1.2's: setup +9.4 ps at SS (the compaction write index into
-  compacted bank 1, 11 of whose 17 cells are hold buffers) and hold +6.9 ps at FF (AXI4-Lite
-  read address), with port skew at 30.5 of 40 ps.
-- DRC: 28 draws judged 194 of the 247 windows, all clean, and 15 of the 18 SRAM gates and feed
-  buffers. Windows c01r12 and c06r12 (the gates of raw banks 0 and 3, as in 1.2) were judged by no
-  draw ([run record](runs/r13_speed.rst)).
-- The branch of the solver's frame state machine that stays idle without sums is no longer
-  reached, because the frame gate is closed there (branch coverage 611 of 613).
-- With gated macros, the macro model no longer drives `rd_out` unknown at an edge without an
-  access, so a late read of held data would pass the bench (design review, case 36). No monitor
-  was written.
+- Hold at FF is +7.8 ps (AXI4-Lite read address, whose minimum input delay is 0 ps).
+- DRC: only sign-off's default draw ran on the 1.4 layout. In the 1.3 layout windows c01r12 and
+  c06r12 stayed unjudged after 28 draws, and in the 1.2 layout c01r12 after 40 further draws.
+- Seed 3, 27 (a solver ready-mask bit inverted) survives the locked bench and is caught by
+  `make check-solver` only ([record](runs/r14_findings_proofs.rst)). The survivors of the default,
+  seed-2 and seed-3 draws stay open as listed in the [record of the mutant draws](runs/r07_mutants.rst).
 - The bench never raises `scan_en`, so the gates' shift behaviour rests on the cell model.
-- The survivors of the default, seed-2 and seed-3 draws stay open as listed in the [record of the
-  mutant draws](runs/r07_mutants.rst); their proofs were not run again on the 1.3 RTL. The new
-  seed-2 survivor 15 (the engine gate's test enable inverted) is caught by the clock-gate check
-  (run m15).
 - The rtl check proves most compare points and leaves the rest to its random runs.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
-- In the 1.2 layout, window c01r12 (raw bank 0's gate) is still judged by no draw after 40
-  further draws (seeds 20 to 59); c06r12 was judged by seeds 37, 49 and 54 ([1.2 record](runs/r12_power.rst)). In the 1.1
-  layout one rerouted wire lies in a window that no 1.1 draw judged ([1.1 record](runs/r11_eco.rst)).
 
 ## Releases
 
@@ -121,6 +106,7 @@ Clones carry no tags, so each release is rebuilt from the commit in the third co
 | 1.1 | 889 ps | `537994d` (design `d55279c`, patch and ECO stage) | `make eco`, then `make signoff` (both configurations) | eco2, ecorelease1 |
 | 1.2 | 889 ps | `a769ef0` | `make gds`, then `make signoff` | full12, release12 |
 | 1.3 | 800 ps | `8f51ad8` (design `8be3977`; later commits to the tag `v1.3` change records, documents and the 889 ps configuration) | `make gds`, then `make signoff` | final13, release13 |
+| 1.4 | 800 ps | `ea4020d` (layout scripts as of `8556158`; later commits change records and documents) | `make gds`, then `make signoff` | final14, release14 |
 
 The lock holds the limits and bench of the newest release. An older release rebuilt next to
 today's lock is therefore judged against the limits and bench of a later release, and its
@@ -129,7 +115,7 @@ folder and ran `make gds` (about 3 minutes): it wrote full12's DEF and synthesiz
 for byte (SHA-256 `103a7c33…` and `459e5687…`). Run rebuild11 did the same for 1.1 from
 `537994d` with `make eco` ([1.2 record](runs/r12_power.rst)).
 
-Release 1.0, 1.1 and 1.2 in short:
+Release 1.0 to 1.3 in short:
 
 - 1.0 (run full5, [record](runs/r09_closure.rst), [release](runs/r10_release.rst)): setup
   +25.9 ps, hold +11.2 ps, 66.4 mW.
@@ -139,6 +125,8 @@ Release 1.0, 1.1 and 1.2 in short:
   for a later change to a routed database.
 - 1.2 (runs full12 and release12, [record](runs/r12_power.rst)): each SRAM's clock gated by
   access and three register gates, setup +28.2 ps, hold +10.5 ps, 40.6 mW, idle 30.6 mW.
+- 1.3 (runs final13 and release13, [record](runs/r13_speed.rst)): `clk` at 800 ps and three idle
+  gates, setup +9.4 ps, hold +6.9 ps, 41.2 mW, idle 23.5 mW.
 
 ## Using it
 
@@ -148,7 +136,7 @@ Release 1.0, 1.1 and 1.2 in short:
 | `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/` (below) |
 | `make views-check` | Checks each view against the final layout and sign-off's figures |
 | `make signoff` | Rebuilds the layout and the views from a clean checkout, runs the sign-off command, the idle power goal (`signoff/getxo_ete_idle.toml`), the own checks (`scripts/checks.mk`) and the view checks |
-| `make signoff-889` | Judges the same layout at the 1.125 GHz grade (889 ps) with `signoff/getxo_ete_889.toml` |
+| `make signoff-889` | Judges the same layout at the 1.125 GHz grade (889 ps) with `signoff/getxo_ete_889.toml`, and its idle power with `signoff/getxo_ete_889_idle.toml` |
 | `make floorplan-images RUN=name` | The placement by unit and the global-route usage in `doc/` |
 | `make report`, `make image` | Stage timing reports and the layout picture |
 | `python3 model/gen_cases.py` | Rewrites the test cases in `tests/cases/` from the reference model |
@@ -187,12 +175,12 @@ full, with the clocks, resets, budgets, scan and power that the chip must respec
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Top-level self-checking testbench (locked), the clock-gate, idle-gate and interrupt-edge monitors, the pass-stall bench, and the open items (`tb/pending`) |
+| `tb/` | Top-level self-checking testbench (locked), the clock-gate, idle-gate, interrupt-edge and SRAM-read monitors, the pass-stall bench, and the open items (`tb/pending`) |
 | `model/` | Bit-exact reference model, case generator and the model's tests |
 | `tests/` | Generated cases, the latency and four-state benches, and the behavioural SRAM and clock-gate models (sign-off's bench runs use the SRAM models too) |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree and stage scripts |
 | `scripts/` | Own checks, CI steps |
-| `signoff/` | Sign-off configurations (the layout at 800 ps, its idle power window, the layout at 889 ps) and locked limits |
+| `signoff/` | Sign-off configurations (the layout at 800 ps, its idle power window, the layout at 889 ps on the workload and idle) and locked limits |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs and records of the runs that decided something |
