@@ -10,9 +10,10 @@ and two read-only windows onto the compacted buffer and the hypothesis SRAM.
 The arithmetic behind each field is defined in *Getxo-ETE Specification*,
 section Arithmetic.
 
-This document describes release 1.1, which adds the blink interrupt to release
-1.0. The ports, clocks, modes and timing are unchanged. Text that is new in
-1.1 is marked (1.1), and section Releases lists the differences.
+This document describes release 1.4.1, which adds the overflow interrupt to
+the blink interrupt of release 1.1. The ports, clocks, modes and timing are
+those of release 1.3. Text that is new in 1.1 is marked (1.1), text new in
+1.4.1 is marked (1.4.1), and section Releases lists the differences.
 
 
 Ports
@@ -135,7 +136,8 @@ The parameter ``NUM_LANES`` (default 4, legal 3 to 5) changes no port.
      - out
      - 1
      - ``clk``
-     - frame-done and blink interrupt (1.1), from a core register
+     - frame-done, blink (1.1) and overflow (1.4.1) interrupt, from a core
+       register
    * - ``scan_en``
      - in
      - 1
@@ -353,9 +355,9 @@ Register map
    * - 0x0000
      - ID
      - RO
-     - 0x4554_4502
-     - [31:8] 0x455445 ("ETE"), [7:0] revision of this register map, 2 in
-       release 1.1 (1.1) and 1 in release 1.0
+     - 0x4554_4503
+     - [31:8] 0x455445 ("ETE"), [7:0] revision of this register map, 3 in
+       release 1.4.1 (1.4.1), 2 in releases 1.1 to 1.4 and 1 in release 1.0
    * - 0x0004
      - CONFIG
      - RW
@@ -375,13 +377,13 @@ Register map
      - IRQ_ENABLE
      - RW
      - 0x0000_0000
-     - [0] frame done, [1] blink (1.1)
+     - [0] frame done, [1] blink (1.1), [2] overflow (1.4.1)
    * - 0x0014
      - IRQ_STATUS
      - RO, W1C
      - 0x0000_0000
-     - [0] frame done pending, [1] blink pending (1.1), each cleared by
-       writing 1
+     - [0] frame done pending, [1] blink pending (1.1), [2] overflow
+       pending (1.4.1), each cleared by writing 1
    * - 0x0018
      - STATUS
      - RO
@@ -533,34 +535,37 @@ its first survivor. Points from N on are undefined.
 Interrupt
 =========
 
-Two core registers hold the interrupt causes. Frame-done pending (pending) is
+Three core registers hold the interrupt causes. Frame-done pending (pending) is
 set by every result. Blink pending (1.1) is set by a result whose blink flag is
-1, at the same edge as pending. Both are set at the ``clk`` edge after the one
-at which the result enters the holding register, that is, one ``clk`` cycle
-after beat 0 of that result is first on ``res_tdata`` with ``res_tvalid``
-high. This is the edge that also updates STATUS. They read in IRQ_STATUS bits 0
-and 1.
+1, and overflow pending (1.4.1) by a result whose overflow flag is 1 (a frame
+of more than 1,024 points), both at the same edge as pending. All three are set
+at the ``clk`` edge after the one at which the result enters the holding
+register, that is, one ``clk`` cycle after beat 0 of that result is first on
+``res_tdata`` with ``res_tvalid`` high. This is the edge that also updates
+STATUS. They read in IRQ_STATUS bits 0, 1 and 2.
 
-``irq`` is a single core register holding pending AND IRQ_ENABLE[0], OR blink
-pending AND IRQ_ENABLE[1] (1.1). It changes at the same edge as the pending
-flags, and one ``clk`` cycle after a change of IRQ_ENABLE. A blink frame with
-IRQ_ENABLE[1] at 0 still sets blink pending, so ``irq`` rises one ``clk`` cycle
-after IRQ_ENABLE[1] is set while blink pending is 1.
+``irq`` is a single core register holding the OR, over the three flags, of the
+flag AND its IRQ_ENABLE bit: pending with bit 0, blink pending with bit 1
+(1.1) and overflow pending with bit 2 (1.4.1). It changes at the same edge as
+the pending flags, and one ``clk`` cycle after a change of IRQ_ENABLE. A blink
+or overflow frame whose enable bit is 0 still sets its flag, so ``irq`` rises
+one ``clk`` cycle after the enable bit is set while the flag is 1.
 
 A write to IRQ_STATUS with ``s_axil_wstrb[0]`` set clears each flag whose data
-bit is 1 (bit 0 pending, bit 1 blink pending) at one ``clk`` edge, the clear
-edge, which is the first ``clk`` edge after ``s_axil_bvalid`` rises for that
-write. A write of 0x3 clears both flags at the same edge. A write with
+bit is 1 (bit 0 pending, bit 1 blink pending, bit 2 overflow pending) at one
+``clk`` edge, the clear edge, which is the first ``clk`` edge after
+``s_axil_bvalid`` rises for that write. A write of 0x7 clears all three flags
+at the same edge. A write with
 ``s_axil_wstrb[0]`` low clears nothing. The clear acts once,
 although the request behind it is held for a whole ``axil_clk`` cycle. When a
 result sets a flag at its clear edge, the set wins and the flag stays 1. A
 result that sets it at any later edge is kept, and one that set it before the
 clear edge is cleared. The two flags are cleared independently, so clearing
-one never changes the other.
+one never changes the others.
 
-A core reset clears both flags. A register-side reset returns both bits of
-IRQ_ENABLE to 0, so ``irq`` falls, but keeps both flags, which can be read in
-IRQ_STATUS once the register side is out of reset.
+A core reset clears all three flags. A register-side reset returns the three
+bits of IRQ_ENABLE to 0, so ``irq`` falls, but keeps the flags, which can be
+read in IRQ_STATUS once the register side is out of reset.
 
 
 Resets
@@ -613,7 +618,8 @@ Core reset alone
 
 * The frame being received, the frame in process and all results not yet sent
   are discarded. The frame number and the frame parity restart at 0.
-* pending and blink pending (1.1) are cleared and ``irq`` falls. STATUS
+* pending, blink pending (1.1) and overflow pending (1.4.1) are cleared and
+  ``irq`` falls. STATUS
   reads 0 apart from bit 9.
 * The register side keeps working and the registers keep their values. A frame
   that starts after the reset captures them.
@@ -626,7 +632,8 @@ Register-side reset alone
 -------------------------
 
 * CONFIG, THRESHOLD, SEED and IRQ_ENABLE return to their reset values, and
-  ``irq`` falls. pending and blink pending (1.1) are kept.
+  ``irq`` falls. pending, blink pending (1.1) and overflow pending (1.4.1)
+  are kept.
 * Open AXI4-Lite transactions end without a response. The core drops a window
   request that it was serving.
 * The core keeps running. A frame in process keeps the configuration it
@@ -743,8 +750,8 @@ Conflicts
    * - IRQ_STATUS read as a result sets the flags (1.1)
      - A read taken at ``axil_clk`` edge R returns the flags as set up to the
        ``clk`` edge after R, and not those set at the next ``axil_clk`` edge.
-       Both flags of one result are set at one edge, so a read never shows
-       blink pending from a result without its pending.
+       The flags of one result are set at one edge, so a read never shows
+       blink or overflow pending (1.4.1) from a result without its pending.
    * - A read and a write on AXI4-Lite offered in the same cycle
      - Both are taken when the slave is idle, and the read returns the value
        from before the write, as described under Register access. Offered in
@@ -801,6 +808,13 @@ Releases
        its clock's period. The lanes and the solver stop their clocks between
        frames. Ports, registers, behaviour, register map and ID 0x4554_4502
        are those of 1.2.
+   * - 1.4
+     - Spare cells in the base layers. Ports, registers, behaviour, timing,
+       register map and ID 0x4554_4502 are those of 1.3.
+   * - 1.4.1
+     - Overflow interrupt: IRQ_ENABLE[2], IRQ_STATUS[2] and the overflow
+       term of ``irq``. ID reads 0x4554_4503. No port, clock, mode, reset
+       rule or timing budget changes.
 
 Software written for 1.0 runs on 1.1 if it wrote 0 to the reserved bits, as
 it should. Bit 1 of IRQ_ENABLE and IRQ_STATUS was reserved in 1.0 and now acts,
@@ -808,4 +822,5 @@ so 1.0 software that wrote 1 there enables the blink interrupt, and then it
 must clear IRQ_STATUS by writing back the value it read, or ``irq`` stays high
 after the first blink frame. ID[31:8] identifies the block in every release,
 and ID[7:0] gives the revision of the register map, so software should compare
-the two parts separately.
+the two parts separately. In the same way, bit 2 of IRQ_ENABLE and IRQ_STATUS
+was reserved up to 1.4 and acts in 1.4.1.

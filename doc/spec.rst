@@ -2037,6 +2037,121 @@ How they stand in the base
   global placement. The final utilization is 59.29% (run final14).
 
 
+Release 1.4.1: overflow interrupt
+---------------------------------
+
+Release 1.4.1 adds the overflow interrupt of *Getxo-ETE Interface*, section
+Interrupt, and raises the ID revision to 3. It changes no port, clock, mode,
+outline or budget. It is made as a metal-only ECO on the routed database of
+release 1.4: only spare cells are used, no cell is added, removed, moved or
+resized, the fill stays, and every base layer is that of 1.4. The 1.4 RTL and
+scripts stay as they are, so ``make`` still rebuilds the 1.4 layout. The RTL
+and testbench changes are the patch ``eco/overflow_interrupt.patch``, which
+the build applies to a copy of the sources.
+
+New registers, all in ``ete_csr``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 18 42
+
+   * - Register
+     - Clock
+     - Reset
+     - Function
+   * - ``overflow_irq_enable``
+     - ``axil_clk``
+     - register side, 0
+     - IRQ_ENABLE[2]
+   * - ``overflow_irq_clear``
+     - ``axil_clk``
+     - register side, 0
+     - one-cycle W1C request for IRQ_STATUS[2]
+   * - ``overflow_clear_seen``
+     - ``clk``
+     - core, 0
+     - previous request, so that a request clears once
+   * - ``overflow_pending``
+     - ``clk``
+     - core, 0
+     - IRQ_STATUS[2], set by ``result_event`` AND ``result_overflow``
+
+The new bit mirrors the blink bit register for register, so it inherits its
+crossings: the request and the enable cross from ``axil_clk`` into ``clk``
+and overflow pending crosses back into the read data, all between the two
+related clocks and fully timed. Three existing registers change their next
+state: ``irq`` (the overflow term), ``s_axil_rdata[2]`` (the two new fields)
+and ``s_axil_rdata[0]`` (bit 0 of the ID).
+
+Cones and spares
+~~~~~~~~~~~~~~~~
+
+The ECO stage synthesizes the patched sources and compares the new netlist
+with the 1.4 netlist by random simulation, which must show exactly the seven
+registers above as changed or new. It copies the fan-in cones of those
+registers and takes every net that the layout already has with the same
+function, proved by an exhaustive run over both supports. That leaves 25 gates
+to build, 41 existing nets to read, and 10 gates of the old cones of ``irq``,
+``s_axil_rdata[0]`` and ``s_axil_rdata[2]`` without a load. Those stay in
+place, unused, because no cell may be removed.
+
+The 25 gates are the synthesis netlist's choice of cells, most of which no
+spare has. Synthesis maps the cones again with only the spare kinds allowed
+(NAND2, NOR2, AOI21, OAI21, AOI22, AO22, XOR2, INV, BUF), which gives 41 gates:
+11 NOR2, 8 AO22, 8 INV, 7 NAND2 and 7 AOI21. Each gate and new flop then takes
+the nearest free spare of its kind, flops first, at the mean place of what it
+connects to, and each is moved again to the free spare nearest to its
+connections once all stand. A violation that the router leaves is charged to
+the spares in use within 1 um of it, and the assignment is made again without
+them, up to three times. In run eco141 the first attempt left three
+violations between two cone inputs at the pins of ``spare_g0203_ao22x1_0``,
+and the second, without that AO22 and the inverter beside it, routed clean.
+The table gives the spares that the second attempt took and the distance of
+each from the mean place of its connections.
+
+.. include:: ../runs/r141_spares_table.rst
+
+The cones draw on eleven clusters, those beside the interrupt register
+(``spare_i0``) and the register block (``spare_r0``, ``spare_r2``,
+``spare_r3``) first. The AO22 and AOI21 spares, one of each per cluster, run
+out first, so the last of them come from grid clusters up to 17.5 um from
+their connections. The next base should hold two AO22 and two AOI21 in each
+register cluster.
+
+Wiring
+~~~~~~
+
+Each connection frees one input of a spare from its cluster's tie net, so the
+tie nets that lose a pin are routed again with the rest. The change touches
+113 nets: 41 new nets (the outputs of the spares in use), 46 existing nets
+that gain or lose a pin (cone inputs read by spares, and the data inputs of the
+three changed registers), 22 tie nets and the 4 scan nets that leave the used
+spare flops, which now also drive logic. Only these nets lose their wires.
+They are routed in a scratch session in which every other net is special
+wiring with its shapes as they are, so the router can neither move nor rip up
+a neighbour or a clock trunk. The routed nets are then spliced into the
+edited database. The new wiring lies on M2 to M7 with vias V1 to V6, and uses
+M1 only under the pin vias, so the base layers, M8, M9 and their vias do not
+change. The goals bound the nets rerouted at 130, which is the 113 of run
+eco141 with room for another assignment after a router violation.
+
+Scan and clock
+~~~~~~~~~~~~~~
+
+The used spare flops are already on ungated leaves of their clocks and in the
+scan chains, so the trees and the chains do not change. In shift mode a used
+flop still takes its scan input. Its ``QN`` now drives logic as well as the
+next flop's scan input.
+
+Timing
+~~~~~~
+
+Before routing, with placement parasitics on the new nets, every path
+through a used spare has at least 74 ps of setup slack at SS and 17.9 ps of
+hold slack at FF. The new paths are short, since all their spares stand within
+17 um of what they connect to. Sign-off judges the routed result.
+
+
 Power grid and clock tree
 =========================
 
