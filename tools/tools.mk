@@ -3,6 +3,7 @@ SYNTH_TOOL := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_THREADS := 4
 synthesize = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+map_spares = $(SYNTH_TOOL) tools/eco_map.tcl
 SYNTH_SETTINGS = $(SYNTH_TOOL) threads=$(SYNTH_THREADS)
 
 # LAYOUT
