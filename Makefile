@@ -175,34 +175,38 @@ floorplan-images: gds
 	  --units-image $(FLOORPLAN_IMAGES)/floorplan_units.png --usage-image $(FLOORPLAN_IMAGES)/north_edge_usage.png \
 	  --usage-table $(BUILD)/reports/north_edge_usage.rst
 
-# ECO STAGE
+# METAL-ONLY ECO
 # A later change to the routed layout comes as a patch of the sources (ECO_PATCH) and a list of the
-# registers whose next state it changes and of its new flops (ECO_CHANGES). The patch is applied to a
-# copy of the sources, synthesis of that copy gives the netlist that the changed registers' cones come
-# from, and flow/eco.tcl edits, places and routes them in the routed database. Release 1.1 was built so;
-# its patch and change list stay at its commit (see the README's release table).
-ECO_BUILD := build/$(DESIGN)_eco
+# registers whose next state it changes and of its new flops with their clocks (ECO_CHANGES). The patch is
+# applied to a copy of the sources, and synthesis of that copy gives the cones of the changed registers.
+# They are mapped onto the kinds of the spare cells, each cell takes a spare, and only the nets whose pins
+# change are routed again, with every other wire held as it is. Release 1.4.1 is made so on release 1.4.
+ECO_BUILD := $(BUILD)_eco
 ECO_SRC := $(ECO_BUILD)/src
-ECO_PATCH ?=
-ECO_CHANGES ?=
+ECO_WORK := $(ECO_BUILD)/eco
+ECO_PATCH ?= eco/overflow_interrupt.patch
+ECO_CHANGES ?= eco/overflow_interrupt.txt
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_THREADS ?= $(FLOW_THREADS)
 ECO_ORFS := $(ORFS) FLOW_VARIANT=eco
+SPARE_KINDS := NAND2x1 NOR2x1 AOI21x1 OAI21x1 AOI22x1 AO22x1 XOR2x1 INVx2 BUFx4
 SOURCE_FILES := $(RTL_FILES) $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
-eco_inputs = $(if $(and $(ECO_PATCH),$(ECO_CHANGES)),,$(error the ECO stage needs ECO_PATCH and ECO_CHANGES))
+ECO_ENV := PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+  ECO_REPORTS=$(ECO_WORK)/reports
 
-$(eval $(call stamp,eco_src,$(SOURCE_FILES) design.json $(ECO_PATCH),,))
-$(eval $(call stamp,eco_layout,$(RESULTS)/6_final.odb $(RESULTS)/5_route.sdc $(FUNC_SDC) flow/eco.tcl \
-  $(ECO_CHANGES) scripts/eco_cones.py scripts/gate_netlist.py flow/export.tcl $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
-  $(BUILD)/final/$(DESIGN).v $(BUILD)/cts/scan_chains.txt,$(BUILD)/final/$(DESIGN).gds $(ECO_SYNTH_NETLIST), \
-  $(LAYOUT_SETTINGS)))
+$(eval $(call stamp,eco_src,$(SOURCE_FILES) design.json $(wildcard tb/*.sv) $(ECO_PATCH),,))
+$(eval $(call stamp,eco_cones,$(RESULTS)/6_final.odb $(ECO_CHANGES) scripts/eco_cones.py scripts/eco_spares.py \
+  scripts/gate_netlist.py tools/eco_map.tcl $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(BUILD)/final/$(DESIGN).v \
+  $(BUILD)/final/$(DESIGN).def,$(BUILD)/final/$(DESIGN).gds $(ECO_SYNTH_NETLIST),$(SPARE_KINDS)))
+$(eval $(call stamp,eco_layout,$(ECO_WORK)/mapped.v $(ECO_WORK)/cone.json $(RESULTS)/5_route.sdc $(FUNC_SDC) \
+  flow/eco_spares.tcl flow/eco_route.tcl flow/eco_load.tcl scripts/eco_spares.py scripts/eco_route_def.py \
+  flow/export.tcl,$(ECO_WORK)/mapped.v,$(LAYOUT_SETTINGS)))
 
 .PHONY: eco-src eco-synth eco eco-cones
 eco-src: $(ECO_SRC)/design.json
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
-	$(eco_inputs)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -216,36 +220,68 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json
 	$(call synthesize_netlist,$(eco_rtl))
 
-eco-cones: $(ECO_BUILD)/eco/patch.tcl
-$(ECO_BUILD)/eco/patch.tcl: $(STAMPS)/eco_layout.sha256
+# CONES ON SPARES
+eco-cones: $(ECO_WORK)/mapped.v
+$(ECO_WORK)/mapped.v: $(STAMPS)/eco_cones.sha256
 	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(BUILD)/final/$(DESIGN).v \
-	  --changes $(ECO_CHANGES) --chains $(BUILD)/cts/scan_chains.txt --lef-dir $(PLATFORM_DIR)/lef \
-	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --tcl $@ --chains-out $(ECO_BUILD)/eco/scan_chains.txt \
-	  --report $(ECO_BUILD)/eco/cones.txt
+	python3 scripts/eco_spares.py cone --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
+	  --layout $(BUILD)/final/$(DESIGN).v --changes $(ECO_CHANGES) --lef-dir $(PLATFORM_DIR)/lef \
+	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --cone-out $(ECO_WORK)/cone.sv --cone-json $(ECO_WORK)/cone.json
+	PLATFORM_DIR=$(PLATFORM_DIR) ECO_CONE=$(ECO_WORK)/cone.sv ECO_MAPPED=$@ \
+	  ECO_SPARE_CELLS="$(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))" $(map_spares) > $(ECO_WORK)/map.log 2>&1 || \
+	  (tail -20 $(ECO_WORK)/map.log; exit 1)
 
-# The edited database takes the place of the routed one in a flow variant of its own, and the stock
-# final stages then fill, report and stream it as they do the 1.0 layout.
+# EDIT, ROUTE AND STREAM
+# Each cell of the mapped cones takes the nearest free spare of its kind. The edited database is routed in
+# a scratch session in which every untouched net is special wiring. A violation that the router leaves is
+# charged to the spares beside it, and the next of up to three attempts passes over them. The routed nets
+# are spliced into the edited DEF, which takes the place of the routed database in a flow variant of its
+# own, and the stock final stages report and stream it as they do the 1.4 layout.
+ECO_ATTEMPTS := 3
 eco: $(ECO_BUILD)/final/$(DESIGN).gds
-$(ECO_BUILD)/final/$(DESIGN).gds: $(ECO_BUILD)/eco/patch.tcl
-	@mkdir -p $(ECO_BUILD)/final $(ECO_BUILD)/eco/reports $(ECO_RESULTS)
-	rm -f $(ECO_RESULTS)/*
+$(ECO_BUILD)/final/$(DESIGN).gds: $(STAMPS)/eco_layout.sha256
+	@mkdir -p $(ECO_BUILD)/final $(ECO_WORK)/reports $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/* $(ECO_WORK)/avoid.txt
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  python3 scripts/eco_spares.py assign --mapped $(ECO_WORK)/mapped.v --cone-json $(ECO_WORK)/cone.json \
+	    --layout $(BUILD)/final/$(DESIGN).v --def $(BUILD)/final/$(DESIGN).def --lef-dir $(PLATFORM_DIR)/lef \
+	    --near 'u_csr.irq_pending$$_SDFF_PP0_' --avoid $(ECO_WORK)/avoid.txt --tcl $(ECO_WORK)/patch.tcl \
+	    --report $(ECO_WORK)/spares.txt --rst $(ECO_WORK)/spares.rst > /dev/null || exit 1; \
+	  sed -n 's/^eco_spare {\(.*\)}$$/\1/p' $(ECO_WORK)/patch.tcl > $(ECO_WORK)/used_spares.txt; \
+	  $(ECO_ENV) ECO_START=$(RESULTS)/6_final.odb FUNC_SDC=$(FUNC_SDC) ECO_PATCH=$(ECO_WORK)/patch.tcl \
+	    ECO_TOUCHED=$(ECO_WORK)/touched.txt ECO_EDITED=$(ECO_WORK)/edited.odb ECO_EDITED_DEF=$(ECO_WORK)/edited.def \
+	    $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit flow/eco_spares.tcl > $(ECO_WORK)/edit.log 2>&1 || \
+	    { grep -v STA-1122 $(ECO_WORK)/edit.log | tail -20; exit 1; }; \
+	  grep "ECO-0010" $(ECO_WORK)/edit.log; \
+	  python3 scripts/eco_route_def.py hold $(ECO_WORK)/edited.def --touched $(ECO_WORK)/touched.txt \
+	    --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --out $(ECO_WORK)/held.def || exit 1; \
+	  $(ECO_ENV) ECO_HELD_DEF=$(ECO_WORK)/held.def ECO_ROUTED_DEF=$(ECO_WORK)/routed.def \
+	    $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit flow/eco_route.tcl > $(ECO_WORK)/route.log 2>&1 || \
+	    { tail -20 $(ECO_WORK)/route.log; exit 1; }; \
+	  violations=$$(grep "Number of violations" $(ECO_WORK)/route.log | tail -1 | grep -o "[0-9]*\.$$" | tr -d .); \
+	  echo "attempt $$attempt: $$violations router violations"; \
+	  [ "$$violations" = 0 ] && break; \
+	  [ $$attempt = $(ECO_ATTEMPTS) ] && exit 1; \
+	  python3 scripts/eco_spares.py blame --drc $(ECO_WORK)/reports/route_drc.rpt --def $(BUILD)/final/$(DESIGN).def \
+	    --used $(ECO_WORK)/used_spares.txt --out $(ECO_WORK)/avoid.txt || exit 1; \
+	done
+	cat $(ECO_WORK)/spares.txt
+	python3 scripts/eco_route_def.py splice $(ECO_WORK)/edited.def --routed $(ECO_WORK)/routed.def \
+	  --touched $(ECO_WORK)/touched.txt --out $(ECO_WORK)/spliced.def
+	$(ECO_ENV) ECO_DEF=$(ECO_WORK)/spliced.def ECO_ROUTED=$(ECO_RESULTS)/5_route.odb \
+	  $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit flow/eco_load.tcl > $(ECO_WORK)/load.log 2>&1 || \
+	  (tail -20 $(ECO_WORK)/load.log; exit 1)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	PLATFORM_DIR=$(PLATFORM_DIR) ECO_THREADS=$(ECO_THREADS) ECO_START=$(RESULTS)/6_final.odb FUNC_SDC=$(FUNC_SDC) \
-	  ECO_PATCH=$< MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 ECO_FILL_MARGIN_X_UM=2 \
-	  ECO_FILL_MARGIN_Y_UM=0.6 ECO_HOLD_MARGIN=10 ECO_PLACED=$(ECO_BUILD)/eco/eco_placed.odb \
-	  ECO_ROUTED=$(ECO_RESULTS)/5_route.odb ECO_REPORTS=$(ECO_BUILD)/eco/reports \
-	  $(OPENROAD_EXE) -threads $(ECO_THREADS) -exit flow/eco.tcl > $(ECO_BUILD)/eco/eco.log 2>&1 || \
-	  (tail -20 $(ECO_BUILD)/eco/eco.log; exit 1)
-	grep -E "ECO-000|violations = " $(ECO_BUILD)/eco/eco.log | tail -4
 	$(ECO_ORFS) do-finish do-gds
 	$(call export_stage,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/final/$(DESIGN).def,EXPORT_NETLIST=$(ECO_BUILD)/final/$(DESIGN).v)
 	cp $(ECO_RESULTS)/6_final.gds $@
 
 ECO_SIGNOFF_REPORT ?= build/signoff/$(DESIGN)_eco/report.json
+# The change keeps every flop and the chains, so the 1.4 chain file stands.
 ECO_VIEWS = VIEWS_AFTER=eco VIEW_BUILD=$(ECO_BUILD) VIEW_ODB=$(ECO_RESULTS)/6_final.odb \
-  VIEW_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
-ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_SCAN_CHAINS=$(ECO_BUILD)/eco/scan_chains.txt
+  VIEW_CHAINS=$(BUILD)/cts/scan_chains.txt SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT)
+ECO_CHECKS = CHECK_BUILD=$(ECO_BUILD) CHECK_DESIGN=$(ECO_SRC)/design.json CHECK_SCAN_CHAINS=$(BUILD)/cts/scan_chains.txt \
+  CHECK_TB=$(ECO_SRC)/tb CHECK_EDGES_RISES="pending_rises blink_rises overflow_rises"
 .PHONY: views-eco views-record-eco views-check-eco checks-eco drc-windows eco-image
 views-eco: eco
 	$(MAKE) --no-print-directory views $(ECO_VIEWS)
@@ -256,11 +292,12 @@ views-check-eco:
 checks-eco: eco
 	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
 
-# The new and removed cells of the ECO on its layout. RUN names the run that made it.
+# The spares that the ECO uses and the nets that it wires again, on its layout. RUN names the run that made it.
 eco-image: eco
 	$(if $(RUN),,$(error eco-image needs RUN, the name of the run that made the layout))
 	$(PYTHON_EXE) scripts/eco_image.py --start $(BUILD)/final/$(DESIGN).def --final $(ECO_BUILD)/final/$(DESIGN).def \
-	  --lef-dir $(PLATFORM_DIR)/lef --run $(RUN) --image doc/eco_cells.png
+	  --lef-dir $(PLATFORM_DIR)/lef --run $(RUN) --spares $(ECO_WORK)/used_spares.txt --nets $(ECO_WORK)/touched.txt \
+	  --image doc/eco_metal.png
 
 # DRC draws of the ECO layout (DRC_DRAWS, each a sign-off run's output folder) against the changed cells
 # and wires.
@@ -268,7 +305,8 @@ DRC_DRAWS ?= build/signoff/$(DESIGN)_eco
 drc-windows: eco
 	@mkdir -p $(ECO_BUILD)/reports
 	$(PYTHON_EXE) scripts/drc_windows.py --start $(BUILD)/final/$(DESIGN).def --final $(ECO_BUILD)/final/$(DESIGN).def \
-	  --lef-dir $(PLATFORM_DIR)/lef --draws $(addsuffix /drc,$(DRC_DRAWS)) --report $(ECO_BUILD)/reports/drc_windows.txt
+	  --lef-dir $(PLATFORM_DIR)/lef --draws $(addsuffix /drc,$(DRC_DRAWS)) --used $(ECO_WORK)/used_spares.txt \
+	  --report $(ECO_BUILD)/reports/drc_windows.txt
 
 # DRC draws of the layout (DRC_CELL_DRAWS) against the SRAM clock gates and their feed buffers: fails while
 # a draw has still to judge the window of one of them.
@@ -353,11 +391,12 @@ signoff-889: gds
 	  --out build/signoff/grade889_idle
 
 # SIGN-OFF
-# Rebuilds the layout and its views, runs the sign-off command, then its power check and goals on the idle
-# window (with the bench and placement checks, which give the other goals' figures), the own checks and the
-# view checks, and fails if any fails.
+# Rebuilds the 1.4 layout and its views, runs the sign-off command, then its power check and goals on the
+# idle window (with the bench and placement checks, which give the other goals' figures), the own checks
+# and the view checks. It then makes the 1.4.1 ECO on that layout and runs its sign-off configuration, the
+# own checks compiled from the patched sources and the view checks of the ECO layout. It fails if any fails.
 SIGNOFF_JOBS ?= 8
-signoff: gds views
+signoff: gds views eco views-eco
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN).log 2>&1 || status=1; \
 	tail -n 1 build/signoff-$(DESIGN).log; \
@@ -365,6 +404,9 @@ signoff: gds views
 	  > build/signoff-$(DESIGN)_idle.log 2>&1 || status=1; \
 	grep -E "^(PASS|FAIL) +(power|goals) " build/signoff-$(DESIGN)_idle.log; \
 	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-$(DESIGN)_idle.log) -eq 2 ] || status=1; \
-	$(MAKE) views-record || status=1; \
+	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_eco.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-$(DESIGN)_eco.log; \
+	$(MAKE) views-record || status=1; $(MAKE) views-record-eco || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) views-check || status=1; \
+	$(MAKE) checks-eco || status=1; $(MAKE) views-check-eco || status=1; \
 	exit $$status

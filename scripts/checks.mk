@@ -10,6 +10,7 @@ CHECK_DESIGN ?= design.json
 CHECK_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["files"]))')
 CHECK_BENCH ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["files"]))')
 CHECK_MODELS ?= $(wildcard tests/models/*.sv)
+CHECK_TB ?= tb
 
 .PHONY: checks check-slvt check-pins check-util check-stall check-latency check-solver check-clock-gates check-scan check-xprop \
   check-interrupt-edges check-macro-clocks check-idle-gates check-pass-stalls check-sram-reads
@@ -70,7 +71,7 @@ CHECK_GATES_TIMEOUT ?= 60
 check-clock-gates:
 	@mkdir -p $(CHECK_OUT)/clock_gates
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module clock_gates_tb \
-	  --Mdir $(CHECK_OUT)/clock_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/clock_gates_tb.sv \
+	  --Mdir $(CHECK_OUT)/clock_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) $(CHECK_TB)/clock_gates_tb.sv \
 	  > $(CHECK_OUT)/clock_gates/build.log 2>&1 || (tail -20 $(CHECK_OUT)/clock_gates/build.log; exit 1)
 	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(CHECK_OUT)/clock_gates/runs.txt
@@ -89,11 +90,12 @@ check-clock-gates:
 CHECK_EDGES_TIMEOUT ?= 60
 
 # Every run of the main bench is repeated under the interrupt monitor. A run passes only when its
-# log ends in INTERRUPT EDGES PASS, and the runs together must show both flags rising at V + 1.
+# log ends in INTERRUPT EDGES PASS, and the runs together must show each flag rising at V + 1.
+CHECK_EDGES_RISES ?= pending_rises blink_rises
 check-interrupt-edges:
 	@mkdir -p $(CHECK_OUT)/interrupt_edges
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module interrupt_edges_tb \
-	  --Mdir $(CHECK_OUT)/interrupt_edges/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/interrupt_edges_tb.sv \
+	  --Mdir $(CHECK_OUT)/interrupt_edges/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) $(CHECK_TB)/interrupt_edges_tb.sv \
 	  > $(CHECK_OUT)/interrupt_edges/build.log 2>&1 || (tail -20 $(CHECK_OUT)/interrupt_edges/build.log; exit 1)
 	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(CHECK_OUT)/interrupt_edges/runs.txt
@@ -109,11 +111,12 @@ check-interrupt-edges:
 	  tail -1 $$log | grep -q "^INTERRUPT EDGES PASS$$" || status=1; \
 	  grep "^INTERRUPT EDGES TOTALS " $$log >> $(CHECK_OUT)/interrupt_edges/totals.txt || status=1; \
 	done < $(CHECK_OUT)/interrupt_edges/runs.txt; \
-	awk -v runs=$$(wc -l < $(CHECK_OUT)/interrupt_edges/runs.txt) ' \
+	awk -v runs=$$(wc -l < $(CHECK_OUT)/interrupt_edges/runs.txt) -v rises="$(CHECK_EDGES_RISES)" ' \
 	  { for (i = 4; i <= NF; i++) { if (split($$i, pair, "=") != 2 || pair[2] !~ /^[0-9]+$$/) bad++; sum[pair[1]] += pair[2] } } \
-	  END { printf "INTERRUPT EDGES %d of %d runs counted, %d set edges, pending rose %d times and blink pending %d times at V + 1\n", \
-	          NR, runs, sum["set_edges"], sum["pending_rises"], sum["blink_rises"]; \
-	        exit (bad > 0 || NR != runs || sum["pending_rises"] == 0 || sum["blink_rises"] == 0) }' \
+	  END { printf "INTERRUPT EDGES %d of %d runs counted, %d set edges\n", NR, runs, sum["set_edges"]; \
+	        count = split(rises, keys, " "); \
+	        for (i = 1; i <= count; i++) { printf "INTERRUPT EDGES %s %d at V + 1\n", keys[i], sum[keys[i]]; if (sum[keys[i]] == 0) missing++ } \
+	        exit (bad > 0 || NR != runs || count == 0 || missing > 0) }' \
 	  $(CHECK_OUT)/interrupt_edges/totals.txt || status=1; \
 	if [ $$status -eq 0 ]; then echo "INTERRUPT EDGES PASS all runs"; else echo "INTERRUPT EDGES FAIL"; fi; \
 	exit $$status
@@ -123,7 +126,7 @@ check-interrupt-edges:
 check-pass-stalls:
 	@mkdir -p $(CHECK_OUT)/pass_stalls
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module pass_stall_tb \
-	  --Mdir $(CHECK_OUT)/pass_stalls/obj $(CHECK_RTL) $(CHECK_MODELS) tb/pass_stall_tb.sv \
+	  --Mdir $(CHECK_OUT)/pass_stalls/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_TB)/pass_stall_tb.sv \
 	  > $(CHECK_OUT)/pass_stalls/build.log 2>&1 || (tail -20 $(CHECK_OUT)/pass_stalls/build.log; exit 1)
 	timeout 300 $(CHECK_OUT)/pass_stalls/obj/Vpass_stall_tb < /dev/null | tee $(CHECK_OUT)/pass_stalls/run.log
 	@grep -q "^PASS STALLS PASS" $(CHECK_OUT)/pass_stalls/run.log
@@ -140,7 +143,7 @@ CHECK_IDLE_CASES ?= stall_held_load stall_last_drain lane_reopen blink_frames ac
 check-idle-gates:
 	@mkdir -p $(CHECK_OUT)/idle_gates
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module idle_gates_tb \
-	  --Mdir $(CHECK_OUT)/idle_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/idle_gates_tb.sv \
+	  --Mdir $(CHECK_OUT)/idle_gates/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) $(CHECK_TB)/idle_gates_tb.sv \
 	  > $(CHECK_OUT)/idle_gates/build.log 2>&1 || (tail -20 $(CHECK_OUT)/idle_gates/build.log; exit 1)
 	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(CHECK_OUT)/idle_gates/runs.txt
@@ -177,7 +180,7 @@ CHECK_SRAM_CONSUMERS ?= compaction broadcast skid sample point_window window pre
 check-sram-reads:
 	@mkdir -p $(CHECK_OUT)/sram_reads
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module sram_reads_tb \
-	  --Mdir $(CHECK_OUT)/sram_reads/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tb/sram_reads_tb.sv \
+	  --Mdir $(CHECK_OUT)/sram_reads/obj $(CHECK_RTL) $(CHECK_MODELS) $(CHECK_BENCH) $(CHECK_TB)/sram_reads_tb.sv \
 	  > $(CHECK_OUT)/sram_reads/build.log 2>&1 || (tail -20 $(CHECK_OUT)/sram_reads/build.log; exit 1)
 	python3 -c 'import json; print("\n".join(json.load(open("$(CHECK_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(CHECK_OUT)/sram_reads/runs.txt

@@ -319,6 +319,12 @@ def eco_mode(args, masters, library_vias, lines):
         fail(f"{args.start} and {args.final} hold the same cells and wires")
 
     objects = [("cells", f"cell {plain(name)}", [cell_box(name, final_cells, masters)]) for name in logic]
+    # Spare cells that a metal-only change takes into use keep master and place, and are named in a file.
+    used = open(args.used).read().split() if args.used else []
+    for name in used:
+        if name not in final_cells:
+            fail(f"spare {name} is not in {args.final}")
+        objects.append(("cells", f"spare {name}", [cell_box(name, final_cells, masters)]))
     objects += [("fillers", f"cell {plain(name)}", [cell_box(name, final_cells, masters)]) for name in fillers]
     statements = 0
     for name in rerouted + new_nets:
@@ -339,7 +345,8 @@ def eco_mode(args, masters, library_vias, lines):
         if outside or not windows:
             missing.append(f"{label} in {', '.join(outside) or 'no window'}")
 
-    lines.append(f"cells added: {len(added)}, changed: {len(logic) - len(added)}, removed: {len(removed)}")
+    lines.append(f"cells added: {len(added)}, changed: {len(logic) - len(added)}, removed: {len(removed)}, "
+                 f"spares taken into use: {len(used)}")
     lines.append(f"filler, decap and tap cells added or moved: {len(fillers)}")
     lines.append(f"nets changed: {len(rerouted) + len(new_nets) + len(gone_nets)} "
                  f"({len(rerouted)} rerouted, {len(new_nets)} added, {len(gone_nets)} removed)")
@@ -391,6 +398,7 @@ def main():
     parser.add_argument("--final", required=True, help="DEF of the layout that the draws judged")
     parser.add_argument("--lef-dir", required=True, help="folder of the LEFs of every master")
     parser.add_argument("--draws", nargs="+", required=True, help="drc folders of sign-off runs")
+    parser.add_argument("--used", help="file naming the spare cells that an ECO takes into use")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 

@@ -1,10 +1,8 @@
-import argparse
 import glob
 import gzip
 import os
 import random
 import re
-import sys
 from collections import defaultdict
 
 from gate_netlist import SEQUENTIAL, Graph, Netlist, NetlistError, fail, pin_directions
@@ -319,57 +317,14 @@ def layout_name(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
-def scan_master(master):
-    match = re.match(r"^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$", master)
-    if not match:
-        fail(f"no scan flop for {master}")
-    return f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
-
-
-# CHANGE LIST
-def read_changes(path):
-    cones = []
-    flops = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            words = line.split("#")[0].split()
-            if not words:
-                continue
-            if words[0] == "cone" and len(words) == 2:
-                cones.append(words[1])
-            elif words[0] == "flop" and len(words) == 4 and words[2] == "after":
-                flops.append((words[1], words[3]))
-            else:
-                fail(f"{path}:{number}: unparsed line")
-    return cones, flops
-
-
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--old", required=True, help="synthesized netlist of the frozen RTL")
-    parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
-    parser.add_argument("--layout", required=True, help="netlist of the routed database")
-    parser.add_argument("--changes", required=True)
-    parser.add_argument("--chains", required=True, help="chain file of the routed database")
-    parser.add_argument("--lef-dir", required=True)
-    parser.add_argument("--lib-dir", required=True)
-    parser.add_argument("--macro-lef", nargs="*", default=[])
-    parser.add_argument("--rounds", type=int, default=4)
-    parser.add_argument("--tcl", required=True)
-    parser.add_argument("--chains-out", required=True)
-    parser.add_argument("--report", required=True)
-    args = parser.parse_args()
-    sys.setrecursionlimit(100000)
-
-    directions = pin_directions(args.lef_dir)
-    for path in args.macro_lef:
-        directions.update(pin_directions(os.path.dirname(path)))
-    functions = cell_functions(args.lib_dir)
-    cones, flops = read_changes(args.changes)
-
+# CHANGE PLAN
+# The new cones of the changed and new registers, with every net that the layout already has with the same
+# function taken from the layout.
+def plan(old_path, new_path, layout_path, changes_name, cones, flop_names, directions, functions, rounds,
+         allow_constants=False):
     # NETLISTS
     graphs = {}
-    for key, path in (("old", args.old), ("new", args.new), ("layout", args.layout)):
+    for key, path in (("old", old_path), ("new", new_path), ("layout", layout_path)):
         with open(path) as handle:
             netlist = Netlist(handle.read())
         graph = Graph(netlist, directions)
@@ -386,14 +341,14 @@ def main():
     removed = sorted(registers(old_graph) - registers(new_graph))
     if removed:
         fail(f"the changed RTL loses registers: {' '.join(removed)}")
-    if sorted(name for name, _ in flops) != added:
-        fail(f"new registers {added} differ from the flops of {args.changes}")
+    if sorted(flop_names) != added:
+        fail(f"new registers {added} differ from the flops of {changes_name}")
     for name in cones:
         if name not in registers(new_graph) or name not in layout_graph.master:
             fail(f"cone register {name} is missing from a netlist")
 
     # CHANGED ENDPOINTS
-    changed = changed_endpoints(graphs["old"], graphs["new"], functions, args.rounds)
+    changed = changed_endpoints(graphs["old"], graphs["new"], functions, rounds)
     changed_registers = sorted({name for name, pin in changed if name != "port"})
     changed_ports = sorted(pin for name, pin in changed if name == "port")
     unexpected = [name for name in changed_registers if name not in cones]
@@ -451,119 +406,20 @@ def main():
             reused[net] = existing(net)
             continue
         if net.startswith("'"):
-            fail(f"a cone reads the constant {net}; the change script places no tie cells")
+            if not allow_constants:
+                fail(f"a cone reads the constant {net}; the change script places no tie cells")
+            continue
         source = new_graph.driver.get(net)
         if source is None:
             fail(f"a cone reads the input port {net}; the change script joins no port nets")
         leaf_source[net] = source
 
-    # OLD CONES
+    # Gates of the old cones that the new cones leave without a load.
     dead = dead_gates(layout_graph, cones, set(reused.values()))
 
-    # CHAINS
-    with open(args.chains) as handle:
-        lines = handle.read().splitlines()
-    chains = []
-    for line in lines:
-        words = line.split()
-        if line.startswith("chain"):
-            chains.append({"header": words, "members": []})
-        elif words and not line.startswith("#"):
-            if not chains:
-                fail(f"{args.chains}: member before the first chain line")
-            chains[-1]["members"].append(words)
-    new_names = {layout_name(name) for name, _ in flops}
-    successor = {}
-    for name, after in flops:
-        if layout_name(after) in new_names:
-            fail(f"{name} follows another new flop; place each new flop after a frozen one")
-        for chain in chains:
-            members = [words[0] for words in chain["members"]]
-            if layout_name(after) in members:
-                index = members.index(layout_name(after))
-                domain = chain["members"][index][1]
-                chain["members"].insert(index + 1, [layout_name(name), domain])
-                following = chain["members"][index + 2] if index + 2 < len(chain["members"]) else None
-                successor[name] = following[0] if following else chain["header"][3]
-                break
-        else:
-            fail(f"{after} is in no chain")
-
-    # TCL
-    def net_ref(net):
-        if net in reused:
-            return f"[eco_existing {{{layout_name(reused[net])}}}]"
-        if net in leaf_source:
-            name, pin = leaf_source[net]
-            return f"[eco_output {{{layout_name(name)}}} {pin}]"
-        return f"[eco_net {{eco_{layout_name(net)}}}]"
-
-    with open(args.tcl, "w") as tcl:
-        tcl.write(f"# Generated by scripts/eco_cones.py from {args.new} and {args.layout}.\n\n")
-        tcl.write("# NEW REGISTERS\n")
-        for name, after in flops:
-            master = scan_master(new_graph.master[name])
-            tcl.write(f"eco_flop {{{layout_name(name)}}} {master} {{{layout_name(after)}}} {{{successor[name]}}}\n")
-        tcl.write("\n# CONE GATES\n")
-        for gate in gates:
-            tcl.write(f"eco_gate {{eco_{layout_name(gate)}}} {new_graph.master[gate]}\n")
-        tcl.write("\n# CONE NETS\n")
-        for gate in gates:
-            for pin, net in sorted(new_graph.pins[gate].items()):
-                if new_graph.driver.get(net) == (gate, pin) and net not in nets:
-                    continue
-                tcl.write(f"eco_connect {{eco_{layout_name(gate)}}} {pin} {net_ref(net)}\n")
-        tcl.write("\n# REGISTER INPUTS\n")
-        for name in targets:
-            tcl.write(f"eco_connect {{{layout_name(name)}}} D {net_ref(new_graph.pins[name]['D'])}\n")
-        tcl.write("\n# DEAD GATES OF THE OLD CONES\n")
-        for gate in sorted(dead):
-            tcl.write(f"eco_remove {{{layout_name(gate)}}}\n")
-
-    with open(args.chains_out, "w") as handle:
-        for line in lines:
-            if line.startswith("#"):
-                handle.write(line + "\n")
-        for chain in chains:
-            flop_count = sum(1 for words in chain["members"] if words[-1] != "lockup")
-            handle.write(" ".join(chain["header"][:4] + [str(flop_count)]) + "\n")
-            for words in chain["members"]:
-                handle.write("  " + " ".join(words) + "\n")
-
-    # REPORT
-    with open(args.report, "w") as report:
-        report.write(f"registers added: {len(added)}\n")
-        for name in added:
-            report.write(f"  {name}\n")
-        report.write(f"registers whose next state changes (random simulation, {args.rounds} x {WIDTH} "
-                     f"patterns): {len(changed_registers)}\n")
-        for name, pin in sorted(changed):
-            report.write(f"  {name} {pin}\n")
-        report.write(f"output ports that change: {len(changed_ports)}\n")
-        report.write(f"cone gates copied: {len(gates)}\n")
-        report.write(f"cone nets created: {len(nets)}\n")
-        report.write(f"leaf registers read by the cones: {len(leaf_source)}\n")
-        report.write(f"layout nets reused by the cones: {len(reused)}\n")
-        report.write(f"candidates with equal patterns that the exhaustive run refused: {len(rejected)}\n")
-        report.write(f"gates of the old cones that become dead: {len(dead)}\n")
-        for gate in sorted(dead):
-            report.write(f"  {gate} {layout_graph.master[gate]}\n")
-        report.write(f"changed but not in the change list: {' '.join(unexpected) or 'none'}\n")
-        report.write(f"in the change list but not seen to change: {' '.join(unseen) or 'none'}\n")
-    print(open(args.report).read(), end="")
-    if unexpected or changed_ports:
-        print("eco_cones: FAIL: the new netlist changes registers or ports outside the change list")
-        return 1
-    if unseen:
-        print("eco_cones: FAIL: a listed register was not seen to change")
-        return 1
-    print("eco_cones: PASS")
-    return 0
-
-
-if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except NetlistError as error:
-        print(f"eco_cones: FAIL: {error}")
-        sys.exit(1)
+    return {
+        "dead": dead, "graphs": graphs, "added": added, "changed": changed, "changed_registers": changed_registers,
+        "changed_ports": changed_ports, "unexpected": unexpected, "unseen": unseen, "targets": targets,
+        "gates": gates, "nets": nets, "leaves": leaves, "reused": reused, "leaf_source": leaf_source,
+        "rejected": rejected,
+    }
