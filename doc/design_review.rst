@@ -838,3 +838,272 @@ Two own checks were added:
      - Run rebuild12 (``a769ef0``, ``make gds``, full12's DEF and netlist)
        and run fresh13 (``8f51ad8``, ``make signoff``, final13's DEF and
        netlist)
+
+
+Review of the release 1.4.1 plan
+================================
+
+Cases 69 to 88 come from a review of the release 1.4.1 plan (*Getxo-ETE
+Specification*, sections Release 1.4.1: overflow interrupt and Spare cells,
+and *Getxo-ETE Interface*, sections Register map, Interrupt, Resets and
+Releases) against the patched RTL and the ECO layout that the plan's figures
+come from. Rows with severity "none" record a case that the design handles,
+with the evidence.
+
+We worked each case in three ways:
+
+* A directed test of the patched ``ete_csr`` alone, with ``clk`` at 10 ns and
+  ``axil_clk`` at 20 ns, rising edges aligned. A model written from section
+  Interrupt predicts the three flags, IRQ_ENABLE and ``irq`` after every
+  ``clk`` edge, and the test compares them in 1,027 checks. It fails on three
+  wrong copies of ``ete_csr``: clear wins over set (126 errors), the overflow
+  term of ``irq`` taken from the registered flag (64 errors) and a clear on
+  both ``clk`` cycles of the request (120 errors).
+* One added testbench run on the patched top (``+test=review141``), built
+  from the testbench's own tasks. It streams frame 0 of the overflow set
+  (1,026 points) again and again and places each reset, at its minimum
+  length, while a frame is in process. It passed in 86,608 cycles and fails three checks on a copy whose
+  core reset keeps overflow pending.
+* Reads of the ECO layout: its netlist and DEF against those of release 1.4,
+  the scan shift simulation of ``make check-scan``, a timing session on the
+  routed database (parasitics from the router's extractor, the functional
+  constraints at 800 ps, propagated clocks) and an equivalence run on the
+  fan-in cones of the seven registers.
+
+The directed test of ``ete_csr`` and the added run ``+test=review141`` were
+written for the review (run review141) and are not kept in the repository.
+The cases they cover are also in the patched testbench's run
+``+test=overflow_interrupts``, which sign-off's bench check ran in run eco141.
+The review did not run the patched testbench, a gate-level simulation of the
+ECO netlist, a DRC of the spliced layout or sign-off. Two equivalence runs of
+the whole ECO netlist with the checker's own settings ended inconclusive (case
+88).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 69
+     - Core reset alone while a frame is in process, with overflow pending
+       and IRQ_ENABLE[2] set and ``irq`` high. The reset clears
+       ``overflow_pending`` and ``overflow_clear_seen`` at E0 + 1, and
+       ``irq`` falls at that edge. IRQ_ENABLE keeps 0x4. After the reset
+       IRQ_STATUS reads 0, and the next two overflow results set pending
+       and overflow pending again and raise ``irq``.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 1a. Run ``+test=review141``: reset at edge
+       14,918 with frame 1 in process, ``irq`` falls at E0 + 1
+   * - 70
+     - Register-side reset alone while a frame is in process. IRQ_ENABLE
+       returns to 0, and ``irq`` falls at the ``clk`` edge after
+       ``overflow_irq_enable`` clears (``clk`` edge E0 + 3 counted as in the
+       testbench). IRQ_STATUS keeps 0x5, and a later overflow result leaves
+       ``irq`` low.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 1b. Run ``+test=review141``: reset at edge
+       43,710 with frame 2 in process
+   * - 71
+     - Both resets together while a frame is in process. IRQ_STATUS and
+       IRQ_ENABLE read 0 and ``irq`` is low. The first result afterwards
+       sets pending and overflow pending but leaves ``irq`` low.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 1c. Run ``+test=review141``: both resets at
+       edge 71,982 with frame 4 in process
+   * - 72
+     - A W1C request for bit 2 in flight across a reset. When the core enters
+       reset at its clear edge, the flag is 0 from the reset anyway. When the
+       core leaves reset between the two ``clk`` cycles of the request,
+       ``overflow_clear_seen`` is still 0 from the reset, so the request
+       clears again at the first edge after the reset. The flag is already
+       0 there, and a result that sets it at that edge wins. No result can
+       reach the ports that soon after a core reset. A request that rose at
+       the last ``axil_clk`` edge before a register-side reset acts still
+       clears once, like the blink bit of release 1.1.
+     - none
+     - None needed.
+     - ``ete_csr`` test, cases 1a' (result placed at the first edge after
+       the reset, IRQ_STATUS 0x5) and 1b'
+   * - 73
+     - A W1C of bit 2 whose clear edge is the set edge of an overflow
+       result. ``overflow_pending_next`` ORs the set term past the clear
+       term, so the flag stays 1. A result one edge before the clear edge is
+       cleared, and one in the second cycle of the request is kept.
+     - none
+     - None needed.
+     - ``ete_csr`` test: the result swept over twelve edges around the
+       write. Overflow was set at its own clear edge 3 times, and the
+       clear-wins copy fails
+   * - 74
+     - A write of 0x7 to IRQ_STATUS at the set edge of an overflow result.
+       Each flag that the result sets at that edge stays 1, and the others
+       are cleared.
+     - none
+     - None needed.
+     - ``ete_csr`` test: the same sweep with 0x7 met the set edge once
+   * - 75
+     - *Getxo-ETE Interface*, section Interrupt, still says "The two flags
+       are cleared independently, so clearing one never changes the
+       others", although release 1.4.1 has three flags.
+     - low
+     - Corrected to "The three flags are cleared independently." The
+       behaviour is already right (a clear of 0x2 leaves overflow pending
+       set).
+     - Document change. ``ete_csr`` test, case 4
+   * - 76
+     - An overflow frame with IRQ_ENABLE[2] low, then IRQ_ENABLE[2] set while
+       the flag is 1. IRQ_STATUS reads 0x5 and ``irq`` stays low. ``irq``
+       rises one ``clk`` edge after ``overflow_irq_enable`` changes, that is
+       W + 3 after the ``axil_clk`` edge W that takes the write, as for bits
+       0 and 1.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 3. Run ``+test=review141``: ``irq`` rose at
+       W + 3
+   * - 77
+     - Overflow and blink in the same result. Both flags are set at the one
+       edge with pending. With IRQ_ENABLE 0x2 and blink pending cleared,
+       ``irq`` is low although overflow pending is 1. With 0x4 it is high.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 4
+   * - 78
+     - Scan shift and capture through the four used spare flops. Each keeps
+       its ``CLK``, ``SE`` and ``SI`` nets and its ``QN`` net, which still
+       drives the next flop's ``SI`` and now also one or two spare gates.
+       The ``SE`` nets (``net2306``, ``net2311``, ``net2326``) reach
+       ``scan_en`` through 4, 4 and 6 inverters, so shift mode selects
+       ``SI``. With ``scan_en`` low the flop takes ``D``, which row 82 proves
+       to be the new logic. The chains and the 1.4 chain order are
+       unchanged. With the shift-mode constraints at FF, every path out of a
+       used flop has at least 28.5 ps of hold and every path into its ``SI``
+       at least 20.3 ps.
+     - none
+     - None needed.
+     - Scan shift simulation (``make check-scan``) on the ECO netlist with
+       the 1.4 chain file: PASS, 8,104 scan flops, 0 shift errors. Timing
+       session with the shift-mode constraints at FF and SS
+   * - 79
+     - Hold and setup through the used spares after routing, and the clock of
+       each new flop. The worst hold at FF is 19.5 ps, from
+       ``overflow_irq_clear`` (``spare_r0_flop_register_2``, ``axil_clk``)
+       through ``spare_r0_nor2x1_0`` into ``overflow_clear_seen``
+       (``spare_r0_flop_core_1``, ``clk``). 27.7 ps of clock skew counts
+       against that path (``axil_clk`` at 127.9 ps, ``clk`` at 155.6 ps).
+       The worst setup at SS is 83.2 ps, into ``irq`` through
+       ``spare_g0302_ao22x1_0``, ``spare_g0203_aoi21x1_0`` and
+       ``spare_g0103_invx2_0``. Before routing the figures were 17.9 and
+       74.5 ps. The two register-side registers stand on
+       ``clknet_leaf_5_axil_clk`` and ``clknet_leaf_4_axil_clk``, and the two
+       core registers on ``clknet_leaf_42_clk`` and ``clknet_leaf_41_clk``.
+       Each leaf is reached from its port through buffers only. No slew,
+       capacitance or fanout limit is broken at either corner.
+     - none
+     - None needed while every figure is positive. The whole design has
+       13.5 ps of setup at SS and 7.4 ps of hold at FF, both on paths that
+       the change does not touch.
+     - Timing session on the routed ECO database, extracted parasitics, SS
+       and FF, ``report_checks`` through each used spare
+   * - 80
+     - ID and IRQ_ENABLE. ID reads 0x4554_4503. A write of 0xFFFF_FFFF to
+       IRQ_ENABLE reads back 0x7, and a write of 0 with strobes 0b1110
+       leaves it at 0x7.
+     - none
+     - None needed.
+     - ``ete_csr`` test, first checks
+   * - 81
+     - An IRQ_STATUS read taken at ``axil_clk`` edge R while an overflow
+       result sets the flags. A set at R + 1 or earlier is shown, and a set
+       at R + 2 is not. No read showed overflow pending without pending.
+     - none
+     - None needed.
+     - ``ete_csr`` test, case 8: set placed from R - 2 to R + 5
+   * - 82
+     - Function of the new logic in the layout. The fan-in cones of the seven
+       registers in the ECO netlist (141 cells, the spare flops named by the
+       registers that they hold) against the same cones of the resynthesized
+       patched netlist (106 cells). Both cones end on the same 62 register
+       outputs and ports.
+     - none
+     - None needed.
+     - Equivalence run on the two cones: equivalent. The same run fails on
+       ``s_axil_rdata[2]`` when ``spare_g0302_aoi21x1_0`` is made an OAI21
+   * - 83
+     - Bounds of the change in the layout. All 118,767 components keep their
+       cell, place and orientation. 41 nets are added and 72 change, and all
+       113 are in the list of rerouted nets. The new wiring uses M2 to M7,
+       and M1 only at 575 pin vias. No input of a used spare is left on a tie
+       net, no tie net has more than 16 loads, and two tie nets now have no
+       load.
+     - none
+     - None needed.
+     - DEF and netlist of the ECO layout against those of release 1.4
+   * - 84
+     - The plan says that 10 gates of the old cones are left without a load.
+       Only 3 have no load (``_072124_``, ``_089939_`` and ``_093492_``).
+       The other 7 still drive one of those 3, so 10 gates no longer reach a
+       register or a port.
+     - low
+     - Corrected in the plan: 10 gates no longer reach a register or port, 3
+       of them without a load.
+     - Document change. Netlist of the ECO layout against that of release
+       1.4
+   * - 85
+     - The plan says that the cones draw on ten clusters. The assignment
+       draws on eleven: ``spare_i0``, ``spare_r0``, ``spare_r2``,
+       ``spare_r3`` and seven grid clusters (``g0001``, ``g0102``,
+       ``g0103``, ``g0202``, ``g0203``, ``g0302``, ``g0303``).
+     - low
+     - Corrected in the plan: eleven clusters.
+     - Document change. Spare assignment of the ECO (clusters drawn on)
+   * - 86
+     - The plan says that the last AO22 spares come from grid clusters up to
+       17 um away and that every spare stands within 17 um of what it
+       connects to. ``spare_g0202_ao22x1_0`` (the AO22 that drives
+       ``s_axil_rdata[2]``) stands 17.5 um from the mean place of its
+       connections.
+     - low
+     - Corrected in the plan: up to 17.5 um in both places.
+     - Document change. Spare assignment of the ECO (distance of each spare)
+   * - 87
+     - Slew on the existing nets that the spares read. Several of them are
+       driven by ``INVxp33`` cells, and the plan bounds only the slack. At SS
+       the slew on ``_017395_`` (``_063200_``, an ``INVxp33``) rises from
+       132.8 to 278.0 ps when ``spare_g0303_aoi21x1_0`` about 13 um away
+       joins it (wire 1.14 to 3.46 fF). That is now the worst slew of the
+       block, against the library's 320 ps and 189.8 ps in release 1.4.
+       Nothing is broken, and the next worst read net is at 189.9 ps.
+     - low
+     - The plan's section Timing now gives the worst slew on the nets that
+       gain a pin (278 ps of 320 ps at SS). The layout stays as it is while
+       that margin holds, and sign-off's ``electrical`` check judges it
+       (13 of 13 items in run eco141).
+     - Timing session on the routed 1.4 and ECO databases at SS,
+       ``report_check_types -max_slew``, slew on each of the 50 existing
+       nets that the change wires again
+   * - 88
+     - The plan names no equivalence proof of the ECO netlist, and a run of
+       the whole netlist does not conclude. Against the resynthesized
+       patched netlist (functional mode, both resets held for eight cycles,
+       1,500 s) the checker found no relation between the registers and
+       ended INCONCLUSIVE. It left 128 registers without a partner, among
+       them ``u_csr.overflow_irq_enable$_DFFE_PP_`` and
+       ``u_csr.overflow_irq_clear$_DFF_P_``, the unused spare flops and the
+       scan lockup latches. A run against the patched RTL (1,800 s) ended
+       inconclusive as well, with 142 registers without a partner.
+     - medium
+     - The plan now names the proof, section Release 1.4.1, Equivalence:
+       sign-off's ``equiv`` check against the resynthesized patched netlist
+       and its ``frozen`` check against the 1.4 DEF. The checker's own
+       whole-design run stays inconclusive without a map of spare flops to
+       registers.
+     - Sign-off checks ``equiv`` (6 of 6 items) and ``frozen`` (7 of 7) of
+       the ECO configuration, run eco141. Equivalence run on the two cones
+       (case 82)

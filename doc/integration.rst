@@ -215,6 +215,7 @@ ports must fit within the budgets themselves.
    * - ``axil_rst_n``
      - +568.3 ps
      - +14.7 ps
+
 The stream ports face the abutting front end. The AXI4-Lite ports cross the
 die from the fabric. All outputs come from registers.
 

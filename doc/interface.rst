@@ -560,7 +560,7 @@ at the same edge. A write with
 although the request behind it is held for a whole ``axil_clk`` cycle. When a
 result sets a flag at its clear edge, the set wins and the flag stays 1. A
 result that sets it at any later edge is kept, and one that set it before the
-clear edge is cleared. The two flags are cleared independently, so clearing
+clear edge is cleared. The three flags are cleared independently, so clearing
 one never changes the others.
 
 A core reset clears all three flags. A register-side reset returns the three

@@ -2091,9 +2091,10 @@ with the 1.4 netlist by random simulation, which must show exactly the seven
 registers above as changed or new. It copies the fan-in cones of those
 registers and takes every net that the layout already has with the same
 function, proved by an exhaustive run over both supports. That leaves 25 gates
-to build, 41 existing nets to read, and 10 gates of the old cones of ``irq``,
-``s_axil_rdata[0]`` and ``s_axil_rdata[2]`` without a load. Those stay in
-place, unused, because no cell may be removed.
+to build and 41 existing nets to read. 10 gates of the old cones of ``irq``,
+``s_axil_rdata[0]`` and ``s_axil_rdata[2]`` no longer reach a register or a
+port, 3 of them without a load. They stay in place, unused, because no cell
+may be removed.
 
 The 25 gates are the synthesis netlist's choice of cells, most of which no
 spare has. Synthesis maps the cones again with only the spare kinds allowed
@@ -2149,7 +2150,19 @@ Timing
 Before routing, with placement parasitics on the new nets, every path
 through a used spare has at least 74 ps of setup slack at SS and 17.9 ps of
 hold slack at FF. The new paths are short, since all their spares stand within
-17 um of what they connect to. Sign-off judges the routed result.
+17.5 um of what they connect to. Sign-off judges the routed result. Several of
+the existing nets that a spare now reads are driven by small inverters, so the
+slew on them must also be read after routing: the worst is ``_017395_``, whose
+slew at SS rises from 133 to 278 ps, against the library's 320 ps (design
+review, case 87).
+
+Equivalence
+~~~~~~~~~~~
+
+Sign-off's equivalence check of the ECO configuration compares the ECO
+netlist with the synthesized patched sources, register by register. The check
+handles renamed registers, so the used spare flops keep their spare names. The base layers are compared with the 1.4 DEF by
+the frozen check, which must find no cell added, removed, moved or resized.
 
 
 Power grid and clock tree
