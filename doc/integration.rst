@@ -4,8 +4,10 @@ Getxo-ETE Integration Notes
 
 Getxo-ETE is delivered as one flat hard block in ASAP7, timed at 800 ps
 (1.25 GHz) on ``clk`` at the SS corner (0.63 V, 100 C) from release 1.3, and at
-889 ps up to release 1.2. These notes describe release 1.4, whose base layers
-carry spare cells for later metal-only changes. The headset processor places two
+889 ps up to release 1.2. These notes describe release 1.4.1, the overflow
+interrupt made as a metal-only change on release 1.4, whose base layers carry
+spare cells for such changes. The figures are release 1.4's where 1.4.1 does
+not change them (section Hand-off views, Release 1.4.1). The headset processor places two
 instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
@@ -469,6 +471,53 @@ changes:
   (run full12), and ``make views-check`` passes on them;
 * not the LEF (byte for byte that of 1.1), pins, outline, power grid, register
   map or ID.
+
+Release 1.4
+-----------
+
+Release 1.4 is a new layout of the 1.3 function with 56 clusters of spare cells
+and the SRAM clock branches scheduled against their launch registers, and
+``make views`` writes its views as for 1.0. For the chip it changes:
+
+* the netlist and chain file: 972 spare cells, whose outputs are open and whose
+  inputs are tied low, and 127 spare scan flops in the chains, which now hold
+  1,013 flops each, so the patterns must be regenerated;
+* the clock arrivals and port slacks (sections Clocks and Timing budgets), the
+  timing models, SPEF and hand-off constraints, written again from the new
+  layout. The block's own slacks are setup +20.5 ps at SS and hold +7.8 ps at
+  FF (run final14);
+* the power: 41.7 mW on the workload and 24.0 mW idle at 800 ps, 39.7 and
+  23.7 mW at 889 ps;
+* not the pins, outline, power grid, register map or ID.
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is the 1.4 layout with the overflow interrupt added in metal and
+via layers only, and ``make views-eco`` writes its views to
+``build/getxo_ete_eco/views/``. For the chip it changes:
+
+* the register map and ``irq``: IRQ_ENABLE[2], IRQ_STATUS[2], the overflow
+  term of ``irq`` and ID revision 3 (*Getxo-ETE Interface*, sections Interrupt
+  and Releases). ``irq`` is still one core register with the same budget;
+* the netlist: 45 spare cells now carry logic (41 gates and 4 flops), 10 gates
+  of the old read and interrupt cones no longer reach a register or port, and
+  no cell is added, removed, moved or resized. The chain file is that of 1.4,
+  since the used spare flops keep their places in the chains. The patterns of
+  the three chains that hold them (0, 3 and 6) must still be regenerated,
+  because those flops now capture logic;
+* the timing models and SPEF, written again from the ECO layout. The port
+  slacks move by 2 ps at most, except the AXI4-Lite outputs (setup at SS
+  from +328.1 to +309.7 ps). The
+  block's own slacks are setup +20.5 ps at SS and hold +7.7 ps at FF (run
+  eco141);
+* the GDS in the metal and via layers M1 to M7 and V1 to V6 only, on 113
+  nets. M1 changes only in the landing of the new pin vias. Every base layer,
+  M8, M9, V7 and V8 are those of 1.4, so the base masks of 1.4 stand;
+* not the LEF's pins, shapes or obstructions. The file lists the two supply
+  pins first instead of last, because the ECO database is read back from
+  DEF. Pins, outline and power grid do not change. The hand-off constraints
+  differ only in the clock arrivals written into them, by up to 0.3 ps.
 
 Estimates
 =========

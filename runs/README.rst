@@ -614,6 +614,50 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.4 <r14_spares.rst>`_
+   * - eco141
+     - ``4dee5a7``
+     - metal-only ECO on final14 (second assignment), SIGNOFF PASS 29 recorded, 0 cells added, removed, moved or resized, 113 nets rerouted, 41.73 mW
+     - +20.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,586
+     - 8,029
+     - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - release141
+     - ``4dee5a7``
+     - SIGNOFF PASS 30 with ``--release``
+     - +20.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,586
+     - 8,029
+     - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - views141, checks141
+     - ``4dee5a7``
+     - ``make views-eco``, ``make checks-eco`` and ``make views-check-eco``, all pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - d141_2 to d141_21
+     - ``4dee5a7``
+     - DRC draws of the ECO layout, all pass; with eco141's draw every changed window judged (36 of 36, 186 distinct)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - `release 1.4.1 <r141_metal_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

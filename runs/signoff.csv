@@ -26,15 +26,15 @@ getxo_ete_889,synth_cells,50484
 getxo_ete_889,timed_endpoints,33212
 getxo_ete_889,wire_length_um,341693
 getxo_ete_eco,bench_latency_cycles,18763
-getxo_ete_eco,cell_area_um2,7866.86
+getxo_ete_eco,cell_area_um2,8029.06
 getxo_ete_eco,core_area_um2,20647.4
 getxo_ete_eco,die_area_um2,22151.3
 getxo_ete_eco,excepted_endpoints,0
 getxo_ete_eco,exceptions,2
-getxo_ete_eco,hold_slack_ns,0.011393
-getxo_ete_eco,period_ns,0.889
-getxo_ete_eco,power_mw,66.4493
-getxo_ete_eco,setup_slack_ns,0.025891
-getxo_ete_eco,synth_cells,50306
-getxo_ete_eco,timed_endpoints,33178
-getxo_ete_eco,wire_length_um,328988
+getxo_ete_eco,hold_slack_ns,0.007745
+getxo_ete_eco,period_ns,0.8
+getxo_ete_eco,power_mw,41.7295
+getxo_ete_eco,setup_slack_ns,0.02052
+getxo_ete_eco,synth_cells,50586
+getxo_ete_eco,timed_endpoints,33474
+getxo_ete_eco,wire_length_um,336669

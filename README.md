@@ -13,44 +13,51 @@ The picture is written by `make image` from the routed layout of run final14: th
 SRAMs along the north edge under the stream pins, each with its clock gate (G) beside its clock pin, the
 hypothesis SRAM against the east edge, the 56 spare-cell clusters (S), the register pins on the west edge
 and the clock, reset and scan pins on the south edge. The placement by unit is drawn in the
-specification, section Floorplan.
+specification, section Floorplan. The spares that release 1.4.1 uses and the nets that it rewires are
+drawn in [doc/eco_metal.png](doc/eco_metal.png) (`make eco-image RUN=eco141`).
 
 ## Targets and results
 
-Release 1.4 is the current release: the RTL of release 1.3, implemented again with spare cells in the
-base layers and the clock tree's SRAM branches scheduled against their launch registers. Every figure
-below comes from run final14, the sign-off run of the layout built at commit `8556158`, or from the own
-checks on that layout (run checks14), unless the run column says otherwise. Release 1.3's figures (run
-final13) stand beside them.
+Release 1.4.1 is the current release: release 1.4's layout with the overflow interrupt added by a
+metal-only ECO on its spare cells. Release 1.4 implemented the RTL of release 1.3 again with spare
+cells in the base layers and the clock tree's SRAM branches scheduled against their launch
+registers. The 1.4.1 figures come from run eco141, the sign-off run of the ECO layout at commit
+`4dee5a7`, and the 1.4 figures from run final14, the sign-off run of the layout built at commit
+`8556158`, or from the own checks on those layouts (runs checks141 and checks14), unless the run
+column says otherwise. Release 1.3's figures (run final13) stand beside them.
 
-| Target | Limit | 1.4 | 1.3 | Run |
-|---|---|---|---|---|
-| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | 800 ps | final14 |
-| **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | 41.20 mW | final14 |
-| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | **23.97 mW** | 23.51 mW | idle14 |
-| Spare cells | about 1 to 2% of the cell area | 56 clusters, 972 cells, 1.65% | none | `scripts/spare_report.py` on final14 |
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +20.5 ps (func, SS) | +9.4 ps | final14 |
-| Hold slack, both modes, every corner | >= 0 | +7.8 ps (FF) | +6.9 ps | final14 |
-| Hold buffers, all and on SRAM inputs | | 487 and 58 | 1,619 and 1,190 | final14 |
-| Port skew, clk at SS, TT, FF | <= 5% of the period (40 ps) | 9.1, 6.2, 5.3 ps | 30.5, 16.7, 9.6 ps | final14 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | final14 (bench `workload`) |
-| Point read to inlier count | <= 9 cycles | 9 | 9 | `make check-latency` (checks14) |
-| Solver cycles a hypothesis | <= 200 | 198 | 198 | `make check-solver` (checks14) |
-| Static IR drop, worst rail | <= 3% | 1.37% | 1.33% | final14 |
-| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | final14 |
-| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,484 synthesized with buffers and ties, 54,795 placed (972 spares) | 50,484, 55,058 | final14 |
-| SLVT share of cells | <= 28% | 11.46% | 11.95% | `make check-slvt` (checks14) |
-| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.35%, 59.29% | 54.35%, 59.11% | `make check-util` (checks14) |
-| Scan shift through all 8 chains | every chain | 8 of 8, 8,104 flops (127 spare) | 7,977 flops | `make check-scan` (checks14) |
-| Clock gates, idle gates, pass stalls, interrupt edges | every run | pass, 10 of 10 runs each | same | checks14 |
-| SRAM read data taken one edge after its read | every run | 10 of 10 runs, every SRAM and consumer reached | not checked | `make check-sram-reads` (checks14) |
-| SRAM clock pins | each behind its own gate | 9 of 9 | 9 of 9 | `make check-macro-clocks` (checks14) |
-| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers, 50 broadcast registers | same | `make check-stall` (checks14) |
-| DRC | clean | 0 violations in sign-off's draw | 0 | final14 |
-| LVS, routing | clean | clean, 0 router violations | clean | final14 |
-| Coverage, lines and branches | >= 90% | 100%, 99.84% (2 written exclusions, one proved) | 100%, 99.67% | final14 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 29/30, 17/20 | 29/30, 17/20 | final14 |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | `make check-xprop` (checks14) |
+| Target | Limit | 1.4.1 | 1.4 | 1.3 | Run |
+|---|---|---|---|---|---|
+| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | **800 ps** | 800 ps | eco141, final14 |
+| **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | **41.73 mW** | 41.20 mW | eco141, final14 |
+| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | not measured | **23.97 mW** | 23.51 mW | idle14 |
+| **ECO: cells added, removed, moved, resized** | 0 (own goals) | **0, 0, 0, 0** | | | eco141 (frozen check) |
+| **ECO: nets rerouted** | at most 130 (own goal) | **113** | | | eco141 |
+| ECO: base layers, placement, clock tree, pins, pin order, outline | unchanged | unchanged | | | eco141 (frozen check) |
+| Spare cells | about 1 to 2% of the cell area | 45 in use, 927 free | 56 clusters, 972 cells, 1.65% | none | `scripts/spare_report.py`, eco141 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +20.5 ps (func, SS) | +20.5 ps | +9.4 ps | eco141, final14 |
+| Hold slack, both modes, every corner | >= 0 | +7.7 ps (FF) | +7.8 ps | +6.9 ps | eco141, final14 |
+| Hold buffers, all and on SRAM inputs | | 487 and 58 | 487 and 58 | 1,619 and 1,190 | final14 |
+| Port skew, clk at SS, TT, FF | <= 5% of the period (40 ps) | 9.4 ps at SS | 9.1, 6.2, 5.3 ps | 30.5, 16.7, 9.6 ps | eco141, final14 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | 18,763 | bench `workload` |
+| Point read to inlier count | <= 9 cycles | 9 | 9 | 9 | `make check-latency` |
+| Solver cycles a hypothesis | <= 200 | 198 | 198 | 198 | `make check-solver` |
+| Static IR drop, worst rail | <= 3% | 1.37% | 1.37% | 1.33% | eco141, final14 |
+| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | same | eco141 |
+| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,586 synthesized (patched sources), 54,795 placed | 50,484, 54,795 (972 spares) | 50,484, 55,058 | eco141, final14 |
+| SLVT share of cells | <= 28% | 11.46% | 11.46% | 11.95% | `make check-slvt` |
+| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.41%, 59.29% | 54.35%, 59.29% | 54.35%, 59.11% | `make check-util` |
+| Scan shift through all 8 chains | every chain | 8 of 8, 8,104 flops | 8 of 8, 8,104 flops (127 spare) | 7,977 flops | `make check-scan` |
+| Clock gates, idle gates, pass stalls, interrupt edges | every run | pass, 11 of 11 runs (overflow pending rose at V + 1 45 times) | pass, 10 of 10 runs | same | checks141, checks14 |
+| SRAM read data taken one edge after its read | every run | 11 of 11 runs | 10 of 10 runs, every SRAM and consumer reached | not checked | `make check-sram-reads` |
+| SRAM clock pins | each behind its own gate | 9 of 9 | 9 of 9 | 9 of 9 | `make check-macro-clocks` |
+| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers, 50 broadcast registers | same | same | `make check-stall` |
+| DRC | clean | 0 violations in 21 draws, 186 windows, every changed window judged | 0 in sign-off's draw | 0 | eco141 and d141_N, final14 |
+| LVS, routing | clean | clean, 0 router violations | clean | clean | eco141, final14 |
+| Equivalence with the synthesized sources | every register | 8,040 of 8,040 (patched sources) | every register | every register | eco141, final14 |
+| Coverage, lines and branches | >= 90% | 100%, 99.84% | 100%, 99.84% (2 written exclusions, one proved) | 100%, 99.67% | eco141, final14 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 28/30, 17/20 | 29/30, 17/20 | 29/30, 17/20 | eco141, final14 |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | 0 unknown | `make check-xprop` |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical timing
 view and no layout. The design is one flat level, so there is no flat timing across a hierarchy
@@ -58,16 +65,22 @@ to add.
 
 ## Status
 
-**Release 1.4 is signed off at 800 ps: SIGNOFF PASS** in run final14 (`signoff run
-signoff/getxo_ete.toml --record`), 28 checks passed with the locked limits and the project's goals,
-and run release14 (`--release`) gave SIGNOFF PASS, 29 passed. The idle configuration passed its
-goal with 23.97 mW (run idle14). The own checks (`make checks`, run checks14) and the view checks
-(`make views-check`) pass on the same layout. The plan is in *Getxo-ETE Specification*, section
-Spare cells, and the record in [runs/r14_spares.rst](runs/r14_spares.rst). `tb/pending` is empty.
+**Release 1.4.1 is signed off at 800 ps: SIGNOFF PASS** in run eco141 (`signoff run
+signoff/getxo_ete_eco.toml --record`), 29 checks passed with the locked limits, a frozen table whose
+start is the 1.4 routed layout, and the project's goals (release 1.3's, and no cell added, removed,
+moved or resized, at most 130 nets rerouted), and run release141 (`--release`) gave SIGNOFF PASS, 30
+passed. Equivalence is judged against the synthesized patched sources. The own checks, compiled
+from the patched sources and monitors (run checks141), and the view checks of the ECO layout pass.
+The plan is in *Getxo-ETE Specification*, section Release 1.4.1, its review in the design review
+(cases 69 to 88), and the record in [runs/r141_metal_eco.rst](runs/r141_metal_eco.rst).
 
-The same layout is also signed off at 889 ps (runs grade889 and grade889_idle, `make signoff-889`):
-SIGNOFF PASS, 29 passed, setup +109.5 ps, hold +7.8 ps, 39.66 mW on the workload and 23.67 mW idle.
-One layout therefore serves both the 1.25 GHz and the 1.125 GHz grade.
+**Release 1.4 is signed off at 800 ps: SIGNOFF PASS** in run final14 (`signoff run
+signoff/getxo_ete.toml --record`), 28 passed, and run release14 (`--release`), 29 passed. The idle
+configuration passed its goal with 23.97 mW (run idle14), and the own checks (run checks14) and view
+checks pass. The same layout is signed off at 889 ps (runs grade889 and grade889_idle, `make
+signoff-889`): SIGNOFF PASS, 29 passed, setup +109.5 ps, hold +7.8 ps, 39.66 mW on the workload and
+23.67 mW idle. The plan is in *Getxo-ETE Specification*, section Spare cells, and the record in
+[runs/r14_spares.rst](runs/r14_spares.rst). `tb/pending` is empty.
 
 What 1.4 changes:
 
@@ -78,20 +91,38 @@ What 1.4 changes:
 - The SRAM clock branches are tapped higher in the tree, so each SRAM is clocked with the registers
   that launch into it: the hold buffers on SRAM inputs fall from 1,190 to 58, and the worst setup
   path is no longer an SRAM address.
-- The branch buffers stand beside their taps, which ends the late leaf behind the ingest port
+- The branch buffers stand beside their taps, which ends the weak branch behind the ingest port
   registers: port skew 9.1 ps against 30.5.
 - The frame idle branch of the solver is proved unreachable and excluded with that proof; a new own
   check holds every SRAM read to the edge after its read (design review case 36, closed).
 
+What 1.4.1 changes:
+
+- IRQ_ENABLE[2] enables an overflow interrupt, IRQ_STATUS[2] holds overflow pending, `irq` ORs the
+  third term, and ID reads revision 3 (*Getxo-ETE Interface*, sections Register map and Interrupt).
+- The change takes 41 spare gates and 4 spare flops in eleven clusters and rewires 113 nets on M2
+  to M7. Every base layer, M8 and M9 are those of 1.4, so only metal and via masks change.
+- The RTL and the 1.4 scripts stay as they are, so `make` still rebuilds the 1.4 layout. The RTL and
+  testbench changes are `eco/overflow_interrupt.patch`, which `make eco` applies to a copy before it
+  makes the ECO on the 1.4 database. The patched testbench adds the run `overflow_interrupts` and
+  moves only the ID, the IRQ_ENABLE mask and the overflow run's IRQ_STATUS.
+
 Open, and listed here because no check fails on them:
 
-- Hold at FF is +7.8 ps (AXI4-Lite read address, whose minimum input delay is 0 ps).
-- DRC: only sign-off's default draw ran on the 1.4 layout. In the 1.3 layout windows c01r12 and
+- Hold at FF is +7.7 ps (AXI4-Lite read address, whose minimum input delay is 0 ps).
+- Every AO22 and AOI21 spare within 18 um of the interrupt register is now used; the spare plan for
+  the next base asks for two of each in every register cluster.
+- The worst slew of 1.4.1 is 278 ps of 320 ps at SS, on an existing net that a spare now reads
+  (design review, case 87).
+- Idle power of 1.4.1 was not measured; its logic differs from 1.4's only in the register block.
+- DRC on the 1.4 layout: only sign-off's default draw ran. In the 1.3 layout windows c01r12 and
   c06r12 stayed unjudged after 28 draws, and in the 1.2 layout c01r12 after 40 further draws.
 - Seed 3, 27 (a solver ready-mask bit inverted) survives the locked bench and is caught by
-  `make check-solver` only ([record](runs/r14_findings_proofs.rst)). The survivors of the default,
-  seed-2 and seed-3 draws stay open as listed in the [record of the mutant draws](runs/r07_mutants.rst).
-- The bench never raises `scan_en`, so the gates' shift behaviour rests on the cell model.
+  `make check-solver` only ([record](runs/r14_findings_proofs.rst)). Mutant 24 of the 1.4.1 draw,
+  proved equivalent in final14, had no proof in eco141 and counts as a survivor there. The other
+  survivors stay open as listed in the [record of the mutant draws](runs/r07_mutants.rst).
+- The bench never raises `scan_en`, so the gates' and used spare flops' shift behaviour rests on the
+  cell models and the scan shift simulation.
 - The rtl check proves most compare points and leaves the rest to its random runs.
 - The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
 
@@ -107,6 +138,7 @@ Clones carry no tags, so each release is rebuilt from the commit in the third co
 | 1.2 | 889 ps | `a769ef0` | `make gds`, then `make signoff` | full12, release12 |
 | 1.3 | 800 ps | `8f51ad8` (design `8be3977`; later commits to the tag `v1.3` change records, documents and the 889 ps configuration) | `make gds`, then `make signoff` | final13, release13 |
 | 1.4 | 800 ps | `ea4020d` (layout scripts as of `8556158`; later commits change records and documents) | `make gds`, then `make signoff` | final14, release14 |
+| 1.4.1 | 800 ps | `8047b67` (ECO stage as of `4dee5a7`; later commits change records and documents) | `make signoff` (builds 1.4, applies the ECO, runs both configurations) | eco141, release141 |
 
 The lock holds the limits and bench of the newest release. An older release rebuilt next to
 today's lock is therefore judged against the limits and bench of a later release, and its
@@ -120,22 +152,25 @@ Release 1.0 to 1.3 in short:
 - 1.0 (run full5, [record](runs/r09_closure.rst), [release](runs/r10_release.rst)): setup
   +25.9 ps, hold +11.2 ps, 66.4 mW.
 - 1.1 (runs eco2 and ecorelease1, [record](runs/r11_eco.rst)): the blink interrupt as an ECO on
-  the routed 1.0 database, setup +25.9 ps, hold +11.4 ps, 66.4 mW. The ECO stage
-  (`flow/eco.tcl`, `scripts/eco_cones.py`, `make eco` with `ECO_PATCH` and `ECO_CHANGES`) stays
-  for a later change to a routed database.
+  the routed 1.0 database, setup +25.9 ps, hold +11.4 ps, 66.4 mW.
 - 1.2 (runs full12 and release12, [record](runs/r12_power.rst)): each SRAM's clock gated by
   access and three register gates, setup +28.2 ps, hold +10.5 ps, 40.6 mW, idle 30.6 mW.
 - 1.3 (runs final13 and release13, [record](runs/r13_speed.rst)): `clk` at 800 ps and three idle
   gates, setup +9.4 ps, hold +6.9 ps, 41.2 mW, idle 23.5 mW.
 
+The 1.1 ECO added cells with `flow/eco.tcl`; that stage was replaced in 1.4.1 by the metal-only ECO on
+spare cells (`flow/eco_spares.tcl`), and stays at 1.1's commit.
+
 ## Using it
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks |
+| `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the ECO configuration's lock, design and bench checks on the patched copy, the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks |
 | `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/` (below) |
 | `make views-check` | Checks each view against the final layout and sign-off's figures |
-| `make signoff` | Rebuilds the layout and the views from a clean checkout, runs the sign-off command, the idle power goal (`signoff/getxo_ete_idle.toml`), the own checks (`scripts/checks.mk`) and the view checks |
+| `make signoff` | Rebuilds the 1.4 layout and its views from a clean checkout, runs the sign-off command, the idle power goal (`signoff/getxo_ete_idle.toml`), the own checks (`scripts/checks.mk`) and the view checks; then makes the 1.4.1 ECO and runs its sign-off configuration (`signoff/getxo_ete_eco.toml`), the own checks on the patched sources and the view checks of the ECO layout |
+| `make eco`, `make views-eco` | The 1.4.1 ECO on the routed 1.4 database, and its views in `build/getxo_ete_eco/views/` |
+| `make drc-windows DRC_DRAWS=...` | Which windows that hold a used spare or a rerouted net the listed DRC draws judged |
 | `make signoff-889` | Judges the same layout at the 1.125 GHz grade (889 ps) with `signoff/getxo_ete_889.toml`, and its idle power with `signoff/getxo_ete_889_idle.toml` |
 | `make floorplan-images RUN=name` | The placement by unit and the global-route usage in `doc/` |
 | `make report`, `make image` | Stage timing reports and the layout picture |
@@ -146,8 +181,9 @@ changes.
 
 ## Hand-off views
 
-`make views` writes the views from the final layout into `build/getxo_ete/views/`, and
-`make views-check` checks them. No view is committed. The integration notes give each view in
+`make views` writes the views from the final 1.4 layout into `build/getxo_ete/views/`, and
+`make views-check` checks them; `make views-eco` and `make views-check-eco` do the same for the 1.4.1
+layout in `build/getxo_ete_eco/views/`, which the chip takes. No view is committed. The integration notes give each view in
 full, with the clocks, resets, budgets, scan and power that the chip must respect.
 
 | File | For |
@@ -181,6 +217,7 @@ full, with the clocks, resets, budgets, scan and power that the chip must respec
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Floorplan, pins, power grid, scan, clock tree and stage scripts |
 | `scripts/` | Own checks, CI steps |
-| `signoff/` | Sign-off configurations (the layout at 800 ps, its idle power window, the layout at 889 ps on the workload and idle) and locked limits |
+| `signoff/` | Sign-off configurations (the 1.4 layout at 800 ps, its idle power window, the layout at 889 ps on the workload and idle, the 1.4.1 ECO layout) and locked limits |
+| `eco/` | The 1.4.1 change as a patch of the RTL and testbench, and its list of changed and new registers |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Table of runs and records of the runs that decided something |
