@@ -658,6 +658,28 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - ci141
+     - ``8047b67``
+     - CI test command (``.ci/run``) in a fresh clone, empty ``HOME``: 13 of 13 steps, 14 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - fresh141
+     - ``58a9269``
+     - ``make signoff`` in a fresh clone with an empty ``build/``: final14's and eco141's DEF and netlists byte for byte, both configurations SIGNOFF PASS with the recorded figures, idle goal, own and view checks of both layouts
+     - +20.5
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 50,586
+     - 8,029
+     - `release 1.4.1 <r141_metal_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -42,6 +42,18 @@ Runs
      - ``4dee5a7``
      - DRC draws of the ECO layout, seeds 2 to 21, each with its own ``--out``: all clean
 
+Rebuild from a fresh clone
+--------------------------
+
+Run fresh141 cloned ``58a9269`` into a new folder with an empty ``build/`` and ran ``make signoff``
+(121 minutes beside other runs). Synthesis, the flow and the ECO stage rebuilt final14's and
+eco141's files byte for byte (SHA-256): 1.4 DEF ``65744299…`` and netlist ``0c5e5b9b…``, 1.4.1 DEF
+``6eeeea0d…`` and patched netlist ``a38e3e7c…``; the ECO again took two attempts. Both sign-off
+configurations gave SIGNOFF PASS with their record checks passing against the figures of eco141
+and final14, the idle goal passed (23.97 mW), and the own checks and view checks of both layouts
+passed. Run ci141 ran the CI test command in another fresh clone with an empty ``HOME``: 13 of 13
+steps in 14 minutes, the ECO configuration's lock, design and bench checks among them.
+
 Frozen figures
 --------------
 

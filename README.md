@@ -72,7 +72,12 @@ moved or resized, at most 130 nets rerouted), and run release141 (`--release`) g
 passed. Equivalence is judged against the synthesized patched sources. The own checks, compiled
 from the patched sources and monitors (run checks141), and the view checks of the ECO layout pass.
 The plan is in *Getxo-ETE Specification*, section Release 1.4.1, its review in the design review
-(cases 69 to 88), and the record in [runs/r141_metal_eco.rst](runs/r141_metal_eco.rst).
+(cases 69 to 88), and the record in [runs/r141_metal_eco.rst](runs/r141_metal_eco.rst). `make
+signoff` from a fresh clone of `58a9269` with an empty `build/` (run fresh141) rebuilt final14's and
+eco141's DEF and netlists byte for byte (SHA-256 `65744299…`, `0c5e5b9b…`, `6eeeea0d…`,
+`a38e3e7c…`), gave SIGNOFF PASS for both configurations with every figure of this README, and passed
+the idle goal, the own checks and the view checks of both layouts. The CI test command passed 13 of
+13 steps in a fresh clone with an empty `HOME` (run ci141, 14 minutes).
 
 **Release 1.4 is signed off at 800 ps: SIGNOFF PASS** in run final14 (`signoff run
 signoff/getxo_ete.toml --record`), 28 passed, and run release14 (`--release`), 29 passed. The idle
