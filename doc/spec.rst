@@ -2304,6 +2304,282 @@ in run final13, against 40). The buffers now stand beside the tap's driver
 and carry the long wire themselves.
 
 
+Derivative W64 (1.5)
+====================
+
+Release 1.5 is a derivative of release 1.4.1, named ``getxo_ete_w64``, whose
+raw and compacted point buffers are built from two ``fakeram_256x64`` macros
+each (16.72 x 42.0 um, the family of the hypothesis SRAM, no write mask) in
+place of four ``fakeram7_256x32`` macros. A 64-bit word holds the two points of
+one stream beat. The block then has five macros instead of nine, four SRAM
+clock gates and branches fewer, and fewer macro clock edges for the same work.
+
+Function, ports, register map, ID, clocks, modes, latency bound and budgets are
+those of release 1.4.1, and software cannot tell the two apart. The outline,
+the pins and every pin position are those of release 1.4, so the derivative is
+a drop-in for the base in the chip. The RTL top stays ``getxo_ete``, so the
+testbench of release 1.4.1 runs on it unchanged. Its views name the cell
+``getxo_ete_w64``, so that a chip library can hold both.
+
+Sources
+-------
+
+The derivative is built from the RTL of release 1.4.1 (the 1.4 RTL with the
+overflow-interrupt patch applied) with the files below replaced. Nothing in
+the base's sources, constraints or layout scripts changes behaviour, so
+releases 1.4 and 1.4.1 still rebuild byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Derivative file
+     - Reason
+   * - ``w64/rtl/ete_point_buffer.sv``
+     - same ports as the base's point buffer, two 64-bit macros, the held
+       and pair registers below
+   * - ``w64/rtl/ete_sram_256x64.sv``
+     - wrapper of ``fakeram_256x64`` behind its own clock gate, in place of
+       ``ete_sram_256x32``
+   * - ``w64/constraints/getxo_ete_func.sdc``, ``..._shift.sdc``
+     - the 10% derate names the macros, so it names ``fakeram_256x64``
+   * - ``w64/flow/config.mk``, ``w64/flow/floorplan.tcl``
+     - the macro list for the flow and the new macro row
+   * - ``w64/design.json``
+     - its own files, the macros ``fakeram_256x64`` and ``fakeram_256x128``,
+       and the added window run
+   * - ``tests/models/fakeram_256x64.sv``
+     - behavioural model of the new macro, with the rules of the locked models
+   * - ``w64/cases/``
+     - a window set with odd survivor counts, written by the reference model
+
+The layout scripts that read the macros' views take the macro list from the
+flow configuration. The base keeps its own list, and its scripts give it the
+same commands as before.
+
+Where a point lives
+-------------------
+
+Point i of a buffer lives in macro (i div 2) mod 2, at word i div 4, in the low
+half (bits 31:0) when i is even and in the high half (bits 63:32) when i is
+odd. The macros are the instances ``u_bank0`` and ``u_bank1`` of the buffer.
+Consecutive pairs alternate between the macros, as the banks of the base
+alternate between points, so a sequential reader touches each macro every
+other pair.
+
+The kit macro writes all 64 bits, so a point can only be written together
+with its partner. The buffer keeps two registers of its own for that:
+
+* The held register (``held_data_q``, with ``held_index_q`` and
+  ``held_valid_q``) takes every point written on port 0 with an even index.
+  Such a write does not access a macro. The next write of the odd partner
+  writes both halves, its own data high and the held point low. The held
+  register keeps its point after that, until the next even write.
+* The pair register (``pair_data_q``, with ``pair_index_q`` and
+  ``pair_valid_q``) takes the high half of every word that port A reads from a
+  macro, at the edge after the access. A read on port A of the odd point of
+  that word is served from the pair register without a macro access. Any write
+  to the buffer clears ``pair_valid_q``.
+
+The core reset clears both valid bits. The macros keep their words, and the
+contents of both buffers are undefined after a reset, as the interface says.
+A read on any port of the point in the held register is served from the held
+register. Served from either register, a read returns its data in the cycle
+after the read, exactly as a macro read, so no reader can tell the sources
+apart. A read is never served from the held register in a cycle in which that
+register takes a new point. It then waits or loses as it would against a
+write to its macro.
+
+Writes per buffer:
+
+* Raw buffer. Ingest writes both points of a beat in one cycle, on ports 0 and
+  1, at indices 2k and 2k + 1. This is one write of word k div 2 of macro
+  k mod 2, with port 1's point high. The held register takes the even point as
+  well, so a raw read of it is served there.
+* Compacted buffer. Compaction writes one survivor per cycle at most on port
+  0, in index order from 0. An even survivor goes to the held register, and
+  the odd survivor after it writes the pair. The last survivor of an odd count
+  N stays in the held register only. It is served to every read from there
+  until compaction of the next frame writes its survivor 0, which is the time
+  at which the interface lets point N - 1 change. A frame with no survivor
+  writes nothing and leaves the held register as it was.
+
+A single write of an odd point must follow the write of its even partner, as
+both writers do. The buffer does not check it.
+
+Port arbitration
+----------------
+
+Each macro is arbitrated on its own. A write wins, then port B (solver
+samples), then port A (broadcast or compaction reads), then port C (point
+window). A read that the held or pair register serves needs no macro. A read on
+port A or B that loses its macro gets no valid, as in the base, and port C is
+granted only when it is served. The gate of each macro is open at exactly the
+edges at which that macro is accessed.
+
+The cases of section Ownership by phase and of the stall, worked through the
+new buffer:
+
+* Receiving, lid solves and compaction. Ingest writes only after compaction
+  has read the raw buffer, and compaction reads only a filled buffer, so raw
+  writes and reads never meet. Compaction reads every point in order. The even
+  point of each pair accesses its macro and loads the pair register, and the
+  odd point is served from the pair register the next cycle. Every raw read is
+  valid, as before.
+* Compaction writes while the window reads the compacted buffer. The window
+  read waits for a cycle in which its macro is not written, or, for the held
+  point, in which the held register takes no new point. It returns the old or
+  the new point, as the interface allows.
+* Hypotheses and scoring. The compacted buffer is not written. The broadcast
+  reads the points of each pass in order, one macro access per pair. In a
+  stall cycle port A reads nothing, and the solver's sample read takes its
+  macro or the held register. The word that the broadcast read at the edge
+  that starts the stall is on port A's data during the stall cycle, from the
+  macro or from one of the two registers, and the skid register in the pass
+  controller catches it there as before. The pair register loads at the edge
+  after the broadcast's access, before the sample read can change the macro's
+  output, so the odd point after a stall is still served from it.
+* A sample read of the held point (the last survivor of an odd count) is
+  served from the held register and needs no macro.
+* Selection and output. Only the window reads the compacted buffer.
+
+Accesses and power
+------------------
+
+The workload run (three frames of 1,024 survivors) requests the macros as
+below. The base's figures are those of section SRAM accesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 34
+
+   * - Macros
+     - Base (all banks)
+     - W64 (both macros)
+     - Change
+   * - raw buffer
+     - 6,144
+     - 3,072
+     - one write per beat, one read per pair
+   * - compacted buffer
+     - 53,184
+     - 27,072
+     - one write and one broadcast read per pair, the 960 sample reads as
+       before
+   * - hypothesis SRAM
+     - 576
+     - 576
+     - none
+   * - all
+     - 59,904
+     - 30,720
+     - 29,184 fewer edges, each macro open about 24% of the cycles or less
+
+Every macro of the kit burns 2.69 pJ of Liberty clock energy for each clock
+edge and 0.129 mW of leakage, and the locked figure of the four new macros
+(4 mW each) equals that of the eight that they replace. The estimate against
+release 1.4.1 (run eco141, 41.73 mW on the workload) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Step
+     - Workload
+     - Idle
+   * - Release 1.4.1
+     - 41.73 mW
+     - 1.4.1's idle
+   * - 29,184 macro clock edges fewer over 56,946 cycles at 800 ps
+     - -1.74 mW
+     - 0
+   * - leakage of four macros
+     - -0.52 mW
+     - -0.52 mW
+   * - four SRAM gates and branch buffers fewer
+     - -0.03 mW
+     - -0.02 mW
+   * - held and pair registers, tags and read selects
+     - +0.10 mW
+     - +0.06 mW
+   * - estimate
+     - 39.54 mW
+     - 1.4.1's idle - 0.48 mW
+
+The held and pair registers stand behind gates of their own
+(``u_held_gate``, ``u_pair_gate``), so their 32-bit data costs clock energy
+only when it loads. The row for them is the least certain, so the
+configuration holds ``power_mw`` to 40.0 mW on the workload, the estimate's
+upper end with 0.46 mW for it, and the idle configuration to 1.4.1's idle
+less 0.2 mW.
+
+Latency and the broadcast
+-------------------------
+
+The broadcast pipeline keeps its nine stages. Port A's data comes from a
+macro, the held register or the pair register through one select, which
+replaces the base's 4-to-1 bank select, so no register is added between the
+read and the inlier count (9 of 9 cycles, as before). Every raw read and every
+sample read is still valid at its first try, so compaction, the solver and the
+passes keep their cycle counts. The workload latency stays at 18,763 cycles
+(limit 20,000). The solver reads its five samples from two macros instead of
+four. A sample read and the broadcast never fall in one cycle, because the
+stall takes that cycle, so the count of stalls does not change.
+
+A window read waits about as long as in the base. The broadcast takes each
+macro one cycle in four, as it took each bank.
+
+Floorplan
+---------
+
+The outline is the base's (182.28 x 121.53 um, core 176.20 x 117.18 um), and
+every pin stands at its 1.4 position, by the same pin script. The LEF view then
+differs from 1.4's only in its obstructions. The macros take 4 x 16.72 x 42.0 +
+1,404.5 = 4,213.4 um², exactly the base's area. The starting utilization
+therefore moves only with the synthesized cell area, and must stay at 54.5% or
+below, by the same check: the cells may take up to 7,039 um², 31 um² above the
+base's 54.35%.
+
+* The raw pair stands at the west end of the north edge, under the point
+  stream pins, as raw banks 0 and 1 stood: bank 0 mirrored at x = 3.024 um,
+  the 18.036 um channel, bank 1 in R0, ending at x = 54.50 um.
+* The compacted pair ends where the base's macro row ended (x = 142.05 um), so
+  its broadcast stays as close to the lanes and the hypothesis SRAM:
+  compacted bank 0 mirrored at x = 90.57 um, the channel, bank 1 in R0.
+* Compaction takes the 36 um between the pairs, ingest stands under the raw
+  pair, the lanes under the compacted pair towards the hypothesis SRAM, which
+  stays flush with the south-east corner, and the selector beside them.
+* Each macro has its own gate, the kit's strongest, placed 4 um from its
+  clock pin, and its branch is scheduled against its launch registers as in
+  section SRAM branches (1.4).
+
+No placement region is set, as in the base. The picture of the placed units
+is drawn from the derivative's final run.
+
+Spares
+------
+
+The spare plan is that of section Spare cells, with the correction that
+release 1.4.1 showed: every register cluster holds two ``AO22x1`` and two
+``AOI21x1`` in place of one, so a change near the interrupt register finds
+four of each within its two register clusters. The distances are recomputed
+on the derivative's layout by the same report.
+
+Checks
+------
+
+The own checks run on the derivative with its memories: the clock-gate check
+with its own gate table (five SRAM gates, and the held and pair gates, which
+open at exactly the edges at which their data loads and, as every register
+gate, at every edge with ``rst`` high), the SRAM-read check (a
+read's data taken at the edge after its read, from a macro or from one of the
+two registers), macro clocks (5 of 5), the idle gates, pass stalls, interrupt
+edges, stall reach, the point read to inlier count (at most 9 cycles), the
+solver (at most 200 cycles), the four-state run, the eight scan chains, SLVT
+share (at most 28%), floorplan, pin order and utilization. An own check
+compares the derivative's LEF pins with those of 1.4 and fails on a moved pin.
+
+
 Verification plan
 =================
 
