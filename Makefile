@@ -9,16 +9,24 @@ ORFS_WORK := $(CURDIR)/$(BUILD)/orfs
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FUNC_SDC := constraints/getxo_ete_func.sdc
+# A derivative level runs the same rules with its own design JSON, constraints, flow configuration and
+# macros (w64/w64.mk).
+DESIGN_JSON ?= design.json
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+FUNC_SDC ?= constraints/getxo_ete_func.sdc
+SHIFT_SDC ?= constraints/getxo_ete_shift.sdc
+FLOW_CONFIG ?= flow/config.mk
+LEVEL_FLOW_FILES ?=
+SRAM_MACROS ?= fakeram7_256x32 fakeram_256x128
+export SRAM_MACROS
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 # Synthesis keeps the 889 ps clock of release 1.2, so that the netlist's starting utilization stays at the
 # 54% that sized the outline. Placement and the clock-tree stage repair it to the constraints' 800 ps.
 SYNTH_PERIOD_PS := 889
-SHIFT_SDC := constraints/getxo_ete_shift.sdc
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
   SYNTH_NETLIST=$(CURDIR)/$(SYNTH_NETLIST) NUM_CORES=$(FLOW_THREADS) \
   "DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*"
 export_stage = EXPORT_DATABASE=$(1) EXPORT_DEF=$(2) $(3) $(OPENROAD_EXE) -exit -no_init flow/export.tcl
@@ -37,17 +45,17 @@ $(STAMPS)/$(1).sha256: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 $(eval $(call stamp,synth,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT),,$(SYNTH_SETTINGS) period=$(SYNTH_PERIOD_PS)))
-$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+$(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/floorplan.tcl flow/pins.tcl \
   flow/north_pin_order.txt flow/taps.tcl flow/pdn.tcl flow/scan_swap.tcl,$(SYNTH_NETLIST),$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl flow/scan_common.tcl flow/spares.tcl \
+$(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/spares.tcl \
   flow/place_repair.tcl, \
   $(BUILD)/floorplan/$(DESIGN).def,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl \
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl \
   flow/scan_order.tcl flow/scan_common.tcl, \
   $(BUILD)/place/$(DESIGN).def,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,route,$(RESULTS)/4_cts.odb flow/config.mk flow/route_pre.tcl,$(BUILD)/cts/$(DESIGN).def, \
+$(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/route_pre.tcl,$(BUILD)/cts/$(DESIGN).def, \
   $(LAYOUT_SETTINGS)))
-$(eval $(call stamp,gds,$(RESULTS)/5_route.odb flow/config.mk flow/final_rc.tcl,$(BUILD)/route/$(DESIGN).def, \
+$(eval $(call stamp,gds,$(RESULTS)/5_route.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/final_rc.tcl,$(BUILD)/route/$(DESIGN).def, \
   $(LAYOUT_SETTINGS)))
 
 # SYNTHESIS
@@ -128,7 +136,7 @@ floorplan-check: place
 	python3 scripts/check_utilization.py $(BUILD)/place/$(DESIGN).def --netlist $(SYNTH_NETLIST)
 
 early: place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/place/$(DESIGN).def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(DESIGN).def
 
 equivalence: place
 	$(call prove_equivalence,$(DESIGN),$(RTL_FILES),$(BUILD)/place/$(DESIGN).equivalence.v,$(BUILD)/synth/stages)

@@ -1,4 +1,4 @@
-FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 export FLOW_DIR PROJECT_DIR
 
@@ -15,8 +15,10 @@ export FUNC_SDC = $(SDC_FILE)
 # taps and fill are RVT.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
-SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+# SRAM_MACROS comes from the project Makefile: the point-buffer macro first, then the hypothesis SRAM.
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SRAM_COUNT = 9
 export ADDITIONAL_LIBS = $(SRAM_LIBS)
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)

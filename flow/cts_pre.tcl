@@ -37,7 +37,7 @@ foreach sram [$block getInsts] {
   $gate setLocation [expr {$x + $outward * $dbu}] $y
   $gate setPlacementStatus PLACED
 }
-if {[dict size $sram_clock_gates] != 9} {
-  error "found [dict size $sram_clock_gates] SRAM clock gates, not 9"
+if {[dict size $sram_clock_gates] != $::env(SRAM_COUNT)} {
+  error "found [dict size $sram_clock_gates] SRAM clock gates, not $::env(SRAM_COUNT)"
 }
 detailed_placement

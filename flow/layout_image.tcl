@@ -3,8 +3,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(SRAM_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 read_def $::env(IMAGE_DEF)
 
 # DISPLAY

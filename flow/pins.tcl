@@ -5,8 +5,9 @@ set die_left [expr {[$die xMin] / double($dbu)}]
 set die_bottom [expr {[$die yMin] / double($dbu)}]
 set die_right [expr {[$die xMax] / double($dbu)}]
 set core [$block getCoreArea]
-set bank_height [expr {[[[ord::get_db] findMaster fakeram7_256x32] getHeight] / double($dbu)}]
-set hypothesis_width [expr {[[[ord::get_db] findMaster fakeram_256x128] getWidth] / double($dbu)}]
+lassign $::env(SRAM_MACROS) bank_macro hypothesis_macro
+set bank_height [expr {[[[ord::get_db] findMaster $bank_macro] getHeight] / double($dbu)}]
+set hypothesis_width [expr {[[[ord::get_db] findMaster $hypothesis_macro] getWidth] / double($dbu)}]
 
 # Pins stand on every n-th track (M4 and M5 both have a 48 nm pitch) between two coordinates along an
 # edge, in the order given.

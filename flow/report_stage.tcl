@@ -4,8 +4,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $library
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_db $::env(REPORT_DATABASE)
 if {$::env(REPORT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1

@@ -15,6 +15,10 @@ set register_gates {
   {NAND2x1 R 2} {NOR2x1 R 2} {AOI21x1 R 1} {OAI21x1 R 1} {AOI22x1 R 1} {AO22x1 R 1} {XOR2x1 R 1}
   {INVx2 R 2} {BUFx2 R 1} {BUFx4 R 1}
 }
+# A derivative may give its register clusters more of some gates.
+if {[info exists ::env(SPARE_REGISTER_GATES)]} {
+  set register_gates $::env(SPARE_REGISTER_GATES)
+}
 set core_flops {clk 2}
 set register_flops {clk 2 axil_clk 3}
 set grid_pitch 18.0           ;# um

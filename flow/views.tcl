@@ -12,8 +12,9 @@ foreach vt {RVT LVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $pattern $vt $corner]
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_db $::env(VIEW_DATABASE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)

@@ -42,8 +42,9 @@ foreach vt {RVT LVT SLVT} {
   }
   read_ungated $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 
 # DESIGN
 set model [expr {[info exists ::env(CHECK_MODEL)] && $::env(CHECK_MODEL) ne ""}]

@@ -4,15 +4,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram7_256x32.lef
-read_lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(SRAM_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 foreach vt {RVT LVT SLVT} {
   foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
     read_liberty $library
   }
 }
-read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
 read_def $::env(CHECK_DEF)
 
 set failures 0
