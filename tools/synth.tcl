@@ -11,11 +11,15 @@ foreach vt {RVT LVT} {
   }
 }
 # Macro views come last because the first library sets the units.
-read_liberty $lib_dir/fakeram7_256x32.lib $lib_dir/fakeram_256x128.lib
+foreach macro $::env(SRAM_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram7_256x32.lef $platform/lef/fakeram_256x128.lef
+foreach macro $::env(SRAM_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 
 # CELLS
 # DFFHQx4 and the low-active flops have no scan twin, and the scan swap after the floorplan needs one for

@@ -27,14 +27,14 @@ reference = $(SYNTH_TOOL) ref --top $(1) --lib $(2) --remove-port scan_out -o $(
 # the RTL only ties it low. The two clocks are related, so the pulse rule is off. Both resets are held
 # for the eight cycles that the slower domain needs to see them.
 EQUIVALENCE_LIBS = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib*) \
-  $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+  $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 define prove_equivalence
-	rm -rf $(realpath build)/$(1)/eqcheck
-	mkdir -p $(realpath build)/$(1)/eqcheck/in
+	rm -rf $(realpath $(BUILD))/eqcheck
+	mkdir -p $(realpath $(BUILD))/eqcheck/in
 	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(EQUIVALENCE_LIBS),--lib $(lib)) --remove-port scan_out \
-	  -o $(realpath build)/$(1)/eqcheck/in/reference.v $(2)
-	cp $(3) $(realpath build)/$(1)/eqcheck/in/netlist.v
-	cp -r $(4) $(realpath build)/$(1)/eqcheck/in/stages
+	  -o $(realpath $(BUILD))/eqcheck/in/reference.v $(2)
+	cp $(3) $(realpath $(BUILD))/eqcheck/in/netlist.v
+	cp -r $(4) $(realpath $(BUILD))/eqcheck/in/stages
 	printf '%s\n' \
 	  "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
 	  "verilog_design1_top: $(1)" "verilog_design2_top: $(1)" \
@@ -44,7 +44,7 @@ define prove_equivalence
 	  "control_rule: off" "constants: {scan_en: 0}" "reset: {rst_n: 0, axil_rst_n: 0}" "reset_cycles: 8" \
 	  "hints: ['in/stages']" \
 	  "threads: 4" "budget_wall_s: 1800" "report_json: report.json" "log_file: eqcheck.log" \
-	  > $(realpath build)/$(1)/eqcheck/job.yaml
-	cd $(realpath build)/$(1)/eqcheck && $(EQCHECK) --config job.yaml
+	  > $(realpath $(BUILD))/eqcheck/job.yaml
+	cd $(realpath $(BUILD))/eqcheck && $(EQCHECK) --config job.yaml
 endef
 comma := ,

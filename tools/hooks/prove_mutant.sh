@@ -50,7 +50,10 @@ fi
 
 libs=$(ls "$platform"/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_2*.lib* 2>/dev/null)
 [ -n "$libs" ] || fail "no cell libraries under $platform"
-libs="$libs $platform/lib/NLDM/fakeram7_256x32.lib $platform/lib/NLDM/fakeram_256x128.lib"
+[ -n "$SRAM_MACROS" ] || fail "SRAM_MACROS is not set"
+for macro in $SRAM_MACROS; do
+  libs="$libs $platform/lib/NLDM/$macro.lib"
+done
 lib_args=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 lib_list=$(echo $libs | sed 's/ /, /g')
 
