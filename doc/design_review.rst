@@ -870,9 +870,13 @@ We worked each case in three ways:
   constraints at 800 ps, propagated clocks) and an equivalence run on the
   fan-in cones of the seven registers.
 
-The directed test of ``ete_csr`` and the added run ``+test=review141`` were
-written for the review (run review141) and are not kept in the repository.
-The cases they cover are also in the patched testbench's run
+A rewrite of the directed test is kept as the own check ``make
+check-csr-interrupt``, which ``make checks-eco`` runs on the patched copy. Its
+testbench (``tb/csr_interrupt_tb.sv``) drives the patched ``ete_csr`` alone,
+with ``clk`` at 800 ps and ``axil_clk`` at half that rate, and states cases 69
+to 77, 80 and 81 as assertions named after the case (``case_73_set_wins``, for
+example). All 51 assertions pass. The added run ``+test=review141`` is not
+kept. The cases that it covered are also in the patched testbench's run
 ``+test=overflow_interrupts``, which sign-off's bench check ran in run eco141.
 The review did not run the patched testbench, a gate-level simulation of the
 ECO netlist, a DRC of the spliced layout or sign-off. Two equivalence runs of
@@ -897,8 +901,9 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        and overflow pending again and raise ``irq``.
      - none
      - None needed.
-     - ``ete_csr`` test, case 1a. Run ``+test=review141``: reset at edge
-       14,918 with frame 1 in process, ``irq`` falls at E0 + 1
+     - ``make check-csr-interrupt``, assertions ``case_69_irq_falls``,
+       ``case_69_cleared``, ``case_69_enable_kept``, ``case_69_status`` and
+       ``case_69_result`` (two overflow results after the reset)
    * - 70
      - Register-side reset alone while a frame is in process. IRQ_ENABLE
        returns to 0, and ``irq`` falls at the ``clk`` edge after
@@ -907,16 +912,17 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        ``irq`` low.
      - none
      - None needed.
-     - ``ete_csr`` test, case 1b. Run ``+test=review141``: reset at edge
-       43,710 with frame 2 in process
+     - ``make check-csr-interrupt``, assertions ``case_70_irq_falls``
+       (``irq`` high at E0 + 2 and low at E0 + 3), ``case_70_flags_kept``,
+       ``case_70_enable`` and ``case_70_irq_low``
    * - 71
      - Both resets together while a frame is in process. IRQ_STATUS and
        IRQ_ENABLE read 0 and ``irq`` is low. The first result afterwards
        sets pending and overflow pending but leaves ``irq`` low.
      - none
      - None needed.
-     - ``ete_csr`` test, case 1c. Run ``+test=review141``: both resets at
-       edge 71,982 with frame 4 in process
+     - ``make check-csr-interrupt``, assertions ``case_71_status``,
+       ``case_71_enable`` and ``case_71_result``
    * - 72
      - A W1C request for bit 2 in flight across a reset. When the core enters
        reset at its clear edge, the flag is 0 from the reset anyway. When the
@@ -929,8 +935,10 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        clears once, like the blink bit of release 1.1.
      - none
      - None needed.
-     - ``ete_csr`` test, cases 1a' (result placed at the first edge after
-       the reset, IRQ_STATUS 0x5) and 1b'
+     - ``make check-csr-interrupt``, assertions ``case_72_reset_at_clear``,
+       ``case_72_reset_ends`` (result at the first edge after the reset,
+       IRQ_STATUS 0x5) and ``case_72_register_reset`` (flag cleared at the
+       clear edge, a result at the next edge kept)
    * - 73
      - A W1C of bit 2 whose clear edge is the set edge of an overflow
        result. ``overflow_pending_next`` ORs the set term past the clear
@@ -938,16 +946,21 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        cleared, and one in the second cycle of the request is kept.
      - none
      - None needed.
-     - ``ete_csr`` test: the result swept over twelve edges around the
-       write. Overflow was set at its own clear edge 3 times, and the
-       clear-wins copy fails
+     - ``make check-csr-interrupt``, assertions ``case_73_set_wins`` (the
+       result placed from C - 3 to C + 3 around the clear edge C) and
+       ``case_73_reached``. On a copy with
+       ``tests/faults/csr_clear_wins.patch`` (clear wins over set)
+       ``case_73_set_wins`` fails at C + 0, and so do ``case_72_reset_ends``
+       and ``case_74_set_wins``, while the other 48 assertions pass
    * - 74
      - A write of 0x7 to IRQ_STATUS at the set edge of an overflow result.
        Each flag that the result sets at that edge stays 1, and the others
        are cleared.
      - none
      - None needed.
-     - ``ete_csr`` test: the same sweep with 0x7 met the set edge once
+     - ``make check-csr-interrupt``, assertions ``case_74_set_wins`` (0x7
+       written with blink pending, the result from C - 1 to C + 1) and
+       ``case_74_reached``
    * - 75
      - *Getxo-ETE Interface*, section Interrupt, still says "The two flags
        are cleared independently, so clearing one never changes the
@@ -956,7 +969,9 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
      - Corrected to "The three flags are cleared independently." The
        behaviour is already right (a clear of 0x2 leaves overflow pending
        set).
-     - Document change. ``ete_csr`` test, case 4
+     - Document change. ``make check-csr-interrupt``, assertion
+       ``case_75_independent`` (each W1C value from 0x1 to 0x7 written with
+       all three flags set)
    * - 76
      - An overflow frame with IRQ_ENABLE[2] low, then IRQ_ENABLE[2] set while
        the flag is 1. IRQ_STATUS reads 0x5 and ``irq`` stays low. ``irq``
@@ -965,15 +980,16 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        0 and 1.
      - none
      - None needed.
-     - ``ete_csr`` test, case 3. Run ``+test=review141``: ``irq`` rose at
-       W + 3
+     - ``make check-csr-interrupt``, assertions ``case_76_flag_alone`` and
+       ``case_76_irq_rises`` (``irq`` low at W + 2 and high at W + 3)
    * - 77
      - Overflow and blink in the same result. Both flags are set at the one
        edge with pending. With IRQ_ENABLE 0x2 and blink pending cleared,
        ``irq`` is low although overflow pending is 1. With 0x4 it is high.
      - none
      - None needed.
-     - ``ete_csr`` test, case 4
+     - ``make check-csr-interrupt``, assertions ``case_77_one_edge``,
+       ``case_77_blink_enable`` and ``case_77_overflow_enable``
    * - 78
      - Scan shift and capture through the four used spare flops. Each keeps
        its ``CLK``, ``SE`` and ``SI`` nets and its ``QN`` net, which still
@@ -987,9 +1003,11 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
        at least 20.3 ps.
      - none
      - None needed.
-     - Scan shift simulation (``make check-scan``) on the ECO netlist with
-       the 1.4 chain file: PASS, 8,104 scan flops, 0 shift errors. Timing
-       session with the shift-mode constraints at FF and SS
+     - ``make check-scan`` on the ECO netlist with the 1.4 chain file, which
+       ``make checks-eco`` runs: PASS, 8,104 scan flops, 0 shift errors (run
+       checks141). Sign-off timing of run eco141 in shift mode (check
+       ``slack``): hold at FF into the ``SI`` pins of the four used flops
+       +20.2 ps at least
    * - 79
      - Hold and setup through the used spares after routing, and the clock of
        each new flop. The worst hold at FF is 19.5 ps, from
@@ -1009,22 +1027,29 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
      - None needed while every figure is positive. The whole design has
        13.5 ps of setup at SS and 7.4 ps of hold at FF, both on paths that
        the change does not touch.
-     - Timing session on the routed ECO database, extracted parasitics, SS
-       and FF, ``report_checks`` through each used spare
+     - Sign-off timing of run eco141 (checks ``slack``, 36 of 36 items, and
+       ``electrical``, 13 of 13). With the parasitics that sign-off
+       extracts, the worst setup at SS into the seven registers of the
+       change is +112.7 ps (``irq``) and the worst hold at FF +21.8 ps (the
+       path above). The figures above come from the review's session with
+       the router's extractor. Record of release 1.4.1, section Timing
+       against 1.4
    * - 80
      - ID and IRQ_ENABLE. ID reads 0x4554_4503. A write of 0xFFFF_FFFF to
        IRQ_ENABLE reads back 0x7, and a write of 0 with strobes 0b1110
        leaves it at 0x7.
      - none
      - None needed.
-     - ``ete_csr`` test, first checks
+     - ``make check-csr-interrupt``, assertions ``case_80_id``,
+       ``case_80_enable_mask`` and ``case_80_enable_strobe``
    * - 81
      - An IRQ_STATUS read taken at ``axil_clk`` edge R while an overflow
        result sets the flags. A set at R + 1 or earlier is shown, and a set
        at R + 2 is not. No read showed overflow pending without pending.
      - none
      - None needed.
-     - ``ete_csr`` test, case 8: set placed from R - 2 to R + 5
+     - ``make check-csr-interrupt``, assertion ``case_81_read`` (set placed
+       from R - 2 to R + 5)
    * - 82
      - Function of the new logic in the layout. The fan-in cones of the seven
        registers in the ECO netlist (141 cells, the spare flops named by the

@@ -207,5 +207,20 @@ check-sram-reads:
 	if [ $$status -eq 0 ]; then echo "SRAM READS PASS all runs"; else echo "SRAM READS FAIL"; fi; \
 	exit $$status
 
+# Directed test of the patched register block. Only the patched copy has the overflow interrupt, so
+# the test joins the checks when make checks-eco passes that copy's design file.
+CHECK_CSR_RTL = $(filter %/ete_csr.sv,$(CHECK_RTL))
+checks: $(if $(filter $(ECO_SRC)/design.json,$(CHECK_DESIGN)),check-csr-interrupt)
+
+.PHONY: check-csr-interrupt
+check-csr-interrupt:
+	@mkdir -p $(CHECK_OUT)/csr_interrupt
+	@test -n "$(CHECK_CSR_RTL)" || (echo "CSR INTERRUPT FAIL no ete_csr.sv in $(CHECK_DESIGN)"; exit 1)
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module csr_interrupt_tb \
+	  --Mdir $(CHECK_OUT)/csr_interrupt/obj $(CHECK_CSR_RTL) $(CHECK_TB)/csr_interrupt_tb.sv \
+	  > $(CHECK_OUT)/csr_interrupt/build.log 2>&1 || (tail -20 $(CHECK_OUT)/csr_interrupt/build.log; exit 1)
+	timeout 60 $(CHECK_OUT)/csr_interrupt/obj/Vcsr_interrupt_tb +verilator+quiet < /dev/null | tee $(CHECK_OUT)/csr_interrupt/run.log
+	@grep -q "^CSR INTERRUPT PASS" $(CHECK_OUT)/csr_interrupt/run.log
+
 check-xprop:
 	DESIGN_JSON=$(CHECK_DESIGN) tools/hooks/xcheck.sh $(CHECK_OUT)/xprop
