@@ -401,8 +401,9 @@ signoff-889: gds
 # SIGN-OFF
 # Rebuilds the 1.4 layout and its views, runs the sign-off command, then its power check and goals on the
 # idle window (with the bench and placement checks, which give the other goals' figures), the own checks
-# and the view checks. It then makes the 1.4.1 ECO on that layout and runs its sign-off configuration, the
-# own checks compiled from the patched sources and the view checks of the ECO layout. It fails if any fails.
+# and the view checks. It then makes the 1.4.1 ECO on that layout and runs its sign-off configuration, its
+# idle configuration, the own checks compiled from the patched sources and the view checks of the ECO
+# layout. It fails if any fails.
 SIGNOFF_JOBS ?= 8
 signoff: gds views eco views-eco
 	status=0; \
@@ -414,6 +415,10 @@ signoff: gds views eco views-eco
 	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-$(DESIGN)_idle.log) -eq 2 ] || status=1; \
 	signoff run signoff/$(DESIGN)_eco.toml -j $(SIGNOFF_JOBS) > build/signoff-$(DESIGN)_eco.log 2>&1 || status=1; \
 	tail -n 1 build/signoff-$(DESIGN)_eco.log; \
+	signoff run signoff/$(DESIGN)_eco_idle.toml --only bench,placement,power,goals -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$(DESIGN)_eco_idle > build/signoff-$(DESIGN)_eco_idle.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL) +(power|goals) " build/signoff-$(DESIGN)_eco_idle.log; \
+	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-$(DESIGN)_eco_idle.log) -eq 2 ] || status=1; \
 	$(MAKE) views-record || status=1; $(MAKE) views-record-eco || status=1; \
 	$(MAKE) checks || status=1; $(MAKE) views-check || status=1; \
 	$(MAKE) checks-eco || status=1; $(MAKE) views-check-eco || status=1; \

@@ -1062,8 +1062,8 @@ and rows, so that a later netlist of a slightly different size keeps it.
 
 The core's lower-left corner is snapped from (3.0, 2.0) to (3.024, 2.160),
 which trims the core to whole sites and rows. After placement, clock tree,
-repair and taps the cells, taps and macros take 12,166 um², a final
-utilization of 58.9% (run full5).
+repair, taps and spare cells the cells, taps and macros take 12,242 um², a
+final utilization of 59.29% (run final14).
 
 Macro placement follows the data flow from the north pins down to the solver.
 ``flow/floorplan.tcl`` sets every macro origin on the 48 nm pitch of the M4
@@ -1096,9 +1096,13 @@ north pins are on M5 and route over the macros, which block only M1 to M4.
 Placement as built
 ------------------
 
-The picture below shows the placement of run full5 with every standard cell
-coloured by its unit (``make floorplan-images``). Cells that synthesis left
-without a unit name take the unit of the nearest register that they feed.
+The picture below shows the placement of run final14 (release 1.4) with every
+standard cell coloured by its unit (``make floorplan-images RUN=final14``).
+Cells that synthesis left without a unit name take the unit of the nearest
+register that they feed. Of the 1,543 grey cells, 972 are the spare cells of
+section Spare cells. The register medians below are taken over the flip-flops
+of each unit in the final DEF of run final14, with the units named by the
+final netlist.
 
 .. image:: floorplan_units.png
    :width: 100%
@@ -1107,34 +1111,42 @@ The placement follows the data flow from the north pins down in its main
 lines, although no region or guide was set:
 
 * Ingest sits under raw banks 0 and 1 and in their channel, below the
-  point-stream pins at the west end of the north edge.
+  point-stream pins at the west end of the north edge (register median at
+  25, 64 um). Some of it reaches into the channel of raw banks 2 and 3.
 * The bank logic of each point buffer stays in the channels beside its own
-  macros.
-* Compaction fills the channel of raw bank 3 and compacted bank 0 and the area
-  below it, at the boundary between the raw and compacted pairs.
-* The solver takes the south-west and the south centre, and the pass
-  controller and the four lanes take the east half, beside the west pins of
-  the hypothesis SRAM.
+  macros. Every raw-buffer cell is in the two raw channels, and 325 of the 353
+  compacted-buffer cells are in the two compacted channels.
+* Compaction fills the channel of compacted banks 0 and 1 and the area below
+  it (register median at 86, 79 um), at the west end of the compacted pairs.
+  The channel of raw banks 2 and 3 is shared by the solver, ingest and
+  compaction.
+* The solver takes the south-west and the south centre (register median at
+  57, 28 um), and the pass controller and the four lanes take the east half,
+  beside the west pins of the hypothesis SRAM, up to the north edge east of
+  the macro row.
 
 Three groups sit elsewhere than the plan of the first floorplan put them, and
 timing closes with them where they are, so no region was added:
 
-* The lanes are not placed one to a column. Lanes 0 and 1 sit side by side in
-  the south-east (register medians at y = 31 and 22 um) and lanes 2 and 3 above
-  them (y = 83 and 91 um), with the pass controller between the two pairs
-  (y = 56 um). Each lane connects mostly to the pass controller's prefetch
-  registers and to the point broadcast, and nothing ties it to one column of
-  the macro row.
-* The selector sits in the centre (register median at 108, 60 um), between the
-  compaction, the lanes and the solver, not east of the macro row. The lanes
-  and the pass controller fill that corner, and the result pins spread over
-  most of the north edge.
-* The register block sits in the middle of the west half (median 44, 57 um),
-  with its write-capture registers at the west pins, because its configuration
-  registers are drawn towards the units that they feed.
+* The lanes are not placed one to a column. Lanes 1 and 3 sit in the south
+  (register medians at 115, 36 and 143, 18 um) and lanes 2 and 0 in the
+  north-east, around compacted bank 3 and east of the macro row (134, 87 and
+  158, 83 um). The registers of the pass controller, most of them its prefetch
+  registers, lie between the two pairs (median at 134, 51 um). Each lane
+  connects mostly to the pass controller's prefetch registers and to the point
+  broadcast, and nothing ties it to one column of the macro row.
+* The selector sits in the centre (register median at 106, 62 um), below the
+  compacted banks and between the compaction, the lanes and the solver, not
+  east of the macro row. The lanes and the pass controller fill that corner,
+  and the result pins spread over most of the north edge.
+* The register block is split. Its write-capture registers stand at the
+  AXI4-Lite pins on the west edge, and its configuration, interrupt and window
+  registers lie just west of the die centre (about 70, 58 um), between the
+  solver and the selector, because they are drawn towards the units that they
+  feed. The median of all 229 registers is at 68, 56 um.
 
 The north edge was expected to be the congestion risk, where 198 pins meet the
-macro row and its channels. The global route of run full5 shows no hot spot
+macro row and its channels. The global route of run final14 shows no hot spot
 there. The table gives the share of each layer's tracks that the router used
 in the top gcell rows, without M2 to M4 over the macros, where they are
 blocked. An empty gcell reads about 25%, the share that
@@ -1153,28 +1165,28 @@ blocked. An empty gcell reads about 25%, the share that
      - M7
      - Busiest gcell
    * - 120.84 to 121.53
-     - 39%
-     - 27%
-     - 42%
-     - 27%
-     - 42%
-     - 34%
-     - 55%
-   * - 118.56 to 119.13
-     - 50%
-     - 35%
      - 41%
+     - 26%
+     - 43%
+     - 27%
+     - 44%
+     - 35%
+     - 60%
+   * - 118.56 to 119.13
+     - 53%
+     - 32%
+     - 45%
      - 34%
-     - 55%
+     - 58%
      - 35%
      - 73%
    * - 115.71 to 116.28
-     - 46%
+     - 47%
+     - 39%
      - 38%
      - 37%
-     - 37%
      - 87%
-     - 41%
+     - 42%
      - 90%
    * - rest of the die, mean
      - 57%
@@ -1182,7 +1194,7 @@ blocked. An empty gcell reads about 25%, the share that
      - 49%
      - 42%
      - 58%
-     - 47%
+     - 48%
      - 93%
 
 M5, which carries the north pins, is at 27% to 38% in the top rows against

@@ -680,6 +680,17 @@ something are linked in the last column.
      - 50,586
      - 8,029
      - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - idle141
+     - ``4dee5a7``
+     - idle power goal of the ECO layout with the patched testbench, 23.98 mW (idle14 23.97 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.4.1 <r141_metal_eco.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

@@ -41,6 +41,10 @@ Runs
    * - d141_2 to d141_21
      - ``4dee5a7``
      - DRC draws of the ECO layout, seeds 2 to 21, each with its own ``--out``: all clean
+   * - idle141
+     - ``4dee5a7``, eco141 layout
+     - idle power of the ECO layout with the patched testbench, ``signoff/getxo_ete_eco_idle.toml``
+       with ``--only bench,placement,power,goals``: 23.98 mW, goal passed
 
 Rebuild from a fresh clone
 --------------------------
@@ -193,10 +197,69 @@ passed::
     windows that hold a change: 36, judged: 36
     changes in windows that no draw judged: 0
 
+Idle power
+----------
+
+Idle power of 1.4.1 is judged by ``signoff/getxo_ete_eco_idle.toml``, which takes the ECO layout,
+the patched design and testbench, the window of the 1.4 idle configuration (register run, cycles 23
+to 855, 18.4 to 684 ns at 800 ps) and its goal of 24.8 mW. The patched register run differs from
+the 1.4 one only in the IRQ_ENABLE mask that it expects. Simulated at 800 ps, it takes its first
+point beat at cycle 874 (699.6 ns), the same edge as the 1.4 testbench, so the window still holds
+no frame. Run idle141 ran the configuration as ``make signoff`` runs the 1.4 idle configuration:
+
+.. code-block:: text
+
+    PASS  placement    4 of 4 items passed, 14 s
+    PASS  bench        15 of 15 items passed, 54 s
+    PASS  power        4 of 4 items passed, 237 s
+            note: activity is counted from 18.4 to 684 ns of the run's 24912
+    PASS  goals        4 of 4 items passed, 0 s
+    figures: bench_latency_cycles=18763 die_area_um2=22151 core_area_um2=20647 cell_area_um2=8029.1 power_mw=23.977
+    SIGNOFF PARTIAL getxo_ete_eco_idle (not signed off): 4 passed; not run: lock, design, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, faults, record
+
+The goal item reads ``power_mw 23.977 (at most 24.8)``. By group, from ``scripts/power_table.py``
+on runs idle14 and idle141 (``runs/r141_power_idle.rst``), only two groups move by more than
+rounding:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Group
+     - idle14 (mW)
+     - idle141 (mW)
+     - Difference (mW)
+   * - Clock tree, ``clk``, ungated
+     - 0.883
+     - 0.884
+     - +0.002
+   * - Combinational cells
+     - 0.162
+     - 0.163
+     - +0.001
+   * - Macros (locked figure included)
+     - 21.176
+     - 21.176
+     - 0.000
+   * - Total
+     - 23.974
+     - 23.977
+     - +0.004
+
+The four spare flops that the ECO uses were clocked and in the chains in 1.4 already, so the
+registers and the ungated tree count the same 659 registers in both runs. The extra 0.004 mW is
+switching power. Of it, 0.002 mW is in clock buffers (``clkbuf_1_0__f_clk`` and
+``clkbuf_leaf_45_clk`` the largest), whose nets now see the rerouted wires beside them, since the
+tree's own wiring is that of 1.4. The used spare cells add 0.0007 mW and other logic cells the rest.
+
 Not run or not checked
 ----------------------
 
-- The review's directed test of ``ete_csr`` and its run ``+test=review141`` are not kept in the
-  repository (design review, cases 69 to 81).
+- The review's directed test of ``ete_csr`` is kept as ``make check-csr-interrupt``, which
+  ``make checks-eco`` runs (design review, cases 69 to 77, 80 and 81). Its top-level run
+  ``+test=review141`` is not kept.
 - No bench run raises ``scan_en``; the used spare flops' shift is covered by ``make check-scan`` on
   the ECO netlist.
+- Run idle141 judged only the bench, placement, power and goals checks, as the 1.4 idle run does,
+  and its figures are not recorded in ``runs/signoff.csv``. That the idle window holds no frame
+  rests on a simulation of the register run at 800 ps, which no check repeats.

@@ -30,7 +30,7 @@ column says otherwise. Release 1.3's figures (run final13) stand beside them.
 |---|---|---|---|---|---|
 | **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | **800 ps** | 800 ps | eco141, final14 |
 | **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | **41.73 mW** | 41.20 mW | eco141, final14 |
-| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | not measured | **23.97 mW** | 23.51 mW | idle14 |
+| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | **23.98 mW** | **23.97 mW** | 23.51 mW | idle141, idle14 |
 | **ECO: cells added, removed, moved, resized** | 0 (own goals) | **0, 0, 0, 0** | | | eco141 (frozen check) |
 | **ECO: nets rerouted** | at most 130 (own goal) | **113** | | | eco141 |
 | ECO: base layers, placement, clock tree, pins, pin order, outline | unchanged | unchanged | | | eco141 (frozen check) |
@@ -119,7 +119,6 @@ Open, and listed here because no check fails on them:
   the next base asks for two of each in every register cluster.
 - The worst slew of 1.4.1 is 278 ps of 320 ps at SS, on an existing net that a spare now reads
   (design review, case 87).
-- Idle power of 1.4.1 was not measured; its logic differs from 1.4's only in the register block.
 - DRC on the 1.4 layout: only sign-off's default draw ran. In the 1.3 layout windows c01r12 and
   c06r12 stayed unjudged after 28 draws, and in the 1.2 layout c01r12 after 40 further draws.
 - Seed 3, 27 (a solver ready-mask bit inverted) survives the locked bench and is caught by
