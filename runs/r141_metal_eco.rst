@@ -168,7 +168,7 @@ Timing against 1.4
 The five worst paths of each check are those of final14 (``runs/r141_worst_paths.rst`` against
 ``runs/r14_worst_paths.rst``), and the slack by unit and port is in
 ``runs/r141_unit_slack_eco141.rst``. The AXI4-Lite outputs lost 18 ps of setup (328.1 to
-309.7 ps) although no output net was rerouted; that path was not traced. The worst slew in the block is now on ``_017395_``,
+309.7 ps) although no port net was rerouted. Run axi141 traced it to the nets between two read-data registers and their port buffers, which the ECO rerouted to a spare AO22 (record of run axi141). The worst slew in the block is now on ``_017395_``,
 which a spare reads, 278 ps against 320 ps at SS (case 87).
 
 Mutants and coverage
