@@ -158,29 +158,32 @@ report: gds
 
 # The small picture in doc/ is the one that the README shows. The display settings and labels need the
 # GUI, which runs without a screen here.
+LAYOUT_IMAGE ?= doc/layout.png
 image: gds
 	@mkdir -p $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/final/$(DESIGN).def \
 	  IMAGE_RESOLUTION=0.1 IMAGE_FILE=$(BUILD)/reports/$(DESIGN).png \
 	  openroad -gui -no_splash -no_init flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(BUILD)/final/$(DESIGN).def \
-	  IMAGE_RESOLUTION=0.3 IMAGE_FILE=doc/layout.png openroad -gui -no_splash -no_init flow/layout_image.tcl
+	  IMAGE_RESOLUTION=0.3 IMAGE_FILE=$(LAYOUT_IMAGE) openroad -gui -no_splash -no_init flow/layout_image.tcl
 
 # FLOORPLAN PICTURES
 # The router reads the gcell usage back from its own global route database, which is newer than the open
 # tools read. RUN names the run that made the layout (make floorplan-images RUN=full5).
 FLOORPLAN_IMAGES ?= doc
+UNITS_IMAGE ?= $(FLOORPLAN_IMAGES)/floorplan_units.png
+USAGE_IMAGE ?= $(FLOORPLAN_IMAGES)/north_edge_usage.png
 PYTHON_EXE ?= python3
 .PHONY: floorplan-images
 floorplan-images: gds
 	$(if $(RUN),,$(error floorplan-images needs RUN, the name of the run that made the layout))
-	@mkdir -p $(BUILD)/reports $(FLOORPLAN_IMAGES)
+	@mkdir -p $(BUILD)/reports $(dir $(UNITS_IMAGE) $(USAGE_IMAGE))
 	USAGE_DATABASE=$(RESULTS)/5_1_grt.odb USAGE_FILE=$(BUILD)/reports/route_usage.tsv \
 	  $(OPENROAD_EXE) -threads 2 -exit -no_init flow/route_usage.tcl > $(BUILD)/reports/route_usage.log 2>&1 || \
 	  (tail -5 $(BUILD)/reports/route_usage.log; exit 1)
 	$(PYTHON_EXE) scripts/floorplan_images.py --def $(BUILD)/final/$(DESIGN).def --netlist $(BUILD)/final/$(DESIGN).v \
 	  --lef-dir $(PLATFORM_DIR)/lef --usage $(BUILD)/reports/route_usage.tsv --run $(RUN) \
-	  --units-image $(FLOORPLAN_IMAGES)/floorplan_units.png --usage-image $(FLOORPLAN_IMAGES)/north_edge_usage.png \
+	  --units-image $(UNITS_IMAGE) --usage-image $(USAGE_IMAGE) \
 	  --usage-table $(BUILD)/reports/north_edge_usage.rst
 
 # METAL-ONLY ECO
@@ -381,6 +384,9 @@ views-check:
 # OWN CHECKS
 include scripts/checks.mk
 include scripts/proofs.mk
+
+# DERIVATIVE
+include w64/w64.mk
 
 # CONTINUOUS INTEGRATION
 ci:

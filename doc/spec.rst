@@ -2499,9 +2499,9 @@ release 1.4.1 (run eco141, 41.73 mW on the workload) is:
    * - Step
      - Workload
      - Idle
-   * - Release 1.4.1
+   * - Release 1.4.1 (runs eco141 and idle141)
      - 41.73 mW
-     - 1.4.1's idle
+     - 23.98 mW
    * - 29,184 macro clock edges fewer over 56,946 cycles at 800 ps
      - -1.74 mW
      - 0
@@ -2516,14 +2516,14 @@ release 1.4.1 (run eco141, 41.73 mW on the workload) is:
      - +0.06 mW
    * - estimate
      - 39.54 mW
-     - 1.4.1's idle - 0.48 mW
+     - 23.50 mW
 
 The held and pair registers stand behind gates of their own
 (``u_held_gate``, ``u_pair_gate``), so their 32-bit data costs clock energy
 only when it loads. The row for them is the least certain, so the
-configuration holds ``power_mw`` to 40.0 mW on the workload, the estimate's
-upper end with 0.46 mW for it, and the idle configuration to 1.4.1's idle
-less 0.2 mW.
+configuration holds ``power_mw`` to 40.0 mW on the workload and the idle
+configuration to 23.78 mW, the estimates' upper ends with 0.46 and 0.28 mW for
+that row. Both are below release 1.4.1's figures.
 
 Latency and the broadcast
 -------------------------
@@ -2551,6 +2551,14 @@ differs from 1.4's only in its obstructions. The macros take 4 x 16.72 x 42.0 +
 therefore moves only with the synthesized cell area, and must stay at 54.5% or
 below, by the same check: the cells may take up to 7,039 um², 31 um² above the
 base's 54.35%.
+
+The first synthesis of the derivative at the base's 889 ps gave 7,084 um² of
+cells (54.71%), because the held and pair registers, their indices and the read
+selects add 176 flip-flops. The derivative is therefore synthesized at 920 ps,
+which gives 54.30%. Placement and the clock-tree stage repair the netlist to
+800 ps, as they do the base's (section Speed grade). The same layout flow built
+from both netlists ended at +13.2 ps (889 ps) and +11.4 ps (920 ps) of setup
+slack by the router's own timing, so the slower synthesis costs no closure.
 
 * The raw pair stands at the west end of the north edge, under the point
   stream pins, as raw banks 0 and 1 stood: bank 0 mirrored at x = 3.024 um,

@@ -78,7 +78,7 @@ check-clock-gates:
 	@grep -q . $(CHECK_OUT)/clock_gates/runs.txt || (echo "CLOCK GATES FAIL no bench runs in $(CHECK_DESIGN)"; exit 1)
 	@status=0; \
 	while read -r plusargs; do \
-	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g'); \
+	  name=$$(echo "$$plusargs" | sed -e 's/+test=//' -e 's/ *+/_/g' -e 's/=//g' -e 's/[^A-Za-z0-9_.-]/_/g'); \
 	  log=$(CHECK_OUT)/clock_gates/$$name.log; \
 	  timeout $(CHECK_GATES_TIMEOUT) $(CHECK_OUT)/clock_gates/obj/Vclock_gates_tb $$plusargs +verilator+quiet \
 	    < /dev/null > $$log 2>&1 || status=1; \
