@@ -189,6 +189,15 @@ module ete_point_buffer (
     rd_c_half_q <= rd_c_index[0];
   end
 
+  // READ WORDS
+  logic [63:0] rd_a_word;
+  logic [63:0] rd_b_word;
+  logic [63:0] rd_c_word;
+
+  assign rd_a_word = bank_rdata[rd_a_from_q[0]];
+  assign rd_b_word = bank_rdata[rd_b_from_q[0]];
+  assign rd_c_word = bank_rdata[rd_c_from_q[0]];
+
   // PAIR REGISTER
   // The high half of port A's macro word is taken at the edge after the access, while the macro output
   // still holds it.
@@ -206,14 +215,6 @@ module ete_point_buffer (
   end
 
   // READ DATA
-  logic [63:0] rd_a_word;
-  logic [63:0] rd_b_word;
-  logic [63:0] rd_c_word;
-
-  assign rd_a_word = bank_rdata[rd_a_from_q[0]];
-  assign rd_b_word = bank_rdata[rd_b_from_q[0]];
-  assign rd_c_word = bank_rdata[rd_c_from_q[0]];
-
   always_comb begin
     case (rd_a_from_q)
       FROM_HELD: rd_a_data = held_data_q;
