@@ -1132,3 +1132,421 @@ the whole ECO netlist with the checker's own settings ended inconclusive (case
      - Sign-off checks ``equiv`` (6 of 6 items) and ``frozen`` (7 of 7) of
        the ECO configuration, run eco141. Equivalence run on the two cones
        (case 82)
+
+
+Review of the release 1.5 plan
+==============================
+
+Cases 89 to 117 come from a review of the release 1.5 plan (*Getxo-ETE
+Specification*, section Derivative W64 (1.5) with its section Buffer clock
+gates, read against sections Frame flow, Scoring pipeline and stall, Clock
+gates, Memories, Ownership by phase, Latency budget, SRAM accesses and Power,
+and *Getxo-ETE Interface*, sections Point window, Conflicts, Resets and
+Interrupt) and of the derivative's point buffer and SRAM wrapper in
+``w64/rtl/`` (commit ``0a7075b``). Rows with severity "none" record a case
+that the design handles, with the evidence. None of the fixes below is in the
+plan or the RTL yet.
+
+We worked each case in three ways:
+
+* A directed testbench of the derivative's ``ete_point_buffer``
+  (``tb/w64_point_buffer_tb.sv``), kept as the own check ``make
+  check-w64-buffer``. It drives two instances, wired as the raw and the
+  compacted buffer, with ``clk`` at 800 ps: ingest's beat writes and
+  compaction's reads, compaction's survivor writes, the solver's sample reads,
+  the pass controller's broadcast with stall bursts of one and five cycles,
+  four-phase window reads, both resets, shift mode and 20,000 cycles of random
+  traffic on all ports. A reference of each buffer, written from the plan,
+  predicts at every edge the source of each read, each valid and grant, the
+  returned word, the chip enable and clock edges of each macro and the edges
+  of the held and pair gates. It also holds the plan's answer to the
+  interface's, the old or the new value of the point. The cases that a unit
+  can show are named checks (``case_98_stall_cover``, for example). With seed
+  1 it passes 2,553,079 checks in 38 named groups.
+* ``make check-w64-buffer-fault`` builds the same test on a copy of the buffer
+  with ``tests/faults/w64_held_stale.patch`` and passes only when
+  ``case_103_held_load_wait`` fails, as it does. Eleven other copies with one
+  fault each (not kept) failed the test as well. A twelfth, which loads port
+  A's source select only on a read, returns the same data at every edge and
+  passed. The test also passed under the simulator in four-state mode.
+* The twelve bench runs of the derivative's design file, on the release 1.4.1
+  sources with the derivative's two memory files, built with Verilator in a
+  scratch folder together with a monitor that counts each macro's clock edges
+  and the reads that the held and pair registers serve (not kept). All twelve
+  passed, and the workload's latency is 18,763 cycles, as in release 1.4.1.
+  The four-state bench that ``make check-xprop`` runs passed on the same
+  sources with no unknown output.
+
+We also read the RTL, and synthesized each buffer alone at 800 ps with scratch
+constraints to compare the paths into the macro pins. We did not run the
+derivative's own checks as a whole (clock gates, SRAM reads, idle gates, pass
+stalls, interrupt edges, stall reach, scan), its synthesis and layout, the
+equivalence check, a gate-level simulation or sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 12 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 89
+     - Raw buffer, a frame of K beats. Ingest writes beat k at one edge as
+       one word write to word k div 2 of macro k mod 2, with port 1's point
+       high, and the held register takes point 2k. Compaction reads point 2j
+       at edge e from its macro. The RTL sets the pair register's index and
+       valid at e and takes the high half at e + 1, so the read of point
+       2j + 1 at e + 1 is served from the pair register. Point 2K - 2 comes
+       from the held register and point 2K - 1 from its macro. A frame takes
+       K writes and K reads, and every raw read is valid at its first try.
+       After the last read at edge e, ``raw_released`` rises at e + 1 and
+       ``pt_tready`` at e + 2, and the next frame's first beat is written at
+       e + 4, so raw writes and reads never meet.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``case_89_raw_first_try`` (8,274
+       raw reads in 22 frames of 1 to 512 beats, each valid with its point)
+       and ``case_89_raw_accesses`` (2K macro accesses a frame). Bench run
+       ``+test=workload`` on the derivative: 1,536 clock edges on each raw
+       macro
+   * - 90
+     - Overflow frame of 1,026 points. Beats from 512 on are accepted but not
+       written, so the held register keeps point 1,022 and the word of
+       points 1,022 and 1,023 is the last write. Compaction reads 1,024
+       points with 512 accesses.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_90_overflow`` (512 beats
+       written and 9 dropped, 1,024 accesses, held point 1,022). Bench runs
+       ``+test=overflow`` and ``+test=overflow_interrupts`` on the derivative
+   * - 91
+     - Raw frames back to back with the same length K. The previous frame's
+       read of point 2K - 1 went to its macro and left that point in the
+       pair register. The next frame's first beat is a word write, which
+       clears ``pair_valid_q``, so the new point 2K - 1, read after point
+       2K - 2 from the held register, comes from its macro again. Without the
+       clear that read returns the previous frame's point.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_91_raw_pair_cleared`` (frames
+       of 1 to 4 beats, each twice). A copy without the clear fails it
+   * - 92
+     - Survivor count 0, a blink frame. Compaction writes nothing, so the
+       held register, the pair register and both macros keep what the
+       previous frame left, and no buffer gate opens. The interface leaves
+       every point of the frame undefined.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_92_no_survivor`` (no macro
+       access and the held index unchanged)
+   * - 93
+     - Survivor count 1, a blink frame. Survivor 0 goes to the held register
+       with no macro access, and a window read of point 0 is served there at
+       once. The low half of word 0 of macro 0 keeps an older point, which
+       no read reaches while point 0 is held.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_93_one_survivor`` (window
+       dump)
+   * - 94
+     - Odd survivor count N (5, 7 and 1,023). Survivors 0 to N - 2 make
+       (N - 1)/2 word writes, and survivor N - 1 stays in the held register
+       only. A pass reads each pair with one macro access and point N - 1
+       from the held register, (N - 1)/2 accesses in all, and a sample of
+       point N - 1 needs no macro.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_94_odd_count`` (accesses of
+       the writes and of a pass without stalls, window dump, sample reads).
+       Bench run ``+test=window +window_set=odd`` on the derivative (1,
+       1,023, 3, 381, 5, 9 and 1 survivors): 9 window reads and 97 sample
+       reads served from the held register
+   * - 95
+     - Even survivor count N (6 and 8). The last pair is a word write, and
+       the held register keeps point N - 2, which is then also in its macro.
+       A pass reads point N - 2 from the held register and point N - 1 from
+       its macro, N/2 accesses in all.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_95_even_count``
+   * - 96
+     - 1,024 survivors and the workload's accesses. Each frame makes 512
+       word writes, 512 broadcast accesses a pass (511 pairs through the pair
+       register, point 1,022 from the held register, point 1,023 from word
+       255 of macro 1) and 320 sample reads. The plan's table counts 27,072
+       compacted-buffer accesses with "the 960 sample reads as before", but
+       a sample of the held point needs no macro. In the workload run 3 of
+       the 960 samples fall on point 1,022, and the compacted macros are
+       clocked 13,545 and 13,524 times, 27,069 in all. The raw macros are
+       clocked 1,536 times each, as planned.
+     - low
+     - The table gives 27,069 for the workload and notes that a sample of
+       the held point takes no access. The power estimate moves by less than
+       0.01 mW.
+     - ``make check-w64-buffer``, checks ``case_96_full``,
+       ``case_96_workload_raw`` and ``case_96_workload_compacted`` (three
+       workload frames with no sample on the held point: 3,072 and 27,072
+       accesses). Bench run ``+test=workload`` on the derivative with the
+       counting monitor
+   * - 97
+     - Blink frame with 2 or 3 survivors. Compaction writes one word and,
+       with 3, leaves point 2 in the held register. No hypothesis or pass
+       reads the buffer, the window dump returns every point, and the next
+       frame's survivor 0 replaces the held point.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_97_blink``. Bench run
+       ``+test=interrupts`` (blink frames) on the derivative
+   * - 98
+     - Stall after a broadcast read from a macro. At edge s port A reads
+       point 2j from macro m and sets the pair register's index. In the
+       stall cycle port A is idle, and its data is the low half of macro m's
+       output. At edge s + 1 the sample read accesses macro m, the other
+       macro or the held register, while the pair register takes the high
+       half of macro m's output and the skid register the low half, both
+       before that output changes. At edge s + 2 the read of point 2j + 1 is
+       served from the pair register. A burst of five samples leaves the
+       pair register as it is.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``case_98_stall_macro`` and
+       ``case_98_stall_cover`` (each port A source, macro, pair or held
+       register, against a sample of macro 0, macro 1 or the held point,
+       667 stalls with seed 1). Every step holds port A's word up to the
+       edge that ends the stall. Bench runs ``+test=stalls +seed=1`` and
+       ``+seed=2`` on the derivative
+   * - 99
+     - Stall after a broadcast read served by the pair register. Port A made
+       no macro access at edge s, so the pair gate stays closed at s + 1,
+       and ``pair_data_q`` is port A's data through the stall cycle,
+       whichever macro the sample reads.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_99_stall_pair`` (410 stalls
+       after a pair read with seed 1)
+   * - 100
+     - Stall after a broadcast read served by the held register (point N - 1
+       of an odd count, N - 2 of an even one). No write reaches the
+       compacted buffer during scoring, so ``held_data_q`` is port A's data
+       through the stall cycle, and a sample of the same point at s + 1 is
+       served by the held register as well.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_100_stall_held`` (10 stalls
+       after a held read with seed 1, 3 of them sampling the held point)
+   * - 101
+     - Sample read of the held half-word (point N - 1 of an odd count), before
+       scoring and in a stall. It is served from the held register, valid at
+       the first try, with no macro access.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``case_101_sample_held`` (121 reads)
+       and ``case_101_sample_first_try``. Bench runs ``+test=stalls``: 252 of
+       the 11,520 samples of each run come from the held register
+   * - 102
+     - Window read during scoring. It waits for a cycle in which its macro is
+       read neither by the broadcast nor by a sample, is granted at once for
+       the held point, and reads an odd point that is in the pair register
+       from its macro, because only port A uses that register. The broadcast
+       takes each macro at one edge in four, and scoring never waits for a
+       window read.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_102_window_scoring`` (996
+       window reads during passes, longest wait 6 cycles). Bench run
+       ``+test=window`` on the derivative (latency 18,763 cycles with window
+       reads)
+   * - 103
+     - Window read during compaction. At the edge that writes even survivor
+       2j, a read of the old held point waits, because the held register
+       takes a new point, and goes to no macro. A read of point 2j at that
+       edge goes to its macro and returns the old point, which the interface
+       allows. At the edge that writes odd survivor 2j + 1, a read of any
+       point of that macro waits, and a read of point 2j is served from the
+       held register.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``case_103_held_load_wait``,
+       ``case_103_macro_write_wait`` and ``case_103_window_compaction``.
+       ``make check-w64-buffer-fault``: with
+       ``tests/faults/w64_held_stale.patch`` the first fails 7 times, and so
+       do the three reset cases, 2,513 valids and 859 grants
+   * - 104
+     - Frames back to back with frame f's result held by ``res_tready``
+       while frame f + 1 compacts. Points 0 to N - 1 of frame f keep their
+       values until survivor 0 of frame f + 1 is written. With N odd, point
+       N - 1 lives only in the held register and is lost at that edge. A
+       window read of it waits there and afterwards returns the low half of
+       its macro word, which is a point of an older frame, or unknown when
+       that half has not been written since power-up. *Getxo-ETE
+       Interface*, section Point window, allows this, but the base returns
+       frame f's point until frame f + 1 writes index N - 1. A dump taken
+       during the next compaction therefore tells the derivative from the
+       base, although the plan says that software cannot.
+     - low
+     - The plan states that point N - 1 of an odd count reads as undefined
+       from the write of the next frame's survivor 0, as the interface
+       already gives, and no window run compares a point after that write.
+     - ``make check-w64-buffer``, checks ``case_104_frame_kept`` and
+       ``case_104_lost_point`` (one loss after each odd count, at survivor 0
+       of the next frame, and 48 window reads of the lost point after it)
+   * - 105
+     - Core reset alone in the middle of a pair. Survivor 10 is in the held
+       register, and survivor 11 is written at the first reset edge E0 + 1
+       together with a raw beat. Both word writes reach their macros, and
+       the same edge clears ``held_valid_q``, ``pair_valid_q``, the pending
+       pair load and the read valids, with the held and pair gates open
+       while ``rst`` is high. The valids stay low up to E1 while reads go
+       on. The macros keep their words, so point 10 is read from its macro
+       after the reset. The interface leaves the contents undefined and
+       discards the frame.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``case_105_core_reset`` (both valid
+       bits 0, point 10 from macro 1 with one access) and
+       ``case_105_quiet_in_reset`` (no valid after any reset edge). Bench run
+       ``+test=resets`` on the derivative
+   * - 106
+     - Register-side reset alone while a window read waits on the held
+       point. The register block returns its window state to idle and drops
+       ``pts_win_req`` without a grant. The buffer keeps no state for port
+       C, so the held register, the pair register and compaction's next
+       write are as without the read.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_106_register_reset``. Bench
+       run ``+test=resets`` on the derivative
+   * - 107
+     - Both resets together in the middle of a pair. The buffer behaves as
+       in case 105, and the window request ends at the same edge.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, check ``case_107_both_resets``
+   * - 108
+     - Scan shift and capture with the held register. ``u_held_gate`` and
+       ``u_pair_gate`` take ``scan_en`` on their test enable, so in shift
+       mode the held data, index and valid flops, the pair data flops and
+       both macros are clocked at every edge. At a capture edge with no
+       write and no port A access both gates stay closed.
+       ``held_valid_q`` takes ``~rst`` at every open edge, so it may read 1
+       after shift, and a core reset must follow a test, as for every
+       control register.
+     - none
+     - None needed. The shift through the new flops of the derivative's
+       netlist is still to be shown.
+     - ``make check-w64-buffer``, checks ``case_108_shift_open`` and
+       ``case_108_capture`` (three shift bursts with capture edges, a reset
+       and a scored frame). ``make check-scan`` on the derivative's final
+       netlist, to be run
+   * - 109
+     - Random traffic on all ports of both buffers, 20,000 cycles with a core
+       reset about every 1,000. On each macro a write wins, then port B,
+       port A and port C. Each macro is clocked at exactly the edges with an
+       access, and the held and pair gates at exactly their loads and the
+       reset edges.
+     - none
+     - None needed.
+     - ``make check-w64-buffer``, checks ``read_data`` (338,823 words),
+       ``read_valid``, ``window_grant``, ``macro_access`` and
+       ``macro_enable`` (410,256 edges), ``register_gates`` and
+       ``interface_value`` over the whole run
+   * - 110
+     - The plan says that the pair register takes the high half "at the edge
+       after the access" and serves the odd point "the next cycle", and
+       section Buffer clock gates speaks of "the point in the pair
+       register". At the edge of that odd read the word is not yet in the
+       register. The RTL sets ``pair_index_q`` and ``pair_valid_q`` at the
+       access (``w64/rtl/ete_point_buffer.sv`` lines 175 to 183) and loads
+       ``pair_data_q`` one edge later through ``u_pair_gate`` (lines 197 to
+       206), so the read is a hit. A buffer that compared only the loaded
+       register would send every odd point to its macro and double the
+       broadcast's accesses. A copy so made failed 16,529 access checks.
+     - low
+     - The plan states that the pair register's index is set at the access,
+       and that an odd read at the next edge is served from it.
+     - ``make check-w64-buffer``, checks ``case_89_raw_accesses`` and
+       ``macro_access``
+   * - 111
+     - The plan says that any write clears ``pair_valid_q``. The RTL clears
+       it only on a word write, and not when port A reads a macro at the
+       same edge (lines 175 to 179). An even point written alone changes no
+       odd point, and a word written at the edge of an access goes to the
+       other macro, so the register never returns a stale point. Neither
+       sequence occurs in the block, because no buffer is written within an
+       edge of a port A read. The plan also leaves open the order of a load
+       and a clear at one edge.
+     - low
+     - The plan gives the RTL's rule: a word write clears ``pair_valid_q``
+       unless port A reads a macro at the same edge.
+     - The testbench keeps port A off the pair register where the plan and
+       the RTL differ (after a write that reaches no macro, and at a load
+       edge with a write). Reading of the RTL
+   * - 112
+     - A read served by the pair register at an edge with a word write to
+       its macro gets no valid in the RTL (line 111). The plan says that a
+       read served by a register needs no macro, and that only a read that
+       loses its macro gets no valid. The case does not occur in the block.
+     - low
+     - The plan gives the RTL's rule.
+     - Kept out of the testbench's random traffic. Reading of the RTL
+   * - 113
+     - Section Where a point lives says that every even point on port 0 goes
+       to the held register and that "such a write does not access a
+       macro", but the raw buffer's even point comes with its partner on
+       port 1 and is written to its macro at the same edge. The definition
+       of a word write in section Buffer clock gates covers it.
+     - low
+     - "An even point written on port 0 alone does not access a macro."
+     - Document change. ``make check-w64-buffer``, check
+       ``case_89_raw_accesses``
+   * - 114
+     - The Sources table lists no monitor for the derivative, while section
+       Checks runs the clock-gate and SRAM-read checks on it. The base's
+       monitors name four banks per buffer (``tb/clock_gates_tb.sv`` lines
+       74 to 89, ``tb/sram_reads_tb.sv`` lines 42 to 57) and do not build on
+       the derivative. The derivative's own monitors now stand in
+       ``w64/tb/``, and the source copy puts them in place of the base's,
+       but the plan names neither them nor the check that runs them.
+     - low
+     - The Sources table lists ``w64/tb/clock_gates_tb.sv`` and
+       ``w64/tb/sram_reads_tb.sv``, and each monitor is seen to fail once on
+       a bad copy of the buffer.
+     - The derivative's own checks, to be run. The monitors in ``w64/tb/``
+       were not run in this review
+   * - 115
+     - The tag compares of the held and pair registers stand in the paths to
+       each macro's address, chip enable and gate enable. The base's worst
+       SRAM input slack was +20.4 ps (compacted bank 1, run trial13). A
+       synthesis of each buffer alone at 800 ps puts the derivative's latest
+       path from ``held_index_q`` through the compare to the enable of
+       ``u_bank0``'s gate, where the base's ran from ``wr0_index``. The plan
+       gives only the router's worst slack of the whole layout (+11.4 ps)
+       and no figure per macro.
+     - medium
+     - The plan gives the table of section SRAM paths and the clock tree for
+       the derivative's layout: enable and input setup slack of each macro
+       at SS and input hold at FF.
+     - ``scripts/macro_clocks.py`` on the derivative's sign-off run, to be
+       run
+   * - 116
+     - The power step "29,184 macro clock edges fewer over 56,946 cycles at
+       800 ps" gives 29,184 x 2.69 pJ over 45.56 us, that is 1.72 mW and not
+       1.74 mW, so the estimate is 39.56 mW. The cap of 40.0 mW then keeps
+       0.44 mW for the register row.
+     - low
+     - Corrected figures in the table.
+     - Document change
+   * - 117
+     - ``pair_data_q`` is loaded from ``rd_a_word`` (line 205) before
+       ``rd_a_word`` is declared (line 209). The simulator warns that it is
+       used ahead of its declaration, and the language requires a
+       declaration before use, so a stricter tool may refuse the file.
+       Synthesis accepted it.
+     - low
+     - Declare ``rd_a_word``, ``rd_b_word`` and ``rd_c_word`` above the pair
+       register.
+     - Elaboration of ``w64/rtl/ete_point_buffer.sv`` by the simulator, in
+       the four-state runs of ``tb/w64_point_buffer_tb.sv`` and of the
+       bench that ``make check-xprop`` runs

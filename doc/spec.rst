@@ -2327,7 +2327,9 @@ one stream beat. The block then has five macros instead of nine, four SRAM
 clock gates and branches fewer, and fewer macro clock edges for the same work.
 
 Function, ports, register map, ID, clocks, modes, latency bound and budgets are
-those of release 1.4.1, and software cannot tell the two apart. The outline,
+those of release 1.4.1, and software cannot tell the two apart, except in the
+window contents that the interface leaves undefined (case 104 of the design
+review). The outline,
 the pins and every pin position are those of release 1.4, so the derivative is
 a drop-in for the base in the chip. The RTL top stays ``getxo_ete``, so the
 testbench of release 1.4.1 runs on it unchanged. Its views name the cell
@@ -2364,6 +2366,9 @@ releases 1.4 and 1.4.1 still rebuild byte for byte.
      - behavioural model of the new macro, with the rules of the locked models
    * - ``w64/cases/``
      - a window set with odd survivor counts, written by the reference model
+   * - ``w64/tb/clock_gates_tb.sv``, ``w64/tb/sram_reads_tb.sv``
+     - the own monitors of the clock gates and SRAM reads, which name the
+       banks, with the derivative's gate table and read sources
 
 The layout scripts that read the macros' views take the macro list from the
 flow configuration. The base keeps its own list, and its scripts give it the
@@ -2384,14 +2389,18 @@ with its partner. The buffer keeps two registers of its own for that:
 
 * The held register (``held_data_q``, with ``held_index_q`` and
   ``held_valid_q``) takes every point written on port 0 with an even index.
-  Such a write does not access a macro. The next write of the odd partner
-  writes both halves, its own data high and the held point low. The held
+  Written alone, such a point does not access a macro. The next write of the
+  odd partner writes both halves, its own data high and the held point low. The held
   register keeps its point after that, until the next even write.
 * The pair register (``pair_data_q``, with ``pair_index_q`` and
   ``pair_valid_q``) takes the high half of every word that port A reads from a
-  macro, at the edge after the access. A read on port A of the odd point of
-  that word is served from the pair register without a macro access. Any write
-  to the buffer clears ``pair_valid_q``.
+  macro. The index and the valid bit are set at the edge of the access, and
+  the data is taken at the edge after it, while the macro output still holds
+  the word. A read on port A of the odd point of that word, from the cycle
+  after the access on, is served from the pair register without a macro
+  access, and its data is there when it returns. A word write clears
+  ``pair_valid_q``, unless port A accesses a macro at the same edge, which then
+  sets it for its own word.
 
 The core reset clears both valid bits. The macros keep their words, and the
 contents of both buffers are undefined after a reset, as the interface says.
@@ -2399,8 +2408,9 @@ A read on any port of the point in the held register is served from the held
 register. Served from either register, a read returns its data in the cycle
 after the read, exactly as a macro read, so no reader can tell the sources
 apart. A read is never served from the held register in a cycle in which that
-register takes a new point. It then waits or loses as it would against a
-write to its macro.
+register takes a new point, and a read on port A is never served from the pair
+register in a cycle in which the macro of that word is written. It then waits
+or loses as it would against a write to its macro.
 
 Writes per buffer:
 
@@ -2487,6 +2497,10 @@ below. The base's figures are those of section SRAM accesses.
      - 30,720
      - 29,184 fewer edges, each macro open about 24% of the cycles or less
 
+Three of the workload's sample reads fall on point 1,022 while it is in the
+held register and need no macro, so the compacted buffer's count comes out at
+27,069 (design review, case 96).
+
 Every macro of the kit burns 2.69 pJ of Liberty clock energy for each clock
 edge and 0.129 mW of leakage, and the locked figure of the four new macros
 (4 mW each) equals that of the eight that they replace. The estimate against
@@ -2503,7 +2517,7 @@ release 1.4.1 (run eco141, 41.73 mW on the workload) is:
      - 41.73 mW
      - 23.98 mW
    * - 29,184 macro clock edges fewer over 56,946 cycles at 800 ps
-     - -1.74 mW
+     - -1.72 mW
      - 0
    * - leakage of four macros
      - -0.52 mW
@@ -2515,14 +2529,14 @@ release 1.4.1 (run eco141, 41.73 mW on the workload) is:
      - +0.10 mW
      - +0.06 mW
    * - estimate
-     - 39.54 mW
+     - 39.56 mW
      - 23.50 mW
 
 The held and pair registers stand behind gates of their own
 (``u_held_gate``, ``u_pair_gate``), so their 32-bit data costs clock energy
 only when it loads. The row for them is the least certain, so the
 configuration holds ``power_mw`` to 40.0 mW on the workload and the idle
-configuration to 23.78 mW, the estimates' upper ends with 0.46 and 0.28 mW for
+configuration to 23.78 mW, the estimates' upper ends with 0.44 and 0.28 mW for
 that row. Both are below release 1.4.1's figures.
 
 Latency and the broadcast
@@ -2584,6 +2598,44 @@ release 1.4.1 showed: every register cluster holds two ``AO22x1`` and two
 ``AOI21x1`` in place of one, so a change near the interrupt register finds
 four of each within its two register clusters. The distances are recomputed
 on the derivative's layout by the same report.
+
+Buffer clock gates
+------------------
+
+The gate table of section Clock gates holds for the derivative, with the rows
+of the buffer banks replaced by those below. A word write is a write on port
+0 of an odd index, or on ports 0 and 1 together. A read on port A, B or C of
+the point in the held register, or on port A of the point in the pair
+register, never goes to a macro, also at an edge at which it waits because
+the held register takes a new point.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Gate
+     - Registers
+     - Open at edge k when
+     - Closed (registers hold)
+   * - ``u_raw_buffer.u_bank<m>.u_clock_gate`` and
+       ``u_compact_buffer.u_bank<m>.u_clock_gate``, m from 0 to 1
+     - none (the gated clock is the clock pin of macro m)
+     - macro m is accessed at edge k: a word write to it, or a read on port
+       A, B or C of a point in it that goes to a macro, whether or not the
+       read wins the macro
+     - every edge without an access to macro m, also while ``rst`` is high
+   * - ``u_raw_buffer.u_held_gate`` and ``u_compact_buffer.u_held_gate``
+     - held register (``held_data_q``, ``held_index_q``, ``held_valid_q``)
+     - edge k writes an even index on port 0
+     - every edge without such a write
+   * - ``u_raw_buffer.u_pair_gate`` and ``u_compact_buffer.u_pair_gate``
+     - pair data (``pair_data_q``)
+     - port A read a word from a macro at edge k - 1 and ``rst`` was low
+       there
+     - every other edge
+
+The held and pair gates are also open at every edge at which ``rst`` is high,
+as every register gate.
 
 Checks
 ------

@@ -61,3 +61,5 @@ signoff-w64: w64-gds w64-views
 	$(MAKE) w64-views-record || status=1; $(MAKE) w64-checks || status=1; $(MAKE) w64-views-check || status=1; \
 	$(MAKE) w64-views-handoff || status=1; \
 	exit $$status
+
+include w64/checks.mk
