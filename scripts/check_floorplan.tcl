@@ -65,20 +65,27 @@ foreach {name box expected} [list die $die {0 0 182.278 121.525} core $core {3.0
 }
 
 # MACROS
-set bank_order {}
-foreach buffer {u_raw_buffer u_compact_buffer} {
-  foreach bank {0 1 2 3} {
-    lappend bank_order "$buffer.u_bank$bank.u_macro"
+# A derivative names its macro row from west to east (CHECK_MACRO_ROW), its macro count
+# (CHECK_MACRO_COUNT) and where the row ends (CHECK_ROW_END, um). The base's row is contiguous.
+if {[info exists ::env(CHECK_MACRO_ROW)]} {
+  set bank_order $::env(CHECK_MACRO_ROW)
+} else {
+  set bank_order {}
+  foreach buffer {u_raw_buffer u_compact_buffer} {
+    foreach bank {0 1 2 3} {
+      lappend bank_order "$buffer.u_bank$bank.u_macro"
+    }
   }
 }
+set macro_count [expr {[info exists ::env(CHECK_MACRO_COUNT)] ? $::env(CHECK_MACRO_COUNT) : 9}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     dict set macros [string map {/ .} [$inst getName]] $inst
   }
 }
-if {[dict size $macros] != 9} {
-  fail "[dict size $macros] macros in place of 9"
+if {[dict size $macros] != $macro_count} {
+  fail "[dict size $macros] macros in place of $macro_count"
 }
 set previous ""
 foreach name $bank_order {
@@ -110,6 +117,11 @@ foreach name $bank_order {
     }
   }
   set previous $box
+}
+if {[info exists ::env(CHECK_ROW_END)] && $previous ne ""} {
+  if {![near [um [$previous xMax]] $::env(CHECK_ROW_END) 0.1]} {
+    fail [format "the macro row ends at x = %.3f um, not at %s" [um [$previous xMax]] $::env(CHECK_ROW_END)]
+  }
 }
 set hypothesis ""
 dict for {name inst} $macros {

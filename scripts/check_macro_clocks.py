@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 
@@ -42,7 +43,8 @@ def read_def(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--macros", type=int, default=9)
+    parser.add_argument("--macros", type=int, default=int(os.environ.get("CHECK_MACRO_COUNT", 9)),
+                        help="number of macros (default CHECK_MACRO_COUNT, else the base's 9)")
     parser.add_argument("--pattern", default="fakeram*")
     args = parser.parse_args()
 

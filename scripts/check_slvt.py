@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import sys
 from collections import Counter
 
 CELL = re.compile(r"^(.*)_ASAP7_75t_(R|L|SL|SRAM)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
-MACROS = ("fakeram7_256x32", "fakeram_256x128")
+BASE_MACROS = "fakeram7_256x32 fakeram_256x128"
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
             "tri", "parameter", "localparam", "defparam", "specify", "function", "task", "initial", "always"}
 
@@ -64,6 +65,8 @@ def main():
     parser = argparse.ArgumentParser(description="Share of SLVT cells in a netlist or DEF")
     parser.add_argument("design", help="gate-level Verilog or DEF")
     parser.add_argument("--max", type=float, default=28.0, help="largest SLVT share in percent")
+    parser.add_argument("--macros", nargs="+", default=os.environ.get("SRAM_MACROS", BASE_MACROS).split(),
+                        help="masters of the SRAM macros (default SRAM_MACROS, else the base's)")
     args = parser.parse_args()
 
     try:
@@ -80,7 +83,7 @@ def main():
     macros = 0
     unknown = []
     for master, count in masters.items():
-        if master in MACROS:
+        if master in args.macros:
             macros += count
             continue
         cell = CELL.match(master)

@@ -13,6 +13,7 @@ from gate_netlist import Graph, Netlist, NetlistError, pin_directions
 BROADCAST_PATH = ["read_valid_q", "read_index_q", "next_index_q", "data_valid_q", "skid_u_q", "skid_v_q",
                   "skid_full_q", "drain_q"]
 EXCEPTION = re.compile(r"\b(set_false_path|set_multicycle_path|set_max_delay)\b")
+BASE_BANKS = " ".join(f"u_compact_buffer.u_bank{bank}.u_macro" for bank in range(4))
 
 
 def fail(reason):
@@ -29,7 +30,10 @@ def register_name(instance):
 def main():
     parser = argparse.ArgumentParser(description="Reach of stall_q over the lane and broadcast registers")
     parser.add_argument("netlist", help="flat gate-level Verilog")
-    parser.add_argument("--sdc", nargs="*", default=None, help="constraint files (default constraints/*.sdc)")
+    parser.add_argument("--sdc", nargs="*", default=os.environ.get("CHECK_STALL_SDC", "").split() or None,
+                        help="constraint files (default CHECK_STALL_SDC, else constraints/*.sdc)")
+    parser.add_argument("--banks", nargs="+", default=os.environ.get("CHECK_STALL_BANKS", BASE_BANKS).split(),
+                        help="compacted-buffer macros (default CHECK_STALL_BANKS, else the base's four)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -95,7 +99,7 @@ def main():
     print(f"FIGURE stall_lane_registers {lanes['gated'] + lanes['d_cone']}")
     print(f"FIGURE stall_broadcast_registers {broadcast['gated'] + broadcast['d_cone']}")
 
-    banks = [f"u_compact_buffer.u_bank{bank}.u_macro" for bank in range(4)]
+    banks = args.banks
     enables_reached = sum(1 for bank in banks if graph.pins.get(bank, {}).get("ce_in") in reach)
     print(f"compacted banks whose chip enable sees the stall: {enables_reached} of {len(banks)}")
 

@@ -63,3 +63,4 @@ signoff-w64: w64-gds w64-views
 	exit $$status
 
 include w64/checks.mk
+include w64/own_checks.mk
