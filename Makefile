@@ -330,6 +330,15 @@ drc-cells: gds
 	$(PYTHON_EXE) scripts/drc_windows.py --cells $(DRC_CELLS) --final $(BUILD)/final/$(DESIGN).def \
 	  --lef-dir $(PLATFORM_DIR)/lef --draws $(addsuffix /drc,$(DRC_CELL_DRAWS)) --report $(BUILD)/reports/drc_cells.txt
 
+# DRC draws of the layout (DRC_DIE_DRAWS) against every window of the die: fails while a window has still
+# to be judged, and lists those windows.
+DRC_DIE_DRAWS ?= build/signoff/$(DESIGN)
+.PHONY: drc-die
+drc-die: gds
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/drc_windows.py --die --final $(BUILD)/final/$(DESIGN).def --lef-dir $(PLATFORM_DIR)/lef \
+	  --draws $(addsuffix /drc,$(DRC_DIE_DRAWS)) --report $(BUILD)/reports/drc_die.txt
+
 # HAND-OFF VIEWS
 # The timing models are written from constraints without the port drivers, which would otherwise be
 # counted into every arc. Set VIEWS_AFTER empty to write the views of a finished layout without the flow.

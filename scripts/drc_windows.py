@@ -390,11 +390,23 @@ def cells_mode(args, masters, lines):
     return not unjudged
 
 
+# WHOLE DIE
+def die_mode(args, lines):
+    _, die, _, _, _ = read_def(args.final)
+    grid = Grid(die)
+    judged = read_draws(args.draws, grid, lines)
+    unjudged = [(column, row) for column in range(grid.columns) for row in range(grid.rows) if (column, row) not in judged]
+    lines.append(f"die windows judged: {grid.columns * grid.rows - len(unjudged)} of {grid.columns * grid.rows}")
+    lines.extend(f"  {window_line(window, grid, judged)}" for window in unjudged)
+    return not unjudged
+
+
 def main():
     parser = argparse.ArgumentParser()
     mode = parser.add_mutually_exclusive_group(required=True)
     mode.add_argument("--start", help="DEF of the frozen layout, to judge the changes of an ECO")
     mode.add_argument("--cells", nargs="+", help="instance names or patterns (fnmatch) of the cells to judge")
+    mode.add_argument("--die", action="store_true", help="judge every window of the die")
     parser.add_argument("--final", required=True, help="DEF of the layout that the draws judged")
     parser.add_argument("--lef-dir", required=True, help="folder of the LEFs of every master")
     parser.add_argument("--draws", nargs="+", required=True, help="drc folders of sign-off runs")
@@ -404,13 +416,18 @@ def main():
 
     masters, vias = read_lefs(args.lef_dir)
     lines = []
-    passed = eco_mode(args, masters, vias, lines) if args.start else cells_mode(args, masters, lines)
+    if args.start:
+        passed = eco_mode(args, masters, vias, lines)
+    elif args.die:
+        passed = die_mode(args, lines)
+    else:
+        passed = cells_mode(args, masters, lines)
 
     with open(args.report, "w") as report:
         report.write("\n".join(lines) + "\n")
     print("\n".join(lines))
     if not passed:
-        print("drc_windows: FAIL: some cells or wires lie in windows that no draw judged")
+        print("drc_windows: FAIL: some windows that must be judged were judged by no draw")
         return 1
     print("drc_windows: PASS")
     return 0

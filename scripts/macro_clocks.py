@@ -39,6 +39,7 @@ def main():
     parser.add_argument("--run", required=True, help="sign-off output folder")
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macros", type=int, default=9, help="number of SRAM macros the layout must hold")
     args = parser.parse_args()
 
     rows = []
@@ -50,8 +51,8 @@ def main():
             sys.exit(f"macro_clocks: FAIL the timing session exited with {result.returncode}")
         reports = parse(result.stdout)
         macros = sorted({key[0] for key in reports if key != "end"})
-        if len(macros) != 9:
-            sys.exit(f"macro_clocks: FAIL {len(macros)} macros reported, not 9")
+        if len(macros) != args.macros:
+            sys.exit(f"macro_clocks: FAIL {len(macros)} macros reported, not {args.macros}")
         for macro in macros:
             launch, macro_in, input_slack = path_figures(reports[(macro, "input")], macro, "input")
             macro_out, capture, read_slack = path_figures(reports[(macro, "read")], macro, "read")

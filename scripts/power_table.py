@@ -1093,9 +1093,9 @@ def main():
     parser.add_argument("--run", action="append", required=True, metavar="NAME=FOLDER",
                         help="sign-off output folder, the first one is the baseline")
     parser.add_argument("--out", required=True, type=Path, help="reStructuredText file to write")
-    parser.add_argument("--limits", type=Path,
-                        default=Path(__file__).resolve().parent.parent / "signoff" / "getxo_ete.limits.toml",
-                        help="limits file holding [power.macro_mw]")
+    parser.add_argument("--limits", type=Path, action="append",
+                        help="limits file holding [power.macro_mw], once for each level compared "
+                             "(default: the base's)")
     parser.add_argument("--clock-slew-ps", type=float, default=20.0,
                         help="input slew at which register clock-pin energy is read")
     arguments = parser.parse_args()
@@ -1104,7 +1104,9 @@ def main():
         return 1
     started = time.monotonic()
     try:
-        locked = read_locked(arguments.limits)
+        locked = {}
+        for path in arguments.limits or [Path(__file__).resolve().parent.parent / "signoff" / "getxo_ete.limits.toml"]:
+            locked.update(read_locked(path))
         runs = []
         for item in arguments.run:
             label, separator, folder = item.partition("=")

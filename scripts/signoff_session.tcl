@@ -2,7 +2,7 @@
 set corner $::env(REPORT_CORNER)
 set run $::env(REPORT_RUN)
 foreach lib [concat [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_{RVT,LVT,SLVT}_${corner}_nldm_*] \
-  [glob $::env(PLATFORM_DIR)/lib/NLDM/fakeram*_256x{32,128}.lib]] {
+  [lmap macro $::env(SRAM_MACROS) {file join $::env(PLATFORM_DIR) lib NLDM $macro.lib}]] {
   read_liberty $lib
 }
 read_db $run/layout/final.odb
