@@ -1513,8 +1513,11 @@ equivalence check, a gate-level simulation or sign-off.
      - The Sources table lists ``w64/tb/clock_gates_tb.sv`` and
        ``w64/tb/sram_reads_tb.sv``, and each monitor is seen to fail once on
        a bad copy of the buffer.
-     - The derivative's own checks, to be run. The monitors in ``w64/tb/``
-       were not run in this review
+     - ``make w64-checks`` (run checks15): the clock-gate and SRAM-read
+       monitors of ``w64/tb/`` pass in 12 of 12 bench runs, and each fails on
+       its fault patch (``tests/faults/w64_gate_held_read.patch``,
+       ``tests/faults/w64_window_grant.patch``). The Sources table now lists
+       them
    * - 115
      - The tag compares of the held and pair registers stand in the paths to
        each macro's address, chip enable and gate enable. The base's worst
@@ -1528,8 +1531,10 @@ equivalence check, a gate-level simulation or sign-off.
      - The plan gives the table of section SRAM paths and the clock tree for
        the derivative's layout: enable and input setup slack of each macro
        at SS and input hold at FF.
-     - ``scripts/macro_clocks.py`` on the derivative's sign-off run, to be
-       run
+     - ``scripts/macro_clocks.py`` on run final15
+       (``runs/r15_macro_clocks_final15.rst``): input setup at SS +59.1 ps
+       or more, gate-enable setup +87.5 ps or more, input hold at FF +18.2 ps
+       or more. Section Derivative W64 gives the figures
    * - 116
      - The power step "29,184 macro clock edges fewer over 56,946 cycles at
        800 ps" gives 29,184 x 2.69 pJ over 45.56 us, that is 1.72 mW and not

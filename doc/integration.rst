@@ -519,6 +519,107 @@ via layers only, and ``make views-eco`` writes its views to
   DEF. Pins, outline and power grid do not change. The hand-off constraints
   differ only in the clock arrivals written into them, by up to 0.3 ps.
 
+Derivative getxo_ete_w64 (1.5)
+------------------------------
+
+``getxo_ete_w64`` is release 1.4.1 with each point buffer on two
+``fakeram_256x64`` macros in place of four ``fakeram7_256x32`` macros. It is a
+drop-in for the base: the same function, register map, ID (revision 3),
+interrupt, clocks, modes, budgets, outline, pins and supply pins. Software
+cannot tell the two apart, except in the point-window contents that *Getxo-ETE
+Interface*, section Point window, leaves undefined. ``make w64-views`` writes
+its views to ``build/getxo_ete_w64/views/`` under the RTL top's name, where
+``make w64-views-check`` checks them, and ``make w64-views-handoff`` copies them
+to ``build/getxo_ete_w64/views_w64/`` with the cell named ``getxo_ete_w64``
+(``getxo_ete_w64.lef``, ``.gds``, ``_ss.lib``, ``_ff.lib``, ``.v``, ``.spef``,
+the hand-off constraints and the chain file), so that one chip library holds
+both cells. For the chip it changes:
+
+* nothing at the boundary. The outline is 182.28 x 121.53 um, and every pin
+  keeps its 1.4 name, direction, layer, shape and position, which ``make
+  w64-lef-pins`` checks against the 1.4 LEF. The LEF differs from 1.4's only
+  in its obstructions;
+* the clock arrivals at the port registers (run final15):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 24 24 24
+
+     * - Corner
+       - ``clk``
+       - ``axil_clk``
+       - Port skew, ``clk``
+     * - SS, 0.63 V, 100 C
+       - 260.8 ps
+       - 271.8 ps
+       - 8.1 ps
+     * - TT
+       - 181.9 ps
+       - 193.7 ps
+       - 8.0 ps
+     * - FF
+       - 138.4 ps
+       - 148.9 ps
+       - 7.6 ps
+
+  ``axil_clk`` now arrives 11 ps after ``clk`` at SS, where in 1.4 it came
+  11.7 ps before, so the chip must take these arrivals from the derivative's
+  own views;
+* the port slacks, worst of each interface (setup at SS, hold at FF):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 28 18 18 18 18
+
+     * - Ports
+       - Setup 1.4.1
+       - Setup 1.5
+       - Hold 1.4.1
+       - Hold 1.5
+     * - point stream in
+       - +41.7 ps
+       - +72.2 ps
+       - +29.8 ps
+       - +7.4 ps
+     * - point stream out
+       - +239.6 ps
+       - +218.1 ps
+       - +61.8 ps
+       - +71.2 ps
+     * - result stream in
+       - +107.6 ps
+       - +112.4 ps
+       - +29.7 ps
+       - +36.0 ps
+     * - result stream out
+       - +135.0 ps
+       - +143.0 ps
+       - +65.2 ps
+       - +66.4 ps
+     * - interrupt
+       - +173.2 ps
+       - +165.9 ps
+       - +58.9 ps
+       - +58.1 ps
+     * - AXI4-Lite in
+       - +236.4 ps
+       - +263.8 ps
+       - +7.7 ps
+       - +8.9 ps
+     * - AXI4-Lite out
+       - +309.7 ps
+       - +301.8 ps
+       - +60.1 ps
+       - +58.4 ps
+
+  The block's own slacks are setup +17.7 ps at SS and hold +7.4 ps at FF;
+* the power: 39.67 mW on the workload and 23.53 mW idle at 800 ps, against
+  41.73 and 23.98 mW. The five macros carry the same locked 20 mW as the nine.
+  Static IR drop is 1.52% on VDD and 1.39% on VSS at the same supply pins;
+* the netlist and chain file: eight chains of 1,033 flops (the last 1,031),
+  8,262 flops in all, so the patterns must be generated for this cell;
+* the GDS, which holds the four ``fakeram_256x64`` macros as empty cells.
+
 Estimates
 =========
 

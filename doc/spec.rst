@@ -2587,8 +2587,21 @@ slack by the router's own timing, so the slower synthesis costs no closure.
   clock pin, and its branch is scheduled against its launch registers as in
   section SRAM branches (1.4).
 
-No placement region is set, as in the base. The picture of the placed units
-is drawn from the derivative's final run.
+No placement region is set, as in the base. The picture below shows the
+placement of run final15 by unit (``make w64-floorplan-images``). Ingest stands
+under the raw pair and compaction between the pairs. The pass controller and
+the lanes take the east half, from the compacted pair down to the hypothesis
+SRAM, with the selector between them and compaction. The solver takes the
+south-west and the south centre, as in the base.
+
+.. image:: floorplan_units_w64.png
+   :width: 100%
+
+The held and pair index compares stand in the paths into each macro's address,
+chip enable and gate enable. In run final15 the worst input setup at SS is
++70.1 ps at the compacted buffer's second macro and +59.1 ps at the hypothesis
+SRAM, the worst gate-enable setup +87.5 ps, and the worst input hold at FF
++18.2 ps (``runs/r15_macro_clocks_final15.rst``).
 
 Spares
 ------

@@ -9,10 +9,12 @@ W64_MACROS := fakeram_256x64 fakeram_256x128
 # The held and pair registers add about 60 um2 of cells, which would take the starting utilization to 54.71%
 # at the base's 889 ps. Synthesis at 920 ps starts at 54.30%, and placement and the tree repair to 800 ps.
 W64_SYNTH_PERIOD_PS := 920
+# The sign-off report that the view record names: make signoff-w64 writes it, and a recorded run may be named.
+W64_SIGNOFF_REPORT ?= build/signoff/getxo_ete_w64/report.json
 W64_LEVEL = BUILD=$(W64_BUILD) DESIGN_JSON=$(W64_SRC)/design.json FUNC_SDC=w64/constraints/getxo_ete_func.sdc \
   SHIFT_SDC=w64/constraints/getxo_ete_shift.sdc FLOW_CONFIG=w64/flow/config.mk \
   LEVEL_FLOW_FILES=w64/flow/floorplan.tcl SRAM_MACROS="$(W64_MACROS)" SIGNOFF_CONFIG=signoff/getxo_ete_w64.toml \
-  SYNTH_PERIOD_PS=$(W64_SYNTH_PERIOD_PS) SIGNOFF_REPORT=build/signoff/getxo_ete_w64/report.json \
+  SYNTH_PERIOD_PS=$(W64_SYNTH_PERIOD_PS) SIGNOFF_REPORT=$(W64_SIGNOFF_REPORT) \
   LAYOUT_IMAGE=doc/layout_w64.png UNITS_IMAGE=doc/floorplan_units_w64.png USAGE_IMAGE=doc/north_edge_usage_w64.png
 
 # SOURCES
