@@ -691,6 +691,72 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.4.1 <r141_metal_eco.rst>`_
+   * - axi141
+     - ``6a5e4e9``
+     - timing sessions of final14 and eco141: the AXI4-Lite outputs lost 18 ps on s_axil_rdata[2], whose port-buffer net gained a spare AO22 input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `AXI outputs of 1.4.1 <r141_axi_outputs.rst>`_
+   * - base15
+     - ``1f19807``
+     - make gds of 1.4 into a new build folder with the generalized scripts: DEF and netlists of final14 byte for byte
+     - +20.5
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 50,484
+     - 8,029
+     - `release 1.5 <r15_w64.rst>`_
+   * - trial15a
+     - ``8918b87``
+     - derivative getxo_ete_w64, synthesis at 920 ps, full sign-off without a record row
+     - +17.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 50,113
+     - 8,086
+     - `release 1.5 <r15_w64.rst>`_
+   * - final15
+     - ``8d5e0ae``
+     - derivative getxo_ete_w64, SIGNOFF PASS 28 recorded, 39.67 mW
+     - +17.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 50,113
+     - 8,086
+     - `release 1.5 <r15_w64.rst>`_
+   * - release15
+     - ``41fb653``
+     - ``--release`` of final15's layout, SIGNOFF PASS 29
+     - +17.7
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 50,113
+     - 8,086
+     - `release 1.5 <r15_w64.rst>`_
+   * - idle15
+     - ``8d5e0ae``
+     - idle power goal of the derivative, 23.53 mW (idle141 23.98 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5 <r15_w64.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.
