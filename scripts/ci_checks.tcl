@@ -62,8 +62,9 @@ foreach inst [$block getInsts] {
   }
   lappend macros $inst
 }
-if {[llength $macros] != 9} {
-  fail "[llength $macros] macros in place of 9"
+set macro_count [expr {[info exists ::env(CHECK_MACRO_COUNT)] ? $::env(CHECK_MACRO_COUNT) : 9}]
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] macros in place of $macro_count"
 }
 
 # SUPPLIES

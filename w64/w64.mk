@@ -15,7 +15,7 @@ W64_LEVEL = BUILD=$(W64_BUILD) DESIGN_JSON=$(W64_SRC)/design.json FUNC_SDC=w64/c
   SHIFT_SDC=w64/constraints/getxo_ete_shift.sdc FLOW_CONFIG=w64/flow/config.mk \
   LEVEL_FLOW_FILES=w64/flow/floorplan.tcl SRAM_MACROS="$(W64_MACROS)" SIGNOFF_CONFIG=signoff/getxo_ete_w64.toml \
   SYNTH_PERIOD_PS=$(W64_SYNTH_PERIOD_PS) SIGNOFF_REPORT=$(W64_SIGNOFF_REPORT) \
-  LAYOUT_IMAGE=doc/layout_w64.png UNITS_IMAGE=doc/floorplan_units_w64.png USAGE_IMAGE=doc/north_edge_usage_w64.png
+  CHECK_MACRO_COUNT=5 LAYOUT_IMAGE=doc/layout_w64.png UNITS_IMAGE=doc/floorplan_units_w64.png USAGE_IMAGE=doc/north_edge_usage_w64.png
 
 # SOURCES
 # The patched tree of release 1.4.1 is copied with the derivative's own monitors over the base's, and the
