@@ -14,13 +14,14 @@ W64_CHECKS = CHECK_BUILD=$(W64_BUILD) CHECK_DESIGN=$(W64_SRC)/design.json CHECK_
 W64_FLOORPLAN = CHECK_MACRO_ROW="u_raw_buffer.u_bank0.u_macro u_raw_buffer.u_bank1.u_macro \
   u_compact_buffer.u_bank0.u_macro u_compact_buffer.u_bank1.u_macro" CHECK_MACRO_COUNT=5 CHECK_ROW_END=142.048
 
-# Every pin must keep its 1.4 name, direction, layer and shape. The views are written again when the
-# layout is newer than them.
+# Every pin must keep its 1.4 name, direction, layer and shape. The 1.4 views are built when a clean
+# checkout has none, and the derivative's are written again when its layout is newer than them.
 W64_LEF := $(W64_BUILD)/views/$(DESIGN).lef
 W64_PIN_REFERENCE := build/$(DESIGN)/views/$(DESIGN).lef
 
 w64_floorplan_check = $(MAKE) --no-print-directory $(W64_LEVEL) $(W64_FLOORPLAN) floorplan-check
-w64_lef_pins = { [ $(W64_LEF) -nt $(W64_BUILD)/final/$(DESIGN).gds ] || \
+w64_lef_pins = { [ -f $(W64_PIN_REFERENCE) ] || $(MAKE) --no-print-directory views; } && \
+  { [ $(W64_LEF) -nt $(W64_BUILD)/final/$(DESIGN).gds ] || \
   $(MAKE) --no-print-directory $(W64_LEVEL) views; } && python3 scripts/check_lef_pins.py $(W64_PIN_REFERENCE) $(W64_LEF)
 
 .PHONY: w64-checks w64-own-checks w64-layout-checks w64-floorplan-check w64-lef-pins
