@@ -6,64 +6,108 @@ pupil points that lie between them, scores 64 random five-point conics against t
 in four parallel lanes, and sends the best ellipse, both eyelid curves and a blink flag as
 two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.25 GHz (SS, 0.63 V,
 100 C) with nine SRAMs; the headset's eye-tracking processor places one copy per eye camera.
+The derivative `getxo_ete_w64` (release 1.5) is the same design on five SRAMs: its point buffers
+use two 256x64 macros each, in the base's outline and pins.
 
 ![Routed layout](doc/layout.png)
+
+![Routed layout of the derivative](doc/layout_w64.png)
 
 The picture is written by `make image` from the routed layout of run final14: the eight point-buffer
 SRAMs along the north edge under the stream pins, each with its clock gate (G) beside its clock pin, the
 hypothesis SRAM against the east edge, the 56 spare-cell clusters (S), the register pins on the west edge
 and the clock, reset and scan pins on the south edge. The placement by unit is drawn in the
 specification, section Floorplan. The spares that release 1.4.1 uses and the nets that it rewires are
-drawn in [doc/eco_metal.png](doc/eco_metal.png) (`make eco-image RUN=eco141`).
+drawn in [doc/eco_metal.png](doc/eco_metal.png) (`make eco-image RUN=eco141`). The second picture
+is the derivative's layout of run final15 (`make w64-image`): the raw pair at the west end of the
+north edge, the compacted pair ending where the base's row ends, compaction between them.
 
 ## Targets and results
 
-Release 1.4.1 is the current release: release 1.4's layout with the overflow interrupt added by a
-metal-only ECO on its spare cells. Release 1.4 implemented the RTL of release 1.3 again with spare
+Release 1.4.1 is the current release of the base: release 1.4's layout with the overflow
+interrupt added by a metal-only ECO on its spare cells. Release 1.5 is the derivative
+`getxo_ete_w64` beside it: 1.4.1's function, ports, clocks and budgets with each point buffer on two
+`fakeram_256x64` macros, five SRAMs in place of nine, in the base's outline with every pin at its 1.4
+position. Its figures come from run final15, the sign-off run of the layout built at commit
+`8918b87` and judged at `8d5e0ae` (whose RTL change left the netlist byte for byte), from run idle15
+and from the own checks on that layout (run checks15). Release 1.4 implemented the RTL of release 1.3 again with spare
 cells in the base layers and the clock tree's SRAM branches scheduled against their launch
 registers. The 1.4.1 figures come from run eco141, the sign-off run of the ECO layout at commit
 `4dee5a7`, and the 1.4 figures from run final14, the sign-off run of the layout built at commit
 `8556158`, or from the own checks on those layouts (runs checks141 and checks14), unless the run
 column says otherwise. Release 1.3's figures (run final13) stand beside them.
 
-| Target | Limit | 1.4.1 | 1.4 | 1.3 | Run |
-|---|---|---|---|---|---|
-| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | **800 ps** | 800 ps | eco141, final14 |
-| **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | **41.73 mW** | 41.20 mW | eco141, final14 |
-| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | **23.98 mW** | **23.97 mW** | 23.51 mW | idle141, idle14 |
-| **ECO: cells added, removed, moved, resized** | 0 (own goals) | **0, 0, 0, 0** | | | eco141 (frozen check) |
-| **ECO: nets rerouted** | at most 130 (own goal) | **113** | | | eco141 |
-| ECO: base layers, placement, clock tree, pins, pin order, outline | unchanged | unchanged | | | eco141 (frozen check) |
-| Spare cells | about 1 to 2% of the cell area | 45 in use, 927 free | 56 clusters, 972 cells, 1.65% | none | `scripts/spare_report.py`, eco141 |
-| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +20.5 ps (func, SS) | +20.5 ps | +9.4 ps | eco141, final14 |
-| Hold slack, both modes, every corner | >= 0 | +7.7 ps (FF) | +7.8 ps | +6.9 ps | eco141, final14 |
-| Hold buffers, all and on SRAM inputs | | 487 and 58 | 487 and 58 | 1,619 and 1,190 | final14 |
-| Port skew, clk at SS, TT, FF | <= 5% of the period (40 ps) | 9.4 ps at SS | 9.1, 6.2, 5.3 ps | 30.5, 16.7, 9.6 ps | eco141, final14 |
-| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | 18,763 | bench `workload` |
-| Point read to inlier count | <= 9 cycles | 9 | 9 | 9 | `make check-latency` |
-| Solver cycles a hypothesis | <= 200 | 198 | 198 | 198 | `make check-solver` |
-| Static IR drop, worst rail | <= 3% | 1.37% | 1.37% | 1.33% | eco141, final14 |
-| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | same | same | eco141 |
-| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,586 synthesized (patched sources), 54,795 placed | 50,484, 54,795 (972 spares) | 50,484, 55,058 | eco141, final14 |
-| SLVT share of cells | <= 28% | 11.46% | 11.46% | 11.95% | `make check-slvt` |
-| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.41%, 59.29% | 54.35%, 59.29% | 54.35%, 59.11% | `make check-util` |
-| Scan shift through all 8 chains | every chain | 8 of 8, 8,104 flops | 8 of 8, 8,104 flops (127 spare) | 7,977 flops | `make check-scan` |
-| Clock gates, idle gates, pass stalls, interrupt edges | every run | pass, 11 of 11 runs (overflow pending rose at V + 1 45 times) | pass, 10 of 10 runs | same | checks141, checks14 |
-| SRAM read data taken one edge after its read | every run | 11 of 11 runs | 10 of 10 runs, every SRAM and consumer reached | not checked | `make check-sram-reads` |
-| SRAM clock pins | each behind its own gate | 9 of 9 | 9 of 9 | 9 of 9 | `make check-macro-clocks` |
-| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers, 50 broadcast registers | same | same | `make check-stall` |
-| DRC | clean | 0 violations in 21 draws, 186 windows, every changed window judged | 0 in sign-off's draw | 0 | eco141 and d141_N, final14 |
-| LVS, routing | clean | clean, 0 router violations | clean | clean | eco141, final14 |
-| Equivalence with the synthesized sources | every register | 8,040 of 8,040 (patched sources) | every register | every register | eco141, final14 |
-| Coverage, lines and branches | >= 90% | 100%, 99.84% | 100%, 99.84% (2 written exclusions, one proved) | 100%, 99.67% | eco141, final14 |
-| Mutants caught, all and control | >= 26/30, 14/20 | 28/30, 17/20 | 29/30, 17/20 | 29/30, 17/20 | eco141, final14 |
-| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | 0 unknown | `make check-xprop` |
+| Target | Limit | 1.4.1 | 1.5 (W64) | 1.4 | 1.3 | Run |
+|---|---|---|---|---|---|---|
+| **Core clock `clk`** | 800 ps (own goal), at most 889 ps | **800 ps** | **800 ps** | **800 ps** | 800 ps | eco141, final15, final14 |
+| **Power, workload run, TT** | at most 42.2 mW (own goal) and 45 | **41.73 mW** | **39.67 mW** (own goal 40.0) | **41.73 mW** | 41.20 mW | eco141, final15, final14 |
+| **Idle power, clocks running, no frame** | at most 24.8 mW (own goal) and 30.6 | **23.98 mW** | **23.53 mW** (own goal 23.78) | **23.97 mW** | 23.51 mW | idle141, idle15, idle14 |
+| **ECO: cells added, removed, moved, resized** | 0 (own goals) | **0, 0, 0, 0** |  | | | eco141 (frozen check) |
+| **ECO: nets rerouted** | at most 130 (own goal) | **113** |  | | | eco141 |
+| ECO: base layers, placement, clock tree, pins, pin order, outline | unchanged | unchanged |  | | | eco141 (frozen check) |
+| Spare cells | about 1 to 2% of the cell area | 45 in use, 927 free | 56 clusters, 982 cells, 1.66%, two AO22 and AOI21 per register cluster | 56 clusters, 972 cells, 1.65% | none | `scripts/spare_report.py`, eco141 |
+| Setup slack, both modes, SS/TT/FF, 5% OCV | >= 0 | +20.5 ps (func, SS) | +17.7 ps | +20.5 ps | +9.4 ps | eco141, final15, final14 |
+| Hold slack, both modes, every corner | >= 0 | +7.7 ps (FF) | +7.4 ps | +7.8 ps | +6.9 ps | eco141, final15, final14 |
+| Hold buffers, all and on SRAM inputs | | 487 and 58 | 760 and 402 | 487 and 58 | 1,619 and 1,190 | final14, final15 |
+| Port skew, clk at SS, TT, FF | <= 5% of the period (40 ps) | 9.4 ps at SS | 8.1, 8.0, 7.6 ps | 9.1, 6.2, 5.3 ps | 30.5, 16.7, 9.6 ps | eco141, final15, final14 |
+| Latency, last point to second result beat, 4 lanes | <= 20,000 cycles | 18,763 | 18,763 | 18,763 | 18,763 | bench `workload` |
+| Point read to inlier count | <= 9 cycles | 9 | 9 | 9 | 9 | `make check-latency` |
+| Solver cycles a hypothesis | <= 200 | 198 | 198 | 198 | 198 | `make check-solver` |
+| Static IR drop, worst rail | <= 3% | 1.37% | 1.52% | 1.37% | 1.33% | eco141, final14 |
+| Outline | die 22,100 to 22,200 um² | 182.28 x 121.53 um, 22,151 um² | the same, pins at 1.4 positions (`make w64-lef-pins`) | same | same | eco141 |
+| Size | about 50,000 placed cells, at most 100,000 synthesized | 50,586 synthesized (patched sources), 54,795 placed | 50,113 synthesized, 54,919 placed | 50,484, 54,795 (972 spares) | 50,484, 55,058 | eco141, final15, final14 |
+| SLVT share of cells | <= 28% | 11.46% | 12.55% | 11.46% | 11.95% | `make check-slvt` |
+| Starting and final utilization | 54% at the start (check at most 54.5%) | 54.41%, 59.29% | 54.30%, 59.57% (synthesis at 920 ps) | 54.35%, 59.29% | 54.35%, 59.11% | `make check-util` |
+| Scan shift through all 8 chains | every chain | 8 of 8, 8,104 flops | 8 of 8, 8,262 flops | 8 of 8, 8,104 flops (127 spare) | 7,977 flops | `make check-scan` |
+| Clock gates, idle gates, pass stalls, interrupt edges | every run | pass, 11 of 11 runs (overflow pending rose at V + 1 45 times) | pass, 12 of 12 runs (own gate table) | pass, 10 of 10 runs | same | checks141, checks14 |
+| SRAM read data taken one edge after its read | every run | 11 of 11 runs | 12 of 12 runs, or served by the held or pair register | 10 of 10 runs, every SRAM and consumer reached | not checked | `make check-sram-reads` |
+| SRAM clock pins | each behind its own gate | 9 of 9 | 5 of 5 | 9 of 9 | 9 of 9 | `make check-macro-clocks` |
+| Stall reach | every lane and pipeline enable in the next cycle | 2,328 lane registers, 50 broadcast registers | 2,328 lane registers, 50 broadcast registers | same | same | `make check-stall` |
+| DRC | clean | 0 violations in 21 draws, 186 windows, every changed window judged | 0 in 40 draws, 198 of 247 windows judged | 0 in sign-off's draw | 0 | eco141 and d141_N, final15 and d15_N, final14 |
+| LVS, routing | clean | clean, 0 router violations | clean, 0 router violations | clean | clean | eco141, final15, final14 |
+| Equivalence with the synthesized sources | every register | 8,040 of 8,040 (patched sources) | every register | every register | every register | eco141, final15, final14 |
+| Coverage, lines and branches | >= 90% | 100%, 99.84% | 100%, 99.84% | 100%, 99.84% (2 written exclusions, one proved) | 100%, 99.67% | eco141, final15, final14 |
+| Mutants caught, all and control | >= 26/30, 14/20 | 28/30, 17/20 | 29/30, 16/20 | 29/30, 17/20 | 29/30, 17/20 | eco141, final15, final14 |
+| Four-state run, control outputs after reset | never unknown | 0 unknown | 0 unknown | 0 unknown | 0 unknown | `make check-xprop` |
 
 Figures that rest on the SRAMs are estimates, because the kit gives them only a typical timing
 view and no layout. The design is one flat level, so there is no flat timing across a hierarchy
 to add.
 
 ## Status
+
+**Release 1.5, the derivative `getxo_ete_w64`, is signed off at 800 ps: SIGNOFF PASS** in run
+final15 (`signoff run signoff/getxo_ete_w64.toml --record`), 28 checks passed with the locked limits
+of the derivative and its own goals (800 ps, at most 40.0 mW on the workload), and run release15
+(`--release`) gave SIGNOFF PASS, 29 passed. Its idle configuration passed its goal (at most
+23.78 mW, below 1.4.1's 23.98 mW) with 23.53 mW (run idle15). The own checks on its sources and
+layout pass (run checks15, `make w64-checks`), and its LEF pins equal 1.4's. `make signoff-w64` from a fresh clone of `0b187fb` with an empty `build/` (run freshw64, 98
+minutes) rebuilt final15's DEF and netlist byte for byte (SHA-256 `f939e731…`, `77961b9b…`) and
+passed sign-off, the idle goal, the view checks and every own check but the LEF pin comparison,
+which found no 1.4 LEF in the clean build; the check now builds it first (`d40bca2`) and then
+passed in that clone. A second run from a fresh clone of `d40bca2` (run freshw64b) gave SIGNOFF PASS, 28 passed, and the idle goal; its own and view checks had not ended when this README was written. The plan is in
+*Getxo-ETE Specification*, section Derivative W64 (1.5), its review in the design review (cases 89
+to 117), and the record in [runs/r15_w64.rst](runs/r15_w64.rst).
+
+What 1.5 changes against 1.4.1:
+
+- Point i of a buffer lives in macro (i div 2) mod 2, word i div 4, half i mod 2. The macro has no
+  write mask, so an even point written alone waits in a held register for its partner, and the last
+  point of an odd count is served from there. A pair register serves the broadcast's odd point
+  without a macro access.
+- The macros see 30,720 clock edges on the workload in place of 59,904: 39.67 mW against 41.73 mW,
+  and 23.53 mW idle against 23.98 mW, mostly the macros' clock energy and the leakage of four
+  macros fewer.
+- Latency (18,763 cycles), function, register map and ID are 1.4.1's. The views name the cell
+  `getxo_ete_w64` (`make w64-views-handoff`).
+- Setup +17.7 ps and hold +7.4 ps against +20.5 and +7.7 ps. Synthesis runs at 920 ps, so that the
+  held and pair registers leave the starting utilization at 54.30%.
+- `make signoff` does for 1.4 and 1.4.1 what it did. From a fresh clone of `8918b87` with an empty
+  `build/` (run fresh15, 3 hours on a shared machine) it rebuilt final14's and eco141's DEF and
+  netlists byte for byte (SHA-256 `65744299…`, `0c5e5b9b…`, `6eeeea0d…`, `a38e3e7c…`), gave SIGNOFF
+  PASS for both configurations (28 and 29 passed), passed both idle goals (1.4.1's configuration
+  is new) and the own and view checks of both layouts. Run base15 showed the same for 1.4 at
+  `1f19807`.
 
 **Release 1.4.1 is signed off at 800 ps: SIGNOFF PASS** in run eco141 (`signoff run
 signoff/getxo_ete_eco.toml --record`), 29 checks passed with the locked limits, a frozen table whose
@@ -76,7 +120,9 @@ The plan is in *Getxo-ETE Specification*, section Release 1.4.1, its review in t
 signoff` from a fresh clone of `58a9269` with an empty `build/` (run fresh141) rebuilt final14's and
 eco141's DEF and netlists byte for byte (SHA-256 `65744299…`, `0c5e5b9b…`, `6eeeea0d…`,
 `a38e3e7c…`), gave SIGNOFF PASS for both configurations with every figure of this README, and passed
-the idle goal, the own checks and the view checks of both layouts. The CI test command passed 13 of
+the idle goal, the own checks and the view checks of both layouts. The CI test command now runs
+the derivative's steps beside the base's and passed 20 of 20 in a fresh clone with an empty `HOME`
+(run ci15b, 16 minutes). Before that it passed 13 of
 13 steps in a fresh clone with an empty `HOME` (run ci141, 14 minutes).
 
 **Release 1.4 is signed off at 800 ps: SIGNOFF PASS** in run final14 (`signoff run
@@ -114,6 +160,15 @@ What 1.4.1 changes:
 
 Open, and listed here because no check fails on them:
 
+- Derivative: 402 of its 760 hold buffers stand on SRAM inputs (1.4: 58). The branch scheduling
+  judged the macro clocks with placement parasitics; at sign-off the macros are clocked up to 20 ps
+  after their launching registers at FF. Not traced further.
+- Derivative: the point-stream input hold is +7.4 ps at FF (1.4.1: +29.8 ps), the block's worst.
+- Derivative: 49 of the 247 die windows stayed unjudged after 40 DRC draws (all 40 clean), most of
+  them over the macros and on the south and east edges ([record](runs/r15_w64.rst)).
+- Derivative: mutant 108 (the raw buffer's pair register never valid) survives the locked bench,
+  because only the access count changes. The derivative's clock-gate monitor fails on it in 12 of 12 runs (`tests/faults/w64_pair_never_valid.patch`, [record](runs/r15_w64.rst)).
+
 - Hold at FF is +7.7 ps (AXI4-Lite read address, whose minimum input delay is 0 ps).
 - Every AO22 and AOI21 spare within 18 um of the interrupt register is now used; the spare plan for
   the next base asks for two of each in every register cluster.
@@ -143,6 +198,7 @@ Clones carry no tags, so each release is rebuilt from the commit in the third co
 | 1.3 | 800 ps | `8f51ad8` (design `8be3977`; later commits to the tag `v1.3` change records, documents and the 889 ps configuration) | `make gds`, then `make signoff` | final13, release13 |
 | 1.4 | 800 ps | `ea4020d` (layout scripts as of `8556158`; later commits change records and documents) | `make gds`, then `make signoff` | final14, release14 |
 | 1.4.1 | 800 ps | `8047b67` (ECO stage as of `4dee5a7`; later commits change records and documents) | `make signoff` (builds 1.4, applies the ECO, runs both configurations) | eco141, release141 |
+| 1.5 (`getxo_ete_w64`) | 800 ps | `0b187fb` (layout as of `8918b87`, RTL as of `8d5e0ae`; later commits change records, documents, the report that the derivative's view record names, and add a fault patch; tag `v1.5`) | `make signoff-w64` | final15, release15 |
 
 The lock holds the limits and bench of the newest release. An older release rebuilt next to
 today's lock is therefore judged against the limits and bench of a later release, and its
@@ -169,12 +225,16 @@ spare cells (`flow/eco_spares.tcl`), and stays at 1.1's commit.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the ECO configuration's lock, design and bench checks on the patched copy, the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks |
+| `.ci/run` (runs `make ci`) | The test command: function checks (lock, design, bench, coverage, mutants), the ECO configuration's lock, design and bench checks on the patched copy, the model's own tests, synthesis to global placement with its constraint checks, the equivalence proof of the placed netlist, the early sign-off run, the floorplan check and the own RTL checks; beside them the derivative's function checks with coverage and mutants, its flow to global placement with the constraint checks, equivalence, early sign-off run and floorplan and scan check |
 | `make gds views` | Synthesis to GDS, then the hand-off views in `build/getxo_ete/views/` (below) |
 | `make views-check` | Checks each view against the final layout and sign-off's figures |
 | `make signoff` | Rebuilds the 1.4 layout and its views from a clean checkout, runs the sign-off command, the idle power goal (`signoff/getxo_ete_idle.toml`), the own checks (`scripts/checks.mk`) and the view checks; then makes the 1.4.1 ECO and runs its sign-off configuration (`signoff/getxo_ete_eco.toml`), the own checks on the patched sources and the view checks of the ECO layout |
 | `make eco`, `make views-eco` | The 1.4.1 ECO on the routed 1.4 database, and its views in `build/getxo_ete_eco/views/` |
 | `make drc-windows DRC_DRAWS=...` | Which windows that hold a used spare or a rerouted net the listed DRC draws judged |
+| `make signoff-w64` | Rebuilds the derivative `getxo_ete_w64` and its views from a clean checkout, runs its sign-off configuration (`signoff/getxo_ete_w64.toml`), its idle goal (`signoff/getxo_ete_w64_idle.toml`), its own checks (`make w64-checks`), the view checks and the hand-off set with the cell named `getxo_ete_w64` |
+| `make w64-gds`, `make w64-TARGET` | Any target of the base's flow for the derivative, in `build/getxo_ete_w64/` (`w64/w64.mk`) |
+| `make check-w64-buffer` | Directed test of the derivative's point buffer against a reference of both buffers |
+| `make drc-die DRC_DIE_DRAWS=...`, `make w64-drc-die` | Which windows of the die the listed DRC draws judged |
 | `make signoff-889` | Judges the same layout at the 1.125 GHz grade (889 ps) with `signoff/getxo_ete_889.toml`, and its idle power with `signoff/getxo_ete_889_idle.toml` |
 | `make floorplan-images RUN=name` | The placement by unit and the global-route usage in `doc/` |
 | `make report`, `make image` | Stage timing reports and the layout picture |
@@ -185,6 +245,9 @@ changes.
 
 ## Hand-off views
 
+`make w64-views` writes the derivative's views into `build/getxo_ete_w64/views/`, `make
+w64-views-check` checks them, and `make w64-views-handoff` copies them to
+`build/getxo_ete_w64/views_w64/` with the cell and the files named `getxo_ete_w64`.
 `make views` writes the views from the final 1.4 layout into `build/getxo_ete/views/`, and
 `make views-check` checks them; `make views-eco` and `make views-check-eco` do the same for the 1.4.1
 layout in `build/getxo_ete_eco/views/`, which the chip takes. No view is committed. The integration notes give each view in
