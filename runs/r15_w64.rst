@@ -34,7 +34,9 @@ Runs
        the failure had kept from running
    * - freshw64b
      - ``d40bca2``
-     - ``make signoff-w64`` from another fresh clone with an empty ``build/``: SIGNOFF PASS, 28 passed, and the idle goal (23.53 mW); the own and view checks were still running when this record was written
+     - ``make signoff-w64`` from another fresh clone with an empty ``build/``: 7,479 s, exit 0. The same DEF and synthesized netlist (``f939e731…``, ``77961b9b…``), SIGNOFF
+       PASS with 28 passed, the idle goal (23.53 mW), every own check (the LEF pin check built the
+       1.4 views for its reference and passed, 332 pins), the view checks and the hand-off set
    * - ci15, ci15b
      - ``ec078cb``, ``d7279ff``
      - the CI test command (``.ci/run``) in a fresh clone with an empty ``HOME``: ci15 passed 19 of

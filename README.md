@@ -85,7 +85,7 @@ layout pass (run checks15, `make w64-checks`), and its LEF pins equal 1.4's. `ma
 minutes) rebuilt final15's DEF and netlist byte for byte (SHA-256 `f939e731…`, `77961b9b…`) and
 passed sign-off, the idle goal, the view checks and every own check but the LEF pin comparison,
 which found no 1.4 LEF in the clean build; the check now builds it first (`d40bca2`) and then
-passed in that clone. A second run from a fresh clone of `d40bca2` (run freshw64b) gave SIGNOFF PASS, 28 passed, and the idle goal; its own and view checks had not ended when this README was written. The plan is in
+passed in that clone. A second run from a fresh clone of `d40bca2` with an empty `build/` (run freshw64b, 125 minutes) passed end to end: the same DEF and netlist, SIGNOFF PASS with 28 passed, the idle goal, every own check (the LEF pins against the 1.4 views that it built), the view checks and the hand-off set. The plan is in
 *Getxo-ETE Specification*, section Derivative W64 (1.5), its review in the design review (cases 89
 to 117), and the record in [runs/r15_w64.rst](runs/r15_w64.rst).
 
