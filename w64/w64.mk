@@ -11,9 +11,10 @@ W64_MACROS := fakeram_256x64 fakeram_256x128
 W64_SYNTH_PERIOD_PS := 920
 # The sign-off report that the view record names: make signoff-w64 writes it, and a recorded run may be named.
 W64_SIGNOFF_REPORT ?= build/signoff/getxo_ete_w64/report.json
+# The level's flow configuration includes the base's, so every stage stamp hashes both.
 W64_LEVEL = BUILD=$(W64_BUILD) DESIGN_JSON=$(W64_SRC)/design.json FUNC_SDC=w64/constraints/getxo_ete_func.sdc \
   SHIFT_SDC=w64/constraints/getxo_ete_shift.sdc FLOW_CONFIG=w64/flow/config.mk \
-  LEVEL_FLOW_FILES=w64/flow/floorplan.tcl SRAM_MACROS="$(W64_MACROS)" SIGNOFF_CONFIG=signoff/getxo_ete_w64.toml \
+  LEVEL_FLOW_FILES="w64/flow/floorplan.tcl flow/config.mk" SRAM_MACROS="$(W64_MACROS)" SIGNOFF_CONFIG=signoff/getxo_ete_w64.toml \
   SYNTH_PERIOD_PS=$(W64_SYNTH_PERIOD_PS) SIGNOFF_REPORT=$(W64_SIGNOFF_REPORT) \
   CHECK_MACRO_COUNT=5 LAYOUT_IMAGE=doc/layout_w64.png UNITS_IMAGE=doc/floorplan_units_w64.png USAGE_IMAGE=doc/north_edge_usage_w64.png
 
