@@ -27,14 +27,7 @@ w64-src: eco-src
 	mkdir -p $(W64_SRC).new
 	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(W64_SRC).new/
 	if [ -d w64/tb ]; then cp w64/tb/*.sv $(W64_SRC).new/tb/; fi
-	python3 -c 'import json, os, sys; design = json.load(open(sys.argv[1])); root = sys.argv[2]; \
-	  local = lambda files: [os.path.join(root, name) if os.path.exists(os.path.join(root + ".new", name)) else name \
-	    for name in files]; \
-	  missing = [name for name in design["files"] + design["bench"]["files"] \
-	    if not os.path.exists(os.path.join(root + ".new", name)) and not os.path.exists(name)]; \
-	  missing and sys.exit("w64-src: missing " + " ".join(missing)); \
-	  design["files"] = local(design["files"]); design["bench"]["files"] = local(design["bench"]["files"]); \
-	  json.dump(design, open(os.path.join(root + ".new", "design.json"), "w"), indent=2)' w64/design.json $(W64_SRC)
+	python3 scripts/localize_design_json.py w64/design.json $(W64_SRC)
 	if diff -r -q $(W64_SRC).new $(W64_SRC) > /dev/null 2>&1; then rm -rf $(W64_SRC).new; \
 	  else rm -rf $(W64_SRC) && mv $(W64_SRC).new $(W64_SRC); fi
 
