@@ -50,7 +50,7 @@ $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(LEVE
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/spares.tcl \
   flow/place_repair.tcl, \
   $(BUILD)/floorplan/$(DESIGN).def,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl \
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl \
   flow/scan_order.tcl flow/scan_common.tcl, \
   $(BUILD)/place/$(DESIGN).def,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/route_pre.tcl,$(BUILD)/cts/$(DESIGN).def, \
@@ -155,6 +155,25 @@ report: gds
 	$(call report_stage,6_final,propagated,extracted,SS)
 	$(call report_stage,6_final,propagated,extracted,FF)
 	@grep -H -E "^(wns|tns|worst slack|cells)" $(BUILD)/reports/*.txt
+
+# SRAM CLOCK TRACE
+# Each SRAM's clock path against its launching registers, from this build's clock-tree stage log and from
+# the extracted layout of sign-off run RUN at FF and SS (make w64-sram-clock-trace RUN=final151). The
+# margin is the flow's HOLD_SLACK_MARGIN.
+TRACE_HOLD_MARGIN := 10
+.PHONY: sram-clock-trace
+sram-clock-trace:
+	$(if $(RUN),,$(error sram-clock-trace needs RUN, the name of a sign-off run of this layout))
+	@mkdir -p $(BUILD)/reports
+	for corner in FF SS; do \
+	  REPORT_CORNER=$$corner REPORT_RUN=build/signoff/$(RUN) REPORT_SDC=$(FUNC_SDC) \
+	    HOLD_SLACK_MARGIN=$(TRACE_HOLD_MARGIN) $(CHECK_ENV) openroad -threads 4 -exit -no_init scripts/sram_clock_trace.tcl \
+	    > $(BUILD)/reports/sram_trace_$(RUN)_$$corner.log 2>&1 || exit 1; \
+	done
+	python3 scripts/sram_clock_trace.py --stages --margin $(TRACE_HOLD_MARGIN) --title "SRAM clock trace of run $(RUN)" \
+	  $(RUN)=$(ORFS_WORK)/logs/asap7/$(DESIGN)/base/4_1_cts.log \
+	  $(RUN)=$(BUILD)/reports/sram_trace_$(RUN)_FF.log@FF $(RUN)=$(BUILD)/reports/sram_trace_$(RUN)_SS.log@SS \
+	  > $(BUILD)/reports/sram_trace_$(RUN).rst
 
 # The small picture in doc/ is the one that the README shows. The display settings and labels need the
 # GUI, which runs without a screen here.

@@ -83,56 +83,7 @@ foreach corner {slow fast} {
 # the gate's enable keeps its setup at the slow corner, else the branch steps one net down.
 set sram_setup_margin 30      ;# ps, slow corner, before hold repair
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return NULL
-}
-
-# Registers and macros whose outputs reach the macro's inputs through logic alone.
-proc launch_registers {macro} {
-  set launch {}
-  set seen {}
-  set queue {}
-  foreach pin [$macro getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getMTerm] getName] ne "clk"} {
-      lappend queue [$pin getNet]
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lrange $queue 0 end-1]
-    if {[dict exists $seen [$net getName]] || [$net isSpecial]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    set inst [driver_of $net]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        dict set launch [$inst getName] 1
-      }
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-  return [dict keys $launch]
-}
-
-proc clock_pin_name {inst_name} {
-  set inst [[ord::get_db_block] findInst $inst_name]
-  set pin [expr {[[$inst getMaster] isBlock] ? "clk" : "CLK"}]
-  return [string map {\\ ""} "$inst_name/$pin"]
-}
+source $::env(FLOW_DIR)/sram_clocks.tcl
 
 # Arrival of each clock pin at both corners: {corner {pin time}}.
 proc clock_arrivals {} {
@@ -256,6 +207,8 @@ while {1} {
     set launch_mean [expr {$total / [llength [dict get $branch launch]]}]
     set sram_arrival [dict get $arrivals fast "$sram_name/clk"]
     set level [dict get $branch level]
+    puts [format "SRAM schedule round %d: %s tap %d, fast corner %.1f ps against launch %.1f ps" $rounds $sram_name \
+      $level $sram_arrival $launch_mean]
     if {$sram_arrival <= $launch_mean || $level == [llength [dict get $branch taps]] - 1} {
       dict set branches $sram_name settled 1
       dict set branches $sram_name fast [list $sram_arrival $launch_mean]
@@ -282,6 +235,8 @@ while {$changed} {
     set data_slack [worst_setup [get_pins $inputs]]
     set enable_slack [worst_setup [get_pins [string map {\\ ""} $gate_name]/ENA]]
     dict set branches $sram_name slow [list $data_slack $enable_slack]
+    puts [format "SRAM schedule setup: %s tap %d, slow-corner setup %.1f ps at the inputs and %.1f ps at the gate" \
+      $sram_name $level $data_slack $enable_slack]
     if {$level > 0 && ($data_slack < $sram_setup_margin || $enable_slack < 0)} {
       dict set branches $sram_name level [expr {$level - 1}]
       tap $branch [expr {$level - 1}]
@@ -308,6 +263,15 @@ dict for {sram_name branch} $branches {
 }
 global_connect
 
+# SCHEDULE TRACE
+set ::sram_trace::view schedule
+dict for {sram_name branch} $branches {
+  foreach corner {fast slow} {
+    ::sram_trace::report_clocks $sram_name $corner [expr {$corner eq "fast"}] $::env(HOLD_SLACK_MARGIN)
+    ::sram_trace::report_slacks $sram_name [[dict get $branch gate] getName] $corner
+  }
+}
+
 # SCAN ORDER
 # The chains were stitched by location before the tree existed. Now that each flop's leaf and arrival are
 # known, they are ordered again so that few shift paths need hold buffers.
@@ -319,6 +283,10 @@ source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::sram_trace::view hold_repair
+dict for {sram_name branch} $branches {
+  ::sram_trace::report_slacks $sram_name [[dict get $branch gate] getName] fast
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 estimate_parasitics -placement
