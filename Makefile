@@ -50,7 +50,7 @@ $(eval $(call stamp,floorplan,$(SYNTH_NETLIST) $(FUNC_SDC) $(FLOW_CONFIG) $(LEVE
 $(eval $(call stamp,place,$(RESULTS)/2_floorplan.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/scan_stitch.tcl flow/scan_common.tcl flow/spares.tcl \
   flow/place_repair.tcl, \
   $(BUILD)/floorplan/$(DESIGN).def,$(LAYOUT_SETTINGS)))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl \
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(FUNC_SDC) $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/cts_pre.tcl flow/cts_post.tcl flow/sram_clocks.tcl flow/sram_clock_lead.tcl \
   flow/scan_order.tcl flow/scan_common.tcl, \
   $(BUILD)/place/$(DESIGN).def,$(LAYOUT_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/4_cts.odb $(FLOW_CONFIG) $(LEVEL_FLOW_FILES) flow/route_pre.tcl,$(BUILD)/cts/$(DESIGN).def, \

@@ -2584,8 +2584,8 @@ slack by the router's own timing, so the slower synthesis costs no closure.
   pair, the lanes under the compacted pair towards the hypothesis SRAM, which
   stays flush with the south-east corner, and the selector beside them.
 * Each macro has its own gate, the kit's strongest, placed 4 um from its
-  clock pin, and its branch is scheduled against its launch registers as in
-  section SRAM branches (1.4).
+  clock pin. Release 1.5 scheduled its branch as in section SRAM branches
+  (1.4), and release 1.5.1 as in section SRAM branches (1.5.1).
 
 No placement region is set, as in the base. The picture below shows the
 placement of run final15 by unit (``make w64-floorplan-images``). Ingest stands
@@ -2602,6 +2602,54 @@ chip enable and gate enable. In run final15 the worst input setup at SS is
 +70.1 ps at the compacted buffer's second macro and +59.1 ps at the hypothesis
 SRAM, the worst gate-enable setup +87.5 ps, and the worst input hold at FF
 +18.2 ps (``runs/r15_macro_clocks_final15.rst``).
+
+SRAM branches (1.5.1)
+--------------------
+
+The rule of section SRAM branches (1.4) settles each branch where its macro
+clock arrives at FF no later than the mean of its launching registers. Hold
+asks more. The data must reach a macro input 50 ps (the macro's hold, which
+the derates do not scale) plus 8 ps (hold uncertainty) after the macro's late
+clock, and the flow repairs to a 10 ps margin. The 5% derates add about 5% of
+each clock path below the common point, less the common path's credit, which
+came to 19 ps at the worst register of compacted bank 0 in release 1.5. At a
+lead of zero such a path needs about 87 ps of data delay, and a write-data
+flop with its inverter gives 64 ps. Release 1.5's compacted banks therefore
+needed leads of 23 and 21 ps over their worst launching registers and had 5.8
+and 8.7 ps (0.8 and 3.6 ps over the mean), and hold repair put 113
+buffers on the point-buffer macros' inputs and 77 one logic cell behind them
+(run final15, traced in the record of release 1.5.1).
+
+Release 1.5.1 schedules each branch for hold, in the clock-tree stage, with
+placement parasitics and both corners loaded, before any repair:
+
+* A branch may tap any net from the one above its nearest register leaf up
+  to the clock port, through a branch buffer of ``BUFx4``, ``BUFx6f``,
+  ``BUFx8``, ``BUFx12f`` or ``BUFx16f`` (RVT). Every setting is timed once,
+  and the settings are sorted by the macro clock's late arrival at FF.
+* Hold rule, at FF: a branch takes the latest setting at which every register
+  that launches into its macro meets hold with 12 ps of slack. That is the
+  flow's 10 ps margin and an allowance of 2 ps, the largest loss of a
+  macro's lead over its launching registers from this estimate to sign-off's
+  extraction in release 1.5. The timer gives the slack, so the macro's hold,
+  the uncertainty, the derates and the common path's credit all count, and the
+  lead that each macro needs follows from its own shortest data paths.
+* Setup rule, at SS after the stage's setup repair: setup into the macro, its
+  gate's enable and the read out of it keep 30 ps. A branch that misses at its
+  inputs or enable takes the first later setting whose SS arrival makes up the
+  shortfall, and setup repair runs again. Where the two rules conflict the
+  setup margin wins and hold repair covers the rest. A miss on the read stops
+  the stage, because only an earlier clock helps it.
+
+The setup rule is judged after repair because the address paths, which bind
+at SS, gained 5 to 45 ps from that repair to sign-off in release 1.5
+(compacted bank 0's address setup from 80.8 to 125.9 ps). The
+old rule judged them before repair and stepped the hypothesis SRAM down to a
+branch 11.9 ps behind its launching registers.
+
+The rule is the derivative's own. It runs where the flow configuration names
+``SRAM_HOLD_ALLOWANCE``, and the base keeps the rule of section SRAM branches
+(1.4), so its layouts rebuild byte for byte.
 
 Spares
 ------

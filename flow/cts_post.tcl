@@ -184,67 +184,72 @@ proc tap {branch level} {
 }
 
 # SCHEDULE
-# All branches step up together, one net a round, and each settles at the first net that is early enough.
-set rounds 0
-while {1} {
-  dict for {sram_name branch} $branches {
-    if {![dict get $branch settled]} {
-      tap $branch [dict get $branch level]
+# A level that names an allowance leads each macro for hold (flow/sram_clock_lead.tcl). Otherwise all branches
+# step up together, one net a round, and each settles at the first net that is early enough.
+if {[info exists ::env(SRAM_HOLD_ALLOWANCE)]} {
+  source $::env(FLOW_DIR)/sram_clock_lead.tcl
+} else {
+  set rounds 0
+  while {1} {
+    dict for {sram_name branch} $branches {
+      if {![dict get $branch settled]} {
+        tap $branch [dict get $branch level]
+      }
     }
-  }
-  global_connect
-  estimate_parasitics -placement
-  set arrivals [clock_arrivals]
-  set open 0
-  dict for {sram_name branch} $branches {
-    if {[dict get $branch settled]} {
-      continue
-    }
-    set total 0.0
-    foreach name [dict get $branch launch] {
-      set total [expr {$total + [dict get $arrivals fast [clock_pin_name $name]]}]
-    }
-    set launch_mean [expr {$total / [llength [dict get $branch launch]]}]
-    set sram_arrival [dict get $arrivals fast "$sram_name/clk"]
-    set level [dict get $branch level]
-    puts [format "SRAM schedule round %d: %s tap %d, fast corner %.1f ps against launch %.1f ps" $rounds $sram_name \
-      $level $sram_arrival $launch_mean]
-    if {$sram_arrival <= $launch_mean || $level == [llength [dict get $branch taps]] - 1} {
-      dict set branches $sram_name settled 1
-      dict set branches $sram_name fast [list $sram_arrival $launch_mean]
-    } else {
-      dict set branches $sram_name level [expr {$level + 1}]
-      incr open
-    }
-  }
-  incr rounds
-  if {!$open} {
-    break
-  }
-}
-
-# SETUP AT THE SLOW CORNER
-set changed 1
-while {$changed} {
-  set changed 0
-  dict for {sram_name branch} $branches {
-    set level [dict get $branch level]
-    set gate_name [[dict get $branch gate] getName]
-    set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -filter "direction == input" \
-      "[string map {\\ ""} $sram_name]/*"] { get_full_name $pin }] */clk]
-    set data_slack [worst_setup [get_pins $inputs]]
-    set enable_slack [worst_setup [get_pins [string map {\\ ""} $gate_name]/ENA]]
-    dict set branches $sram_name slow [list $data_slack $enable_slack]
-    puts [format "SRAM schedule setup: %s tap %d, slow-corner setup %.1f ps at the inputs and %.1f ps at the gate" \
-      $sram_name $level $data_slack $enable_slack]
-    if {$level > 0 && ($data_slack < $sram_setup_margin || $enable_slack < 0)} {
-      dict set branches $sram_name level [expr {$level - 1}]
-      tap $branch [expr {$level - 1}]
-      set changed 1
-    }
-  }
-  if {$changed} {
+    global_connect
     estimate_parasitics -placement
+    set arrivals [clock_arrivals]
+    set open 0
+    dict for {sram_name branch} $branches {
+      if {[dict get $branch settled]} {
+        continue
+      }
+      set total 0.0
+      foreach name [dict get $branch launch] {
+        set total [expr {$total + [dict get $arrivals fast [clock_pin_name $name]]}]
+      }
+      set launch_mean [expr {$total / [llength [dict get $branch launch]]}]
+      set sram_arrival [dict get $arrivals fast "$sram_name/clk"]
+      set level [dict get $branch level]
+      puts [format "SRAM schedule round %d: %s tap %d, fast corner %.1f ps against launch %.1f ps" $rounds $sram_name \
+        $level $sram_arrival $launch_mean]
+      if {$sram_arrival <= $launch_mean || $level == [llength [dict get $branch taps]] - 1} {
+        dict set branches $sram_name settled 1
+        dict set branches $sram_name fast [list $sram_arrival $launch_mean]
+      } else {
+        dict set branches $sram_name level [expr {$level + 1}]
+        incr open
+      }
+    }
+    incr rounds
+    if {!$open} {
+      break
+    }
+  }
+
+  # SETUP AT THE SLOW CORNER
+  set changed 1
+  while {$changed} {
+    set changed 0
+    dict for {sram_name branch} $branches {
+      set level [dict get $branch level]
+      set gate_name [[dict get $branch gate] getName]
+      set inputs [lsearch -all -inline -not -glob [lmap pin [get_pins -filter "direction == input" \
+        "[string map {\\ ""} $sram_name]/*"] { get_full_name $pin }] */clk]
+      set data_slack [worst_setup [get_pins $inputs]]
+      set enable_slack [worst_setup [get_pins [string map {\\ ""} $gate_name]/ENA]]
+      dict set branches $sram_name slow [list $data_slack $enable_slack]
+      puts [format "SRAM schedule setup: %s tap %d, slow-corner setup %.1f ps at the inputs and %.1f ps at the gate" \
+        $sram_name $level $data_slack $enable_slack]
+      if {$level > 0 && ($data_slack < $sram_setup_margin || $enable_slack < 0)} {
+        dict set branches $sram_name level [expr {$level - 1}]
+        tap $branch [expr {$level - 1}]
+        set changed 1
+      }
+    }
+    if {$changed} {
+      estimate_parasitics -placement
+    }
   }
 }
 set arrivals [clock_arrivals]
@@ -283,6 +288,9 @@ source $::env(FUNC_SDC)
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT) -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(SRAM_HOLD_ALLOWANCE)]} {
+  set branches [sram_lead_setup_after_repair $branches $sram_setup_margin]
+}
 set ::sram_trace::view hold_repair
 dict for {sram_name branch} $branches {
   ::sram_trace::report_slacks $sram_name [[dict get $branch gate] getName] fast
