@@ -39,15 +39,15 @@ getxo_ete_eco,synth_cells,50586
 getxo_ete_eco,timed_endpoints,33474
 getxo_ete_eco,wire_length_um,336669
 getxo_ete_w64,bench_latency_cycles,18763
-getxo_ete_w64,cell_area_um2,8085.72
+getxo_ete_w64,cell_area_um2,8068.73
 getxo_ete_w64,core_area_um2,20647.4
 getxo_ete_w64,die_area_um2,22151.3
 getxo_ete_w64,excepted_endpoints,0
 getxo_ete_w64,exceptions,2
-getxo_ete_w64,hold_slack_ns,0.007365
+getxo_ete_w64,hold_slack_ns,0.008912
 getxo_ete_w64,period_ns,0.8
-getxo_ete_w64,power_mw,39.6668
-getxo_ete_w64,setup_slack_ns,0.0177
+getxo_ete_w64,power_mw,39.7217
+getxo_ete_w64,setup_slack_ns,0.015847
 getxo_ete_w64,synth_cells,50113
 getxo_ete_w64,timed_endpoints,34038
-getxo_ete_w64,wire_length_um,335183
+getxo_ete_w64,wire_length_um,334526
