@@ -519,8 +519,8 @@ via layers only, and ``make views-eco`` writes its views to
   DEF. Pins, outline and power grid do not change. The hand-off constraints
   differ only in the clock arrivals written into them, by up to 0.3 ps.
 
-Derivative getxo_ete_w64 (1.5)
-------------------------------
+Derivative getxo_ete_w64 (1.5 and 1.5.1)
+----------------------------------------
 
 ``getxo_ete_w64`` is release 1.4.1 with each point buffer on two
 ``fakeram_256x64`` macros in place of four ``fakeram7_256x32`` macros. It is a
@@ -533,91 +533,133 @@ its views to ``build/getxo_ete_w64/views/`` under the RTL top's name, where
 to ``build/getxo_ete_w64/views_w64/`` with the cell named ``getxo_ete_w64``
 (``getxo_ete_w64.lef``, ``.gds``, ``_ss.lib``, ``_ff.lib``, ``.v``, ``.spef``,
 the hand-off constraints and the chain file), so that one chip library holds
-both cells. For the chip it changes:
+both cells.
+
+Release 1.5.1 keeps 1.5's RTL, synthesized netlist, placement, outline and
+pins. Only its clock tree differs, with each SRAM branch scheduled for hold
+(*Getxo-ETE Specification*, section SRAM branches (1.5.1)), and with it the
+hold buffers, 598 in place of 760. A chip that holds 1.5's views must take
+1.5.1's Liberty, netlist, SPEF and GDS, because the port timing below moves.
+The LEF pins do not move. Against the base, the derivative changes for the
+chip:
 
 * nothing at the boundary. The outline is 182.28 x 121.53 um, and every pin
   keeps its 1.4 name, direction, layer, shape and position, which ``make
   w64-lef-pins`` checks against the 1.4 LEF. The LEF differs from 1.4's only
   in its obstructions;
-* the clock arrivals at the port registers (run final15):
+* the clock arrivals at the port registers (mean arrival, runs final15 and
+  final151):
 
   .. list-table::
      :header-rows: 1
-     :widths: 28 24 24 24
+     :widths: 22 13 13 13 13 13 13
 
      * - Corner
-       - ``clk``
-       - ``axil_clk``
-       - Port skew, ``clk``
+       - ``clk`` 1.5
+       - ``clk`` 1.5.1
+       - ``axil_clk`` 1.5
+       - ``axil_clk`` 1.5.1
+       - Port skew 1.5
+       - Port skew 1.5.1
      * - SS, 0.63 V, 100 C
        - 260.8 ps
+       - 261.3 ps
        - 271.8 ps
+       - 272.3 ps
        - 8.1 ps
+       - 9.5 ps
      * - TT
        - 181.9 ps
-       - 193.7 ps
+       - 182.3 ps
+       - 193.6 ps
+       - 194.3 ps
        - 8.0 ps
+       - 8.8 ps
      * - FF
        - 138.4 ps
+       - 138.6 ps
        - 148.9 ps
+       - 149.6 ps
        - 7.6 ps
+       - 8.1 ps
 
-  ``axil_clk`` now arrives 11 ps after ``clk`` at SS, where in 1.4 it came
+  ``axil_clk`` arrives 11 ps after ``clk`` at SS, where in 1.4 it came
   11.7 ps before, so the chip must take these arrivals from the derivative's
   own views;
 * the port slacks, worst of each interface (setup at SS, hold at FF):
 
   .. list-table::
      :header-rows: 1
-     :widths: 28 18 18 18 18
+     :widths: 22 13 13 13 13 13 13
 
      * - Ports
        - Setup 1.4.1
        - Setup 1.5
+       - Setup 1.5.1
        - Hold 1.4.1
        - Hold 1.5
+       - Hold 1.5.1
      * - point stream in
        - +41.7 ps
        - +72.2 ps
+       - +15.8 ps
        - +29.8 ps
        - +7.4 ps
+       - +32.2 ps
      * - point stream out
        - +239.6 ps
        - +218.1 ps
+       - +218.2 ps
        - +61.8 ps
        - +71.2 ps
+       - +71.4 ps
      * - result stream in
        - +107.6 ps
        - +112.4 ps
+       - +81.1 ps
        - +29.7 ps
        - +36.0 ps
+       - +33.8 ps
      * - result stream out
        - +135.0 ps
        - +143.0 ps
+       - +136.6 ps
        - +65.2 ps
        - +66.4 ps
+       - +65.4 ps
      * - interrupt
        - +173.2 ps
        - +165.9 ps
+       - +171.8 ps
        - +58.9 ps
        - +58.1 ps
+       - +56.5 ps
      * - AXI4-Lite in
        - +236.4 ps
        - +263.8 ps
+       - +268.7 ps
        - +7.7 ps
+       - +8.9 ps
        - +8.9 ps
      * - AXI4-Lite out
        - +309.7 ps
        - +301.8 ps
+       - +301.8 ps
        - +60.1 ps
        - +58.4 ps
+       - +58.0 ps
 
-  The block's own slacks are setup +17.7 ps at SS and hold +7.4 ps at FF;
-* the power: 39.67 mW on the workload and 23.53 mW idle at 800 ps, against
-  41.73 and 23.98 mW. The five macros carry the same locked 20 mW as the nine.
-  Static IR drop is 1.52% on VDD and 1.39% on VSS at the same supply pins;
+  The point-stream inputs trade setup for hold in 1.5.1: the flow's repair put
+  hold buffers on them that 1.5 lacked (record of release 1.5.1). The block's
+  own slacks are setup +17.7 ps (1.5) and +15.8 ps (1.5.1) at SS, and hold
+  +7.4 ps and +8.9 ps at FF;
+* the power: 39.67 mW (1.5) and 39.72 mW (1.5.1) on the workload, and 23.53 mW
+  (1.5) and 23.59 mW (1.5.1) idle at 800 ps, against 41.73 and 23.98 mW. The
+  five macros carry the same locked 20 mW as the nine. Static IR drop is 1.52%
+  (1.5) and 1.42% (1.5.1) on the worst rail at the same supply pins;
 * the netlist and chain file: eight chains of 1,033 flops (the last 1,031),
-  8,262 flops in all, so the patterns must be generated for this cell;
+  8,262 flops in all, so the patterns must be generated for this cell. The
+  chain file of 1.5.1 is the same as 1.5's;
 * the GDS, which holds the four ``fakeram_256x64`` macros as empty cells.
 
 Estimates

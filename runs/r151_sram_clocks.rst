@@ -19,7 +19,7 @@ release 1.5.1 must keep. Run trace15 is the same build with report lines added t
 (``flow/sram_clocks.tcl`` and the SRAM lines of ``flow/cts_post.tcl``). Its four SHA-256 are the same
 again, so its stage log describes final15's own schedule. The sign-off side is read from run final15 with
 ``scripts/sram_clock_trace.tcl``, one corner a session. Every table of the trace is in
-``runs/r151_sram_clock_trace.rst``, written by ``scripts/sram_clock_trace.py`` from trace15's stage log
+``runs/r151_sram_clock_trace_final15.rst``, written by ``scripts/sram_clock_trace.py`` from trace15's stage log
 and final15's sign-off trace (``make w64-sram-clock-trace RUN=final15`` in trace15's build). It includes
 every clock stage, cell, Manhattan length and delay from the clock port to each macro and to its earliest
 launching register.
@@ -119,7 +119,7 @@ view, compacted bank 0's worst launching register needed 71.6 ps of data delay a
 at zero lead it would need 77.4 ps: 58 ps of hold and uncertainty and 19.4 ps of derate net of the credit.
 With the margin, 87.4 ps. Its flop gives 39.9 ps from clock to output and the inverter and wire to the
 macro 24.5 ps, 64.4 ps in all, so the macro must lead that register by 23.0 ps. The same reckoning for
-each macro, from the schedule view of trace15 (``runs/r151_sram_clock_trace.rst``):
+each macro, from the schedule view of trace15 (``runs/r151_sram_clock_trace_final15.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -316,3 +316,214 @@ left it. The derivative's macros did move the beat registers about 20 um west in
 which lengthened their input wires and so helps hold. The low hold of release 1.5 is therefore an outcome
 of the repair's reference, not a need of the derivative's layout. The same missing buffers gave the setup
 at SS its rise from +41.7 to +72.2 ps.
+
+The fix
+-------
+
+The rule is in *Getxo-ETE Specification*, section SRAM branches (1.5.1), and in
+``flow/sram_clock_lead.tcl``. The derivative's flow configuration names the 2 ps allowance
+(``SRAM_HOLD_ALLOWANCE``), and without it the clock-tree stage keeps release 1.4's rule, so the base is
+untouched. The synthesized netlist and placed DEF of release 1.5.1 are the reference's (``77961b9b…``,
+``a625af5c…``).
+
+Each branch was timed at its 35 settings (seven taps, five buffer cells) and took, in one round, the
+latest setting that gives every launching register 12 ps of hold at FF. From the stage log of run
+lead1::
+
+    SRAM lead round 1: u_compact_buffer.u_bank0.u_macro tap 4 BUFx4_ASAP7_75t_R, fast corner 137.0 ps, hold 12.4 ps for 12.0
+    SRAM lead round 1: u_compact_buffer.u_bank1.u_macro tap 4 BUFx4_ASAP7_75t_R, fast corner 133.3 ps, hold 17.8 ps for 12.0
+    SRAM lead round 1: u_pass_ctrl.u_hyp_sram.u_macro tap 2 BUFx4_ASAP7_75t_R, fast corner 157.4 ps, hold 13.7 ps for 12.0
+    SRAM lead round 1: u_raw_buffer.u_bank0.u_macro tap 4 BUFx4_ASAP7_75t_R, fast corner 147.7 ps, hold 15.3 ps for 12.0
+    SRAM lead round 1: u_raw_buffer.u_bank1.u_macro tap 2 BUFx16f_ASAP7_75t_R, fast corner 155.3 ps, hold 15.2 ps for 12.0
+    SRAM lead setup: u_compact_buffer.u_bank0.u_macro tap 4 BUFx4_ASAP7_75t_R, slow corner 264.0 ps, setup 118.0 ps at the inputs, 54.6 ps at the gate and 241.1 ps on the read
+    SRAM lead setup: u_compact_buffer.u_bank1.u_macro tap 4 BUFx4_ASAP7_75t_R, slow corner 258.0 ps, setup 75.7 ps at the inputs, 58.3 ps at the gate and 256.6 ps on the read
+    SRAM lead setup: u_pass_ctrl.u_hyp_sram.u_macro tap 2 BUFx4_ASAP7_75t_R, slow corner 301.4 ps, setup 100.5 ps at the inputs, 68.6 ps at the gate and 154.0 ps on the read
+
+After the stage's setup repair every branch kept 30 ps at SS at its inputs, gate and read, so no branch
+moved later and the setup rule overrode none. Before that repair the compacted banks' gate enables stood
+at 2.6 and -0.5 ps and their address setup at 55.6 and 22.2 ps, which the rule of release 1.5 would have
+refused. The hypothesis SRAM had 35.2 ps before repair and 100.5 ps after, at tap 2, where release 1.5
+had stepped it down. Its worst launching register needs it no more than 4.6 ps behind, so it did not
+need the 35 ps lead that the macro-clock table of release 1.5 suggested.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Run
+     - Commit
+     - What it showed
+   * - ref151
+     - ``dc2541b``
+     - ``make w64-gds`` in a build of its own: final15's netlist and DEFs byte for byte
+   * - trace15
+     - ``44183e1``
+     - the same with the clock-tree stage's report lines: the same four SHA-256
+   * - lead1
+     - ``dffca9d``
+     - the rule in the working build and a sign-off run without record: SIGNOFF PASS, 29 passed;
+       ``make w64-sram-clock-trace RUN=lead1`` and ``scripts/sram_hold_buffers.py``
+   * - final151
+     - ``dffca9d``
+     - the same layout (clock-tree DEF ``2cad7fbd…``, final DEF ``3f163be8…``, final netlist
+       ``ee894cd1…``), ``signoff run signoff/getxo_ete_w64.toml --record``
+   * - release151
+     - ``0e363f4``
+     - ``signoff run signoff/getxo_ete_w64.toml --release`` on final151's layout
+   * - idle151
+     - ``0e363f4``
+     - the idle configuration (bench, placement, power, goals): 23.59 mW against the goal of 23.78 mW
+   * - base151
+     - ``0e363f4``
+     - ``make gds`` and ``make eco`` in a fresh clone with an empty ``build/``, 272 s: release 1.4's
+       synthesized netlist, DEF and final netlist (``0c5e5b9b…``, ``65744299…``, ``52bee6ff…``) and
+       release 1.4.1's patched netlist, DEF and final netlist (``a38e3e7c…``, ``6eeeea0d…``,
+       ``c00e320e…``) byte for byte, so the base's rule and layout are untouched
+   * - fresh151
+     - ``dffca9d``
+     - ``make signoff-w64`` from a fresh clone with an empty ``build/``
+   * - d151_N
+     - ``0e363f4``
+     - DRC draws on final151's layout (``signoff run --only drc --seed N``)
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Sign-off figures are final15's and final151's (idle15 and idle151 for idle power). A lead is the
+launching registers' mean arrival less the macro's; the schedule's is the clock-tree stage's placement
+estimate, sign-off's the extracted one. Slacks by SRAM are the worst over its pin groups
+(``runs/r151_sram_clock_trace_final15.rst`` and ``runs/r151_sram_clock_trace_final151.rst``), and the
+hold buffers come from ``scripts/sram_hold_buffers.py`` (on the inputs through buffers alone, and one
+logic cell back).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 1.5 (final15)
+     - 1.5.1 (final151)
+   * - Hold buffers in all
+     - 760
+     - 598
+   * - On SRAM inputs, and one logic cell back
+     - 218 and 183
+     - 104 and 78
+   * - Point-buffer macros, distinct, on and behind their inputs
+     - 113 + 77 = 190
+     - 31 + 29 = 60
+   * - Hypothesis SRAM, on and behind its inputs
+     - 105 + 106 = 211
+     - 73 + 49 = 122
+   * - On each macro's inputs: compacted 0, 1, hypothesis, raw 0, 1
+     - 70, 75, 105, 1, 0
+     - 19, 15, 73, 2, 1
+   * - FF lead, schedule: compacted 0, 1, hypothesis, raw 0, 1 (ps)
+     - 0.8, 3.6, -11.9, 3.3, 5.8
+     - 18.9, 22.3, -2.1, 12.7, 6.0
+   * - FF lead, sign-off (ps)
+     - 1.2, 2.8, -10.8, 5.6, 7.6
+     - 21.3, 23.3, -1.9, 21.6, 7.4
+   * - SS lead, schedule (ps)
+     - 4.6, 8.9, -24.6, 5.0, 9.7
+     - 31.6, 37.5, -6.0, 19.6, 13.6
+   * - SS lead, sign-off (ps)
+     - 4.7, 7.9, -23.8, 8.0, 11.7
+     - 34.0, 38.3, -6.3, 31.7, 14.8
+   * - Input setup at SS (ps)
+     - 125.9, 70.1, 59.1, 140.9, 189.7
+     - 124.7, 94.9, 73.9, 147.6, 218.3
+   * - Read setup at SS (ps)
+     - 207.4, 228.9, 151.5, 339.2, 344.6
+     - 244.4, 261.8, 180.2, 366.6, 349.7
+   * - Gate enable setup at SS (ps)
+     - 119.1, 87.5, 121.3, 99.4, 115.8
+     - 77.4, 85.5, 110.5, 104.0, 155.0
+   * - Input hold at FF (ps)
+     - 23.2, 23.6, 28.2, 18.2, 18.3
+     - 18.5, 14.1, 27.8, 17.8, 17.8
+   * - Point-stream inputs, hold at FF and setup at SS
+     - +7.4 and +72.2 ps
+     - +32.2 and +15.8 ps
+   * - Worst setup and hold
+     - +17.7 ps (SS) and +7.4 ps (FF)
+     - +15.8 ps (SS) and +8.9 ps (FF)
+   * - Workload power
+     - 39.667 mW
+     - 39.722 mW
+   * - Idle power
+     - 23.529 mW
+     - 23.586 mW
+   * - Placed cells, cell area, utilization
+     - 54,919, 8,085.7 um², 59.96%
+     - 54,766, 8,068.7 um², 59.88%
+   * - Port skew of ``clk`` at SS, IR drop
+     - 8.1 ps, 1.52%
+     - 9.5 ps, 1.42%
+
+Power by group, from ``scripts/power_table.py`` (mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - final15
+     - final151
+     - idle15
+     - idle151
+   * - Macros (five)
+     - 22.499
+     - 22.499
+     - 20.661
+     - 20.661
+   * - Clock tree of ``clk``, ungated
+     - 0.930
+     - 0.936
+     - 0.930
+     - 0.936
+   * - Hold buffers
+     - 0.038
+     - 0.045
+     - 0.063
+     - 0.106
+   * - Repair buffers and inverters
+     - 0.682
+     - 0.689
+     - 0.039
+     - 0.039
+   * - Combinational cells
+     - 5.646
+     - 5.678
+     - 0.172
+     - 0.178
+   * - Every other group
+     - 9.872
+     - 9.875
+     - 1.664
+     - 1.666
+   * - Total
+     - 39.667
+     - 39.722
+     - 23.529
+     - 23.586
+
+The higher taps lengthen no register's clock, and the tree's power rose by 0.007 mW. The setup repair
+that followed the earlier macro clocks sized up combinational cells for 0.032 mW. The hold buffers fell
+by 162 but now include those on the point-stream inputs, which toggle in the idle window as well, so
+their power rose.
+
+Closing note
+~~~~~~~~~~~~
+
+* The macros lead their launching registers at sign-off by more than the schedule estimated where the
+  branch buffer drives a long wire from a high tap (raw bank 0: 12.7 ps estimated, 21.6 ps extracted).
+  The allowance assumes the opposite direction, so it is safe here, but it is 2 ps from one layout.
+* Of the 104 buffers on SRAM inputs, 62 were placed by the repair after global routing, 47 of them on
+  the hypothesis SRAM's data, where the stage estimate had met 12 ps. The clock-tree stage's own hold
+  repair, which times wires a little worse than the estimate, placed 20 of the compacted banks' 28
+  while the plain estimate gave their data 12.1 and 17.6 ps. Neither was pursued further.
+* The point-stream inputs are now the worst setup path (+15.8 ps at SS), since the repair after global
+  routing buffered them against its own reference register.
