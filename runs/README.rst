@@ -757,6 +757,83 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.5 <r15_w64.rst>`_
+   * - ref151
+     - ``dc2541b``
+     - release 1.5 rebuilt in a build of its own, netlist and DEFs of final15 byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - trace15
+     - ``44183e1``
+     - the same with the clock-tree stage's SRAM trace lines, the same DEFs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - lead1
+     - ``dffca9d``
+     - derivative 1.5.1 trial, SRAM branches led for hold, SIGNOFF PASS 29 (no record)
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 50,113
+     - 8,069
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - final151
+     - ``dffca9d``
+     - derivative 1.5.1, SIGNOFF PASS 28 recorded, 39.72 mW
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 50,113
+     - 8,069
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - release151
+     - ``0e363f4``
+     - ``--release`` of final151's layout, SIGNOFF PASS 29
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 50,113
+     - 8,069
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - idle151
+     - ``0e363f4``
+     - idle power goal of the derivative, 23.59 mW (idle15 23.53 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - base151
+     - ``0e363f4``
+     - ``make gds`` and ``make eco`` from a clean clone, 1.4 and 1.4.1 byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

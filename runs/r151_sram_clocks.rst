@@ -384,7 +384,13 @@ Runs
        ``c00e320e…``) byte for byte, so the base's rule and layout are untouched
    * - fresh151
      - ``dffca9d``
-     - ``make signoff-w64`` from a fresh clone with an empty ``build/``
+     - ``make signoff-w64`` from a fresh clone with an empty ``build/``: 6,351 s, exit 0. final151's
+       synthesized netlist, placed DEF, final DEF and final netlist byte for byte, SIGNOFF PASS with 28
+       passed, the idle goal (23.59 mW), and every own check: LEF pins equal to 1.4's (332 pins), macro
+       clocks 5 of 5, SRAM reads, clock gates and interrupt edges in 12 of 12 runs, idle gates, pass
+       stalls, the buffer check, scan shift through 8 chains (8,262 flops), four-state run (0 unknown),
+       SLVT 13.63%, utilization 54.30% and 59.49%, pin order, floorplan and stall reach; the view record,
+       view checks and hand-off set
    * - d151_N
      - ``0e363f4``
      - DRC draws on final151's layout (``signoff run --only drc --seed N``)
