@@ -393,7 +393,14 @@ Runs
        view checks and hand-off set
    * - d151_N
      - ``0e363f4``
-     - DRC draws on final151's layout (``signoff run --only drc --seed N``)
+     - DRC draws on final151's layout (``signoff run --only drc --seed N``), seeds 1 to 20, 22 and 40 to
+       57: every draw clean. With final151's own draw, 40 draws judged 200 of the 247 die windows
+       (``make w64-drc-die``). Draws 13, 14, 48 and 49 first stopped on a full cache disk and were drawn
+       again. The 47 windows never judged are c00r00, c00r08, c00r09, c00r11, c00r12, c01r00,
+       c01r09 to c01r12, c02r00, c03r00, c04r08, c04r10, c04r12, c05r09 to c05r11, c07r12, c10r08 to
+       c10r10, c10r12, c11r00, c13r12, c14r10 to c14r12, c15r00, c16r00, c16r05, c17r00 to c17r08,
+       c18r00 to c18r02, c18r04 and c18r07 to c18r09: the north macro row, the column beside the
+       hypothesis SRAM and the south corners. Release 1.5 left 49 unjudged after 40 draws
 
 Before and after
 ~~~~~~~~~~~~~~~~
