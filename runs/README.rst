@@ -834,6 +834,39 @@ something are linked in the last column.
      - n/a
      - n/a
      - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - fresh151
+     - ``dffca9d``
+     - ``make signoff-w64`` from a fresh clone, 106 minutes: final151 byte for byte, SIGNOFF PASS 28, idle goal, every own and view check
+     - +15.8
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 50,113
+     - 8,069
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - d151_N
+     - ``0e363f4``
+     - 40 DRC draws of final151 (seeds 1 to 20, 22, 40 to 57 and the default), all clean, 200 of 247 die windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
+   * - ci151
+     - ``8c55752``
+     - CI test command in a fresh clone with an empty ``HOME``: 20 of 20 steps in 1,005 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.5.1 <r151_sram_clocks.rst>`_
 
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run, which the
 sign-off command's ``record`` check compares with each new run.

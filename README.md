@@ -61,7 +61,7 @@ and pins, with each SRAM clock branch scheduled for hold at FF and setup at SS (
 (1.5.1), [record](runs/r151_sram_clocks.rst)). Runs final151 (`signoff run signoff/getxo_ete_w64.toml
 --record`) and release151 (`--release`) gave SIGNOFF PASS with 28 and 29 passed, and the idle goal passes
 (idle151). `make signoff-w64` in a fresh clone of `dffca9d` rebuilt the same netlists and DEFs and passed end to end in 106 minutes, with every own check, the view checks and the hand-off set (run fresh151). Release 1.5 (runs final15, release15, freshw64b) stays
-in the [releases](doc/releases.rst) for a chip that holds its views. Tag `v1.5.1` marks the commit that
+in the [releases](doc/releases.rst) for a chip that holds its views. The CI test command passed 20 of 20 steps in 17 minutes (run ci151). Tag `v1.5.1` marks the commit that
 lands the 1.5.1 records (clones carry no tags), and `dffca9d` is the commit to rebuild from.
 
 Open, and listed here because no check fails on them:
