@@ -413,8 +413,9 @@ views-check:
 include scripts/checks.mk
 include scripts/proofs.mk
 
-# DERIVATIVE
+# DERIVATIVES
 include w64/w64.mk
+include l5/l5.mk
 
 # CONTINUOUS INTEGRATION
 ci:
