@@ -240,6 +240,16 @@ incr spare_cells [place_cluster spare_i0 $x $y $register_gates $register_flops]
 lassign [mean_location {u_select.*}] x y
 incr spare_cells [place_cluster spare_s0 $x $y $core_gates $core_flops]
 incr clusters 2
+
+# UNIT CLUSTERS
+# A level may add a grid cluster at the mean place of a unit of its own, as {name pattern} pairs.
+if {[info exists ::env(SPARE_UNIT_CLUSTERS)]} {
+  foreach {name pattern} $::env(SPARE_UNIT_CLUSTERS) {
+    lassign [mean_location $pattern] x y
+    incr spare_cells [place_cluster $name $x $y $core_gates $core_flops]
+    incr clusters
+  }
+}
 global_connect
 
 utl::info FLW 913 "Placed $clusters spare clusters, $spare_cells cells."
