@@ -80,7 +80,7 @@ and final netlists (check ``gatesim``) in run full1.
      - Five lanes. A pass lasts about 1,061 cycles, but the solver needs
        5 x 240 = 1,200 for the next five hypotheses, so scoring waits on the
        solver and the frame takes about 17,800 cycles against a limit of
-       16,685.
+       16,684.
      - breaks a target at an accepted lane count
      - The solver budget is 200 cycles a hypothesis. The limit is
        3,424 + 66,304/L with ceil(64/L) passes, and a lane count is accepted
@@ -754,7 +754,7 @@ Two own checks were added:
      - low
      - Filled in: 18,763 cycles at four lanes from the workload run of the
        1.3 RTL, and 24,770 and 15,857 cycles from builds with ``NUM_LANES``
-       set to 3 and 5, against 25,525 and 16,685.
+       set to 3 and 5, against 25,525 and 16,684.
      - ``test=workload`` at 0.8 ns, on the 1.3 RTL and on copies with
        ``NUM_LANES`` set to 3 and 5 (runs lanes3 and lanes5; the testbench's
        own 20,000-cycle limit fails the three-lane run, as it is the four-lane

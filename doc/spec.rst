@@ -943,7 +943,7 @@ the fixed share.
    * - 5
      - 13
      - 16,117
-     - 16,685
+     - 16,684
 
 The solver must stay ahead of the passes, so a hypothesis must take 200 cycles
 or fewer at all lane counts. At five lanes the next five hypotheses (1,000
@@ -972,7 +972,7 @@ because the top-level testbench overrides no parameter.
      - 20,000
    * - 5
      - 15,857
-     - 16,685
+     - 16,684
 
 
 Clocks, resets and modes
@@ -1654,7 +1654,7 @@ needs an RTL change for timing, so release 1.3 adds no pipeline stage:
   (``make check-solver``), so lane counts 3 to 5 keep their latency limits.
   The workload run of the 1.3 RTL measures 18,763 cycles at four lanes, and
   builds with ``NUM_LANES`` set gave 24,770 at three and 15,857 at five lanes,
-  against limits of 25,525, 20,000 and 16,685, the figures of release 1.0. The budget of section Latency budget is
+  against limits of 25,525, 20,000 and 16,684, the figures of release 1.0. The budget of section Latency budget is
   counted in cycles and does not change.
 * The stall stays one register. ``stall_q`` reaches the 50 broadcast and
   pass-control registers through their enables and the lane registers through
@@ -2604,7 +2604,7 @@ SRAM, the worst gate-enable setup +87.5 ps, and the worst input hold at FF
 +18.2 ps (``runs/r15_macro_clocks_final15.rst``).
 
 SRAM branches (1.5.1)
---------------------
+---------------------
 
 The rule of section SRAM branches (1.4) settles each branch where its macro
 clock arrives at FF no later than the mean of its launching registers. Hold
@@ -2711,6 +2711,1111 @@ edges, stall reach, the point read to inlier count (at most 9 cycles), the
 solver (at most 200 cycles), the four-state run, the eight scan chains, SLVT
 share (at most 28%), floorplan, pin order and utilization. An own check
 compares the derivative's LEF pins with those of 1.4 and fails on a moved pin.
+
+
+Derivative L5 (1.6)
+===================
+
+Release 1.6 is a derivative of release 1.4.1, named ``getxo_ete_l5``, with
+five scoring lanes in place of four (``NUM_LANES`` at 5, within the range of 3
+to 5 that section Targets allows). The fifth lane shortens the passes over
+the hypotheses from 16 to 13, and the bench's workload from 18,763 to 15,857
+cycles, that is from 15.0 to 12.7 us at 800 ps, so that the result is ready
+sooner after a frame's last point.
+
+Function, ports, register map, ID, clocks, modes, budgets and the nine SRAMs
+are those of release 1.4.1, and software cannot tell the two apart. The
+fifth lane and its share of the pass controller add about 4,900 cells, so the
+level has an outline of its own, sized by the rule of section Floorplan from
+its own synthesis. The RTL top stays ``getxo_ete``, and the views will name
+the cell ``getxo_ete_l5``. The base, its 1.4.1 ECO and the derivative W64 are
+built as before.
+
+Sources
+-------
+
+The level is built from the RTL of release 1.4.1 (the 1.4 RTL with the
+overflow-interrupt patch applied) with the files below added. The RTL differs
+from 1.4.1 only in the package, whose ``NUM_LANES`` sets the lane count of the
+top, the pass controller and the selector. The RTL top stays ``getxo_ete``,
+and the views will name the cell ``getxo_ete_l5`` so that a chip library can
+hold it beside the base. ID, register map, ports, result formats and results
+are those of release 1.4.1, so software cannot tell the two levels apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Level file
+     - Reason
+   * - ``l5/rtl/ete_pkg.sv``
+     - the base's package with ``NUM_LANES`` set to 5, which is the
+       definition of the level
+   * - ``l5/tb/lanes5.patch``
+     - sets the testbench's ``LANES`` to 5, so its ``LATENCY_LIMIT`` is
+       3,424 + 66,304/5 = 16,684 cycles in every run of the bench, the window
+       runs, mutant runs and gate-level runs included
+   * - ``l5/design.json``
+     - the 1.4.1 file list and bench runs, with the level's flow
+       configuration
+   * - ``l5/flow/config.mk``
+     - includes the base's flow configuration and sets the level's outline,
+       spare clusters and SRAM branch rule
+   * - ``flow/spares.tcl``
+     - takes a level's own grid clusters (``SPARE_UNIT_CLUSTERS``) and grid
+       flops (``SPARE_GRID_FLOPS``); unset for the base and W64, which place
+       as before
+   * - ``signoff/getxo_ete_l5.toml``, ``signoff/getxo_ete_l5_idle.toml``
+     - sign-off of the level on the workload and on idle, with the locked
+       latency goal of at most 16,684 cycles
+   * - ``l5/l5.mk``
+     - ``make l5-src`` writes the patched sources with both changes into the
+       level's build folder, and ``make l5-<target>`` runs any target of the
+       base there
+
+Five lanes
+----------
+
+The pass controller takes ceil(64/5) = 13 passes. Passes 0 to 11 score
+hypotheses 5p to 5p + 4, and the last pass scores hypotheses 60 to 63 in
+slots 0 to 3. Its slot 4 points past the last hypothesis, at index 64, and
+the RTL handles it as below:
+
+* Prefetch. The fetch end is 13 x 5 = 65. At index 64 (bit 6 set) the slot
+  is skipped. Its gate opens once and its word register loads zeros, with no
+  read of the hypothesis SRAM.
+* Scoring. Lane 4 loads ``accepted_q`` = 0 from the zero word. Its inlier
+  decision is the AND of the stage valid, ``accepted_q`` and the distance
+  window, so it never counts, and its count stays 0 for the whole pass. The
+  lane is still clocked through the pass like the others, on zero
+  coefficients.
+* Score write. In the write phase the slot index is 60 + 4 = 64. Its low six
+  bits alias to 0, so its score address would be {parity, 1, 0}, the score
+  word of hypothesis 0. The write request is gated by ``slot_exists``, which
+  is bit 6 of the slot index inverted, so no request is raised. The slot
+  takes its one write cycle with no score write, and ``result_valid`` stays
+  low, so the selector never sees lane 4 in that pass. Hypothesis 0's score
+  word, written in pass 0, is not touched.
+
+A monitor around the unchanged bench of the level (run l5mon, scratch
+testbench, Verilator) followed every scored frame of the 11 bench runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item (run l5mon, 11 bench runs)
+     - Result
+   * - frames scored
+     - 155, each in 13 passes
+   * - results passed to the selector
+     - 64 in every frame, in index order
+   * - writes of each score word
+     - exactly 1 in every frame
+   * - slot 4 of the last pass
+     - loaded with zeros, count 0, no write request, in 155 of 155 frames
+   * - lane gate enables high in a stall cycle
+     - 0
+
+The window run also compares score words read through the hypothesis window
+with the reference model's, and passes (run l5bench).
+
+Passes and the solver
+---------------------
+
+With 1,024 survivors a pass without stalls takes 1,025 cycles of reads (1,024
+points and the cycle that ends the run), 8 of drain and one write cycle per slot, which is 1,038
+cycles at five lanes and 1,037 at four. Each solved hypothesis adds five
+stall cycles for its sample reads, and a score write waits for a cycle
+without a solver write. The solver does not depend on the lane count. It
+writes a hypothesis every 198 cycles when solved, and it never waits on the
+passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Workload, per frame (run l5mon)
+     - 1.4.1, four lanes
+     - L5, five lanes
+   * - pass without stalls (cycles)
+     - 1,037
+     - 1,038
+   * - pass while the solver runs (cycles)
+     - 1,062 to 1,067
+     - 1,063 to 1,068
+   * - stall cycles
+     - 320
+     - 320
+   * - first pass loaded, after ``score_start``
+     - 794
+     - 992
+   * - hypothesis 63 written, after ``score_start``
+     - 12,511 to 12,671
+     - 12,511 to 12,671
+   * - scoring done, after ``score_start``
+     - 17,687 to 17,688
+     - 14,782
+
+The first pass waits for its hypotheses at both lane counts, and it is loaded
+3 cycles after the last of them is written. Every later pass must find its
+five hypotheses written when the previous pass ends. The solver needs
+5 x 198 = 990 cycles for them (1,000 at the budget of 200). A pass in which
+it solves five hypotheses takes at least 1,038 + 25 = 1,063 cycles, and the
+solver gains 73 cycles a pass on it (63 at the budget). In the workload the
+last hypothesis of pass 1 was written 81 cycles before its load and that of
+pass 11 826 cycles before, and no pass after the first waited in its load
+state (run l5mon). With few survivors a pass is shorter than the solver's
+time for five hypotheses, and scoring waits for the solver as it does at
+four lanes.
+
+Broadcast and stall
+-------------------
+
+Each lane keeps its nine stages. A point read at edge 0 gives its inlier
+decision at edge 8 and its count at edge 9 in every one of the five lanes
+(9 of 9 cycles, the probe of ``make check-latency`` with its lane count set
+to five, run l5lat).
+
+The stall stays one register, ``u_pass_ctrl.stall_q``, in both netlists. It
+holds the broadcast registers through ``advance`` and closes every lane gate
+through ``gate_enable`` in the next cycle. No timing exception names it. The
+stall-reach check of the level's synthesized netlist (``--lanes 5``) passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Stall reach, synthesized netlist
+     - 1.4.1
+     - L5
+   * - copies of ``stall_q``
+     - 1
+     - 1
+   * - lane registers behind a lane gate that sees it
+     - 2,328 (4 x 582)
+     - 2,910 (5 x 582)
+   * - broadcast registers through the D input
+     - 50
+     - 50
+   * - other pass-control registers through the D input
+     - 26
+     - 26
+   * - clock gates whose enable sees it
+     - 10
+     - 11
+   * - compacted-bank chip enables that see it
+     - 4 of 4
+     - 4 of 4
+   * - cells on the register's output net
+     - 9
+     - 1 (an ``INVx1`` that drives 6)
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14 14
+
+   * - Level
+     - Passes
+     - Workload (cycles)
+     - At 800 ps
+     - Bound
+     - Run
+   * - 1.4.1, four lanes
+     - 16
+     - 18,763
+     - 15.0 us
+     - 20,000
+     - eco141
+   * - L5, five lanes
+     - 13
+     - 15,857
+     - 12.7 us
+     - 16,684
+     - l5bench
+
+The bench reports only the worst frame. Per frame, the workload's three
+frames take 15,857 cycles each at five lanes and 18,762, 18,762 and 18,763 at
+four (run l5mon, counted from the edge that accepts ``pt_tlast`` to the edge
+of the second result beat). The 1,075 cycles outside scoring are the same at
+both lane counts. The level keeps 827 cycles under its bound. The figure is
+that of the five-lane build of run synth1 (section Latency budget).
+
+Size
+----
+
+The first synthesis of the level at 889 ps (``make l5-synth``) is compared
+below with that of release 1.4.1 (the netlist of run eco141). Cells that carry
+no unit name take the unit of the nearest register that they feed, as in the
+floorplan pictures. Areas are the synthesis areas in um².
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Unit (cells / registers / area)
+     - 1.4.1
+     - L5
+     - Difference
+   * - ingest
+     - 8,851 / 1,139 / 1,195.3
+     - 8,965 / 1,139 / 1,207.5
+     - +114 / 0 / +12.2
+   * - compaction
+     - 3,176 / 520 / 461.0
+     - 3,215 / 520 / 462.1
+     - +39 / 0 / +1.1
+   * - raw buffer
+     - 187 / 3 / 17.6
+     - 183 / 3 / 17.4
+     - -4 / 0 / -0.2
+   * - compacted buffer
+     - 286 / 7 / 28.4
+     - 283 / 7 / 28.0
+     - -3 / 0 / -0.4
+   * - solver
+     - 15,253 / 2,636 / 2,147.9
+     - 15,274 / 2,636 / 2,150.5
+     - +21 / 0 / +2.6
+   * - lanes 0 to 3
+     - 18,193 / 2,328 / 2,459.9
+     - 18,057 / 2,328 / 2,457.1
+     - -136 / 0 / -2.8
+   * - lane 4
+     - none
+     - 4,577 / 582 / 620.4
+     - +4,577 / +582 / +620.4
+   * - pass controller without lanes
+     - 1,759 / 595 / 286.6
+     - 2,079 / 720 / 343.9
+     - +320 / +125 / +57.3
+   * - selector
+     - 1,884 / 518 / 283.8
+     - 1,906 / 518 / 290.3
+     - +22 / 0 / +6.6
+   * - register block
+     - 993 / 233 / 139.9
+     - 983 / 233 / 139.2
+     - -10 / 0 / -0.7
+   * - top-level reset registers
+     - 4 / 2 / 0.7
+     - 4 / 2 / 0.7
+     - 0
+   * - nine SRAMs
+     - 9 / 0 / 4,127.8
+     - 9 / 0 / 4,127.8
+     - 0
+   * - all
+     - 50,595 / 7,981 / 11,148.9
+     - 55,535 / 8,688 / 11,844.9
+     - +4,940 / +707 / +696.0
+
+The 125 registers added to the pass controller are the fifth prefetch slot
+(125 bits). Lane 4 and the growth of the pass controller add 4,897 cells, against the step of
+4,924 that the pass controller gave from four to five lanes in run synth1.
+The other units move by a few tens of cells, because synthesis optimizes the
+flat netlist differently and the attribution follows.
+
+The synthesis log counts the nine SRAMs as cells, and sign-off's cell count
+does not. Run eco141 reports 50,586 synthesized cells, which is the
+synthesis log's 50,595 less the nine macros. Counted in the same way the
+level has 55,526 cells and 7,717.0 um² of cells, against the estimate of
+50,586 + 4,924 = 55,510 cells. ``NUM_LANES`` is the definition of the level,
+so the count replaces the estimate and nothing is tuned to meet it.
+
+Outline
+-------
+
+The outline is sized by the rule of section Floorplan from the level's own
+synthesized netlist (run synth16, ``make l5-synth``), with the cell areas of
+the LEF as ``make check-util`` counts them. The macros are the base's nine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Item
+     - Value
+   * - eight ``fakeram7_256x32`` and one ``fakeram_256x128``
+     - 4,213.4 um²
+   * - synthesized cells (LEF areas)
+     - 7,717.0 um² (release 1.4.1: 7,008.1 um² for the 1.4 netlist)
+   * - core area wanted
+     - (7,717.0 + 4,213.4) / 0.54 = 22,093.3 um²
+   * - width
+     - sqrt(22,093.3 / 0.6667) = 182.04 um
+   * - height
+     - 0.6667 x 182.04 = 121.37 um
+   * - core on the 0.054 um site and 0.27 um row grid
+     - 182.034 x 121.230 um (3,371 sites, 449 rows), 22,068.0 um²
+   * - core corners
+     - (3.024, 2.160) and (185.058, 123.390) um
+   * - die, with the base's margins (3.024 west, 3.052 east, 2.160 south,
+       2.185 north)
+     - 188.110 x 125.575 um, 23,621.9 um²
+   * - starting utilization
+     - 11,930.4 / 22,068.0 = 54.06% (``make l5-check-util``, at most 54.5%)
+
+The die is 5.83 um wider and 4.05 um taller than the base's 182.278 x
+121.525 um (22,151.3 um²), 6.6% more area. Sizing from the synthesis log's
+own area (11,844.9 um² with macros) would have given a core of 21,885.0 um²,
+on which the check counts 54.51%, so the rule takes the LEF areas that the
+check reads. ``l5/flow/config.mk`` gives ``DIE_AREA`` and ``CORE_AREA``, and
+the outline is frozen with the first full pass of the level.
+
+Pins
+----
+
+The pin script of the base places every pin from the die's edges, so the
+level takes it unchanged, and the LEF is new.
+
+* North: the 198 pins of both wide streams in the recorded front-end order
+  (``flow/north_pin_order.txt``), on M5 from 2 um inside each corner. On the
+  wider edge the step grows from 0.864 um (18 tracks) to 0.912 um (19 tracks),
+  and the row of pins spans 180.6 um instead of 171.1 um.
+* West: the 110 AXI4-Lite pins and the interrupt, on M4 from 2 um above the
+  south-west corner up to 4 um below the macro row (77.39 um), at a step of
+  0.672 um (base 0.624 um).
+* South: the scan ports, the clocks and both resets, on M5 between a quarter
+  of the edge and 8 um west of the hypothesis SRAM (40.85 to 163.39 um), at a
+  step of 5.808 um (base 5.616 um).
+
+Every pin keeps its name, direction, layer and order along its edge, and only
+the positions move with the edges. The integration notes will give the new
+positions against the base's.
+
+Floorplan
+---------
+
+The macro plan of the base is kept, because the level adds logic only to the
+lanes and the pass controller, which the base already places in the east half
+of the die, and the wider die gives that half the extra width. The same
+``flow/floorplan.tcl`` places the macros from the core's corners:
+
+* The eight 256x32 macros form one row along the north core edge from the
+  west core edge, in facing pairs with 18.036 um channels, and end at
+  x = 142.048 um, as in the base. The strip of the north edge east of the row
+  grows from 37.2 um to 43.0 um (to the core edge at 185.058 um).
+* The hypothesis SRAM stands flush with the south-east core corner at
+  (168.338, 2.160) um, pins facing west. Its west edge lies 26.3 um east of
+  the end of the macro row (base 20.5 um), and it spans 84 um of the 121.23 um
+  core height.
+
+Broadcast in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No register sends a point to the lanes. The point leaves a compacted-buffer
+macro (edge 1), passes the port A bank select (``rd_a_bank_q``) and the skid
+select (``skid_full_q``, ``data_valid_q``, ``skid_u_q`` and ``skid_v_q``), and
+each lane registers its own copy (``u_stage2_q`` and ``v_stage2_q``) at edge
+2. Synthesis kept one select for all lanes, so each of the 22 broadcast bits
+is one net from an ``AO32x1`` to four lane copies, with one repair buffer
+beside the select. For two bits (``u[0]`` and ``u[1]``) lane 2's copy is
+connected ahead of the buffer. The selects stand together at a median of
+(117.9, 71.6) um, below the channel of compacted banks 2 and 3, and the skid
+registers at (117.7, 71.8) um.
+
+The figures below come from run final14 (sign-off output
+``build/signoff/getxo_ete``). Wire lengths are the routed wires of
+``layout/final.def``, and delays and slack come from a timing session on
+``layout/final.odb`` with ``parasitics/SS.spef`` and the functional
+constraints at 800 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Per broadcast bit
+     - 22 bits
+     - Worst bit (``v[9]``)
+   * - lane copies driven
+     - 4
+     - 4
+   * - buffers
+     - one ``BUFx3`` (18 bits) or ``BUFx2`` (4 bits)
+     - ``BUFx2``
+   * - routed wire
+     - 89.0 to 119.8 um (median 101.0)
+     - 93.2 um
+   * - bounding box, half perimeter
+     - 70.5 to 107.6 um
+     - 77.1 um
+   * - select to farthest copy, Manhattan
+     - 56.1 to 70.7 um
+     - 64.4 um
+   * - load on the buffer
+     - 15.0 to 22.5 fF
+     - 19.4 fF
+   * - select output to farthest copy
+     - 68.4 to 101.5 ps
+     - 101.5 ps (92.0 buffer, 9.4 wire)
+   * - skid register clock to farthest copy
+     - 271.4 to 312.4 ps
+     - 302.9 ps
+   * - macro clock to farthest copy (estimate)
+     - 457.9 to 484.0 ps
+     - 484.0 ps
+   * - worst setup slack at SS
+     - +216.2 to +254.9 ps
+     - +216.2 ps
+
+The worst path of every bit starts at the bank select ``rd_a_bank_q[1]`` at
+(118.6, 101.0) um, which drives the selects of all 22 bits through an
+inverter and a buffer with a fanout of 23. Paths from the macros keep at
+least +255.4 ps and paths from the skid registers at least +386.6 ps. The
+macro figures rest on the typical-only SRAM view with its 10% derate, so they
+are estimates. Of the 2,248 um of broadcast wire, 39% is on M4 and M5,
+54% on M6 and M7 and 8% on M2 and M3.
+
+Stall in release 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+``stall_q`` is placed at (112.9, 66.6) um, 10 um from the broadcast selects.
+Its own output tree is small. Synthesis merged the lane logic behind it, so
+two nets carry it to the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 14 12 24
+
+   * - Net (run final14)
+     - Loads
+     - Buffers
+     - Routed
+     - Farthest load from ``stall_q``
+   * - ``stall_q`` output
+     - 15 logic inputs
+     - 3 inverters
+     - 97.3 um
+     - 65.8 um (read enables beside compacted banks 0 and 1)
+   * - gate enable of all four lanes, one ``AO331x2``
+     - 4 lane gates
+     - none
+     - 128.5 um
+     - 71.3 um (lane 3 gate)
+   * - lane load enable
+     - 518 logic inputs
+     - 20
+     - 895.3 um
+     - 71.4 um
+
+In one cycle the stall reaches 909 timing endpoints: 164 in each lane, 123 in
+the selector, 88 in the pass controller, 40 in the compacted buffer and 2 in
+the register block. The lane registers behind the gates are reached through
+the four gate enables. The worst setup slack at SS through ``stall_q`` is
++129.4 ps, at the gate enable of the hypothesis SRAM. Into the lanes it is
++130.9 ps (lane 0, a load-enabled hypothesis register) and +140.0 to +142.9 ps
+at the four lane gates, which the stall reaches 395.3 to 397.0 ps after the
+clock at ``stall_q``.
+
+Wire delay
+~~~~~~~~~~
+
+We took the delay of a buffered wire from the layout itself. The worst paths
+to 12,389 endpoints of run final14 at SS contain 2,724 stages
+in which a repair or port buffer drives a wire to the next cell, without
+hold, clock and spare buffers. The table keeps the 221 stages of 20 um and
+more with at least half of their wire on M4 and M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 24 24
+
+   * - Buffer to load, Manhattan
+     - Stages
+     - Median stage delay
+     - Delay per um
+   * - 20 to 40 um
+     - 136
+     - 56.2 ps
+     - 2.05 ps
+   * - 40 to 60 um
+     - 55
+     - 64.3 ps
+     - 1.32 ps
+   * - 60 to 82 um
+     - 30
+     - 76.6 ps
+     - 1.20 ps
+
+A straight line through these stages gives 46.1 ps + 0.434 ps/um (residual
+standard deviation 12.8 ps), so a buffer every 80 um costs 1.01 ps/um. We
+budget 1.2 ps/um, the median of the longest stages, because no stage in the
+layout is longer than 82 um. The broadcast nets run mostly on M6 and M7,
+whose lower resistance makes the figure conservative for them.
+
+The wire that each net may add at 800 ps is its slack divided by 1.2 ps/um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 20 24
+
+   * - Path
+     - Slack at SS
+     - Wire it may add
+     - Farthest load allowed
+   * - broadcast, worst bit ``v[9]``
+     - +216.2 ps
+     - 180 um
+     - 244 um from the select
+   * - stall to the hypothesis SRAM gate
+     - +129.4 ps
+     - 108 um
+     - 173 um from ``stall_q``
+   * - stall to the lane registers
+     - +130.9 ps
+     - 109 um
+     - 180 um from ``stall_q``
+   * - stall to the lane gates
+     - +140.0 ps
+     - 117 um
+     - 188 um from ``stall_q``
+
+Register medians
+~~~~~~~~~~~~~~~~
+
+The medians are taken over the flip-flops of each unit in
+``layout/final.def`` of run final14, with the units named by the netlist, as
+in section Placement as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Unit or register group
+     - Registers
+     - Median (um)
+   * - ingest
+     - 1,139
+     - 24.7, 63.9
+   * - compaction
+     - 520
+     - 85.9, 78.6
+   * - solver
+     - 2,636
+     - 56.9, 27.5
+   * - pass controller
+     - 595
+     - 134.3, 51.4
+   * - selector
+     - 518
+     - 106.0, 62.4
+   * - register block
+     - 229
+     - 67.9, 55.5
+   * - lane 0
+     - 582
+     - 157.7, 83.4
+   * - lane 1
+     - 582
+     - 115.4, 35.5
+   * - lane 2
+     - 582
+     - 133.6, 87.3
+   * - lane 3
+     - 582
+     - 142.5, 18.0
+   * - skid registers
+     - 22
+     - 117.7, 71.8
+   * - compacted bank select (``rd_a_bank_q``)
+     - 2
+     - 118.6, 101.0
+   * - ``stall_q``
+     - 1
+     - 112.9, 66.6
+
+The lane copies do not stand at their lane's median. Each copy sits between
+the selects and the lane's multipliers, which keeps the wire behind the
+broadcast buffer under 71 um. Distances are Manhattan, from the skid
+registers for the broadcast.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 12 12 12
+
+   * - Lane
+     - Copies (um)
+     - Gate (um)
+     - Skid to median
+     - Skid to copies
+     - ``stall_q`` to median
+     - ``stall_q`` to gate
+   * - 0
+     - 148.8, 67.2
+     - 153.6, 77.4
+     - 51.6 um
+     - 35.7 um
+     - 61.6 um
+     - 51.5 um
+   * - 1
+     - 115.1, 40.1
+     - 116.4, 35.0
+     - 38.6 um
+     - 34.3 um
+     - 33.5 um
+     - 35.0 um
+   * - 2
+     - 125.6, 75.9
+     - 130.9, 86.3
+     - 31.5 um
+     - 12.0 um
+     - 41.5 um
+     - 37.7 um
+   * - 3
+     - 129.3, 19.2
+     - 138.8, 21.2
+     - 78.7 um
+     - 64.3 um
+     - 78.1 um
+     - 71.3 um
+
+Five lanes in the new outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No placement region is set, as in the base, so the placer decides where the
+fifth lane goes. We expect the east half to hold the lanes again. The core
+has 1,420 um² more than the base, and synthesis gives 707 more registers than
+eco141's, about one lane (582) and its 125 prefetch registers in the pass
+controller.
+
+* Lanes 0 and 2 in the strip east of the row and under compacted bank 3,
+  which now gives 43.0 x 42.0 um beside the row.
+* Lanes 1 and 3 in the south, between the solver and the hypothesis SRAM.
+* The fifth lane in the east centre, in the gap of 26.3 um west of the
+  hypothesis SRAM, where 201 prefetch registers and 211 registers of lane 0
+  stand in the base, and the pass controller a little further west towards
+  the selects.
+* The selector in the centre, as in the base, with the broadcast selects
+  and ``stall_q`` about 4 um higher, because the compacted banks moved up by
+  4.03 um.
+
+With these places every lane median stays within about 85 um of the selects
+and of ``stall_q``. Lane 3 stays the farthest, about 4 um farther than today
+because the selects and ``stall_q`` move up with the compacted banks, and the
+fifth lane in the east centre would stand about 55 um from both. Every
+standard-cell site of the east half (x above 100 um) is within 125 um of
+both, and the farthest core corner (south-west) is 188 um from the selects
+and 178 um from ``stall_q``.
+
+The fifth lane adds a quarter to the fanout of both nets. Each broadcast bit
+gets a fifth copy and about 50 um more wire on its buffer, which costs about
+22 ps at 0.434 ps/um, or 46 ps if repair splits the net with a second
+buffer. The worst broadcast slack would then stay near +170 ps, enough for
+about 140 um of further wire. The stall's load enable grows from 518 to about
+650 loads and its gate net from four to five gates. With one more buffer level
+the worst stall slack would stay above about +80 ps, enough for about 65 um of
+further wire.
+
+On this evidence no copy of a broadcast point register per lane group is
+needed. Both margins are far above the 4 um by which the farthest expected
+lane moves out, and the broadcast margin covers every standard-cell site of
+the east half. The level's RTL therefore stays with one select for all
+lanes. The placed report of the level must show the broadcast and stall
+slack again with the same measurement, and a copy can be added only where
+that report shows a path short of its budget.
+
+The figures for five lanes are estimates from the 1.4 layout. No flow stage
+of the level was run for them, hold at FF was not examined, and the wire
+delay per um was measured only on stages up to 82 um long.
+
+Clock tree
+----------
+
+The level takes the SRAM branch rule of release 1.5.1 (section SRAM branches
+(1.5.1)), with the same 2 ps allowance: each of the nine branches takes the
+latest tap and buffer from which its macro meets the 12 ps hold target at FF
+against its launching registers, and a branch moves later only where setup
+into the macro, its read or its gate's enable would miss 30 ps at SS after
+setup repair. The rule of release 1.4 placed every branch at the mean of its
+leaves, and in release 1.5 that left the compacted banks 23 ps short of hold
+on their write data, which hold repair then filled with buffers. The 1.5.1
+rule took the derivative's hold buffers from 760 to 598, and on the point
+buffers' macro inputs from 190 to 60 (run final151), so it is one of the
+power savings below. The rule is generic over the SRAM clock gates and reads
+the macro list from the flow configuration.
+
+Everything else in the tree is the base's (section Power grid and clock
+tree): the SRAM gates off the tree while it is built, ``clk`` held to the
+270 ps insertion-delay target at SS with the stage stopping at 20 ps over it,
+and ``axil_clk`` padded at its root to arrive with ``clk``. The die is 3%
+longer on each side and the level has 9% more registers, so the plan expects
+the unaided tree to stay within that window. The fifth lane's clock gate is
+one more gated branch, with about as many registers behind it as each of the
+other four.
+
+Spares
+------
+
+The spare plan is that of section Spare cells with two changes.
+
+* Every register cluster holds two ``AO22x1`` and two ``AOI21x1``, the
+  correction that release 1.4.1 showed (as in the derivative W64).
+* Every grid cluster holds one ``clk`` flop instead of two. The spare flops
+  are the costly part of the spares, because their clock pins toggle in every
+  cycle, and the 1.4.1 change took all four of its flops from the register
+  clusters, which keep two ``clk`` and three ``axil_clk`` flops each. This is
+  one of the savings of the power plan below.
+
+The grid keeps its 18 um pitch over the larger core, and one more grid cluster
+(``spare_l4``) is placed at the mean place of lane 4's cells after global
+placement, so that the new lane has a cluster of its own wherever the placer
+puts it. The distances are reported again on the level's layout by the same
+report (``scripts/spare_report.py``).
+
+Scan
+----
+
+Eight chains, stitched by place and then by leaf, as in the base. The level
+has 8,688 registers at synthesis against 7,981 for release 1.4.1, so the
+chains grow from about 1,010 to about 1,100 flops each, spares included, and
+stay within one flop of each other. The fifth lane's clock gate takes the scan
+enable as its test enable, as every register gate does, so its flops shift
+with the gate forced open.
+
+Power grid
+----------
+
+The grid of section Power grid and clock tree is defined by pitch and offset
+from the core's corner, so the level takes ``flow/pdn.tcl`` unchanged: M1 and
+M2 rails, M5 and M6 straps at 5.4 um, M7 at 21.6 um, M8 and M9 at 20 um. The
+drop was 1.42% in run final151 with the supply at every M9 strap. The
+level's current grows with its power, about 5% over the base's, and spreads
+over a 6.6% larger area with the same strap pitch, so the plan expects the
+drop to stay near 1.4%, far inside the 3% limit. The sign-off run of the
+first full pass gives the figure.
+
+Power
+-----
+
+Sign-off's power check runs the final netlist on the workload run at 800 ps
+and averages its power over the whole run. In run eco141 that is 56,947
+``clk`` cycles (``workload_ns`` 45,557.6 ns, ``workload_energy_nj`` 1,901.1 nJ,
+41.73 mW). At five lanes the same three frames end after 48,231 cycles
+(38,584.8 ns, run l5bench), so the level does the same work in 0.847 of the
+time. We scale each power group of release 1.4.1 by how its energy depends on
+that work:
+
+* Energy per access or per operation stays for the same work, so its power
+  rises by 1/0.847 = 1.181.
+* Leakage, the locked macro figure and the ungated clock tree and registers
+  burn per unit time, so their power stays.
+* The lanes do 65 lane passes per frame instead of 64, because the last of the
+  13 passes loads a zero word into lane 4 for the slot past hypothesis 63.
+* The compacted buffer is read once per point and pass, 13 passes instead of
+  16.
+
+The idle configuration keeps its window of cycles 23 to 855 of the register
+run (18.4 to 684 ns), which ends before the first beat at any lane count.
+
+The clock-gate monitor counted the gate openings on the workload run of both
+source trees. Ingest, compaction and the solver do the same work, and the
+lanes and the compacted banks follow the pass count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Gate (workload run)
+     - 1.4.1
+     - L5
+     - Ratio
+   * - lane gate, each lane
+     - 49,650
+     - 40,344
+     - 0.813
+   * - all lane gates
+     - 198,600
+     - 201,720
+     - 1.016
+   * - compacted buffer, all banks
+     - 53,184
+     - 43,968
+     - 0.827
+   * - raw buffer, all banks, and hypothesis SRAM
+     - 6,144 and 576
+     - 6,144 and 576
+     - 1
+   * - engine and frame gates
+     - 37,902 and 40,998
+     - 37,902 and 40,998
+     - 1
+
+Sign-off's instance table holds Liberty power alone. The locked figure of the
+macros (2 mW for each 256x32 macro and 4 mW for the 256x128 macro, 20 mW over
+the nine) is added to ``power_mw`` and ``macro_power_mw`` for every instance
+over the whole window, whatever the macro does. It therefore stays at 20 mW,
+and its share of the run's energy falls from 911.2 to 771.7 nJ.
+
+Workload by group
+~~~~~~~~~~~~~~~~~
+
+The lanes, the solver and the broadcast buffers were split from the groups of
+eco141 by the unit that each cell's outputs reach, as in the unit table of
+``scripts/power_table.py``. Each lane group carries its registers, its gate,
+the tree behind the gate, its combinational cells and its repair buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 11 9 38 12
+
+   * - Group
+     - 1.4.1 mW
+     - Factor
+     - Reason
+     - L5 mW
+   * - SRAM macros, locked figure
+     - 20.000
+     - 1
+     - added to each instance for the whole window
+     - 20.000
+   * - SRAM macros, leakage
+     - 1.161
+     - 1
+     - per unit time
+     - 1.161
+   * - compacted buffer, macro clock energy and its four gates
+     - 3.217
+     - 0.976
+     - 43,968 edges instead of 53,184, in 0.847 of the time
+     - 3.140
+   * - raw buffer and hypothesis SRAM, macro clock energy and their gates
+     - 0.410
+     - 1.181
+     - the same edges in 0.847 of the time
+     - 0.484
+   * - lanes (2,328 registers, four gates, their trees and logic)
+     - 10.161
+     - 1.199
+     - five lanes each open at 40,344 edges, in 0.847 of the time. Lane 4's
+       pass on the zero slot counts in full.
+     - 12.186
+   * - buffers on the broadcast nets to the lanes
+     - 0.074
+     - 1.199
+     - five loads instead of four, 13 passes instead of 16
+     - 0.089
+   * - pass controller outside the lanes (95 ungated registers, prefetch slots)
+     - 0.159
+     - 1.01
+     - ungated registers per unit time, and a fifth slot
+     - 0.161
+   * - solver (registers, 32 gates, their trees and logic)
+     - 4.380
+     - 1.181
+     - the same gate openings in 0.847 of the time
+     - 5.172
+   * - ungated ``clk`` and ``axil_clk`` trees
+     - 0.995
+     - 1.037
+     - per unit time, sides 3.3% longer, two more gate branches
+     - 1.032
+   * - registers on the ungated trees, 127 spare flops among them
+     - 0.717
+     - 1.004
+     - per unit time, two spare flops in the fifth lane's cluster
+     - 0.720
+   * - ingest, compaction, selection, register block, hold and port buffers
+     - 0.455
+     - 1.181
+     - the same work in 0.847 of the time
+     - 0.537
+   * - longer wires between units, hold buffers of the 1.5.1 rule
+     -
+     -
+     - allowance
+     - 0.040
+   * - total
+     - 41.729
+     -
+     -
+     - 44.72
+
+The larger die adds fill and tap cells, which have no power model, so they add
+nothing to the report. Leakage of the fifth lane's cells is under 0.01 mW.
+
+Idle power grows only by what the fifth lane and the larger die add, because
+every lane gate is closed in the window except for the reset cycles (3.1%):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 16 16 26
+
+   * - Group (idle window)
+     - 1.4.1 mW
+     - L5 mW
+     - Reason
+   * - lanes, with the trees behind their gates
+     - 0.194
+     - 0.242
+     - five lanes
+   * - prefetch slots
+     - 0.026
+     - 0.033
+     - five slots
+   * - ungated ``clk`` and ``axil_clk`` trees
+     - 0.995
+     - 1.032
+     - as on the workload
+   * - spare flops of the fifth lane's cluster, wires
+     -
+     - 0.013
+     - allowance
+   * - all other groups, the 20 mW locked figure among them
+     - 22.762
+     - 22.762
+     - per unit time
+   * - total (run idle141)
+     - 23.977
+     - 24.08
+     -
+
+Energy per frame
+~~~~~~~~~~~~~~~~
+
+The workload run holds three frames, so we give its energy and a third of it.
+The five lanes take less energy per frame, because the locked figure, the
+leakage and the ungated trees burn for a shorter run. The Liberty part alone
+falls by 3.6%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Workload run
+     - 1.4.1 (eco141)
+     - L5 estimate
+     - L5 plan
+   * - power
+     - 41.73 mW
+     - 44.72 mW
+     - 44.47 mW
+   * - energy of the run
+     - 1,901.1 nJ
+     - 1,725.7 nJ
+     - 1,716.0 nJ
+   * - of which the locked macro figure
+     - 911.2 nJ
+     - 771.7 nJ
+     - 771.7 nJ
+   * - energy per frame
+     - 633.7 nJ
+     - 575.2 nJ
+     - 572.0 nJ
+
+Savings
+~~~~~~~
+
+The estimate with 0.5 mW for its error is 45.22 mW, above the release's cap of
+45 mW, so the layout must take at least 0.22 mW. We plan the first two rows
+below, which need no change of the level's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 11 11 44
+
+   * - Saving
+     - Workload
+     - Idle
+     - Change and basis
+   * - lane trees as short as the best lane of 1.4.1
+     - -0.15 mW
+     - 0
+     - Layout. The lane branches of eco141 took 0.309 to 0.389 mW (20 to 26
+       buffers), 0.348 mW on average. Five branches at 0.309 mW would save
+       0.19 mW at five lanes, and we plan 0.15 mW of it. The clock-tree
+       stage's sink clustering (``CTS_CLUSTER_SIZE``,
+       ``CTS_CLUSTER_DIAMETER``) and the lanes' placement set the branch
+       lengths, and the gate table of ``scripts/power_table.py`` shows each
+       lane's tree.
+   * - one ``clk`` spare flop in each grid cluster instead of two
+     - -0.10 mW
+     - -0.10 mW
+     - Layout (``flow/spares.tcl``). The 127 spare flops of release 1.4 take
+       0.18 mW at their clock pins, so about 52 flops fewer (one in each grid
+       cluster, the fifth lane's among them) save 0.074 mW. The tree
+       still reaches every cluster, and we take 0.03 mW for its lighter
+       leaves. The register clusters keep two ``clk`` and three ``axil_clk``
+       flops, enough for the 1.1 change, and a grid cluster can take one new
+       register.
+   * - lane 4 held through the last pass
+     - -0.08 mW
+     - 0
+     - RTL change of the level's sources. All five lane gates share
+       ``lanes_active`` (``ete_pass_ctrl.sv``), so lane 4's gate stays open
+       through the pass in which it holds the zero slot. Its clock pins,
+       tree and gate take 1.03 mW over 13 passes, 0.08 mW for one pass. The
+       lane must still take the load edge of that pass, because
+       ``u_select`` reads its accepted bit and count. The clock-gate monitor
+       and the idle-gate check then need a lane rule of their own, and
+       equivalence needs the changed sources as its reference.
+   * - hold buffers by the 1.5.1 clock-lead rule
+     - under 0.01 mW
+     - 0
+     - The level's flow settings take the rule already
+       (``SRAM_HOLD_ALLOWANCE`` 2). Hold buffers took 0.039 mW in eco141 (487)
+       and 0.038 mW in final151 (598), so neither rule is a power item.
+   * - SLVT cells with setup slack moved to LVT
+     - under 0.03 mW
+     - under 0.03 mW
+     - Not planned. SLVT cells leak 0.06 of the 0.08 mW of standard-cell
+       leakage at TT in eco141. The clock tree is RVT already.
+   * - repair buffers
+     - not estimated
+     -
+     - Not planned. They took 0.538 mW in eco141, most of it in the solver
+       and the lanes, and no change of the repair is known to lower it.
+
+Should the routed level measure above its workload goal, lane 4's gate is the
+next step, although it changes the level's sources.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Step
+     - Workload
+     - Idle
+   * - release 1.4.1 (runs eco141 and idle141)
+     - 41.73 mW
+     - 23.98 mW
+   * - five lanes in the level's outline, estimate
+     - 44.72 mW
+     - 24.08 mW
+   * - lane trees and spare flops (layout)
+     - -0.25 mW
+     - -0.10 mW
+   * - plan
+     - 44.47 mW
+     - 23.98 mW
+   * - goal, the plan with 0.5 mW for its error
+     - 44.97 mW
+     - 24.48 mW
+   * - release cap
+     - 45 mW
+     - 30.6 mW
+
+The level's sign-off configuration holds ``power_mw`` to at most 44.97 mW on
+the workload and its idle configuration to at most 24.48 mW. Every figure here
+rests on the macros' typical-only view and on the 1.4.1 layout, so all of them
+are estimates until the level is routed.
+
+Checks
+------
+
+The own checks run on the level (``make l5-checks``) as on the base, at five
+lanes where the lane count matters: clock gates with the fifth lane's gate,
+idle gates, pass stalls, SRAM reads, interrupt edges, the register block's
+directed test, macro clocks (9 of 9), stall reach to all five lanes, point
+read to inlier count (at most 9 cycles), the solver (at most 200 cycles), the
+four-state run, the eight scan chains, SLVT share (at most 28%), floorplan,
+pin order and utilization.
 
 
 Verification plan

@@ -20,6 +20,10 @@ if {[info exists ::env(SPARE_REGISTER_GATES)]} {
   set register_gates $::env(SPARE_REGISTER_GATES)
 }
 set core_flops {clk 2}
+# A level may give its grid clusters fewer flops, since a change takes its registers from the register clusters.
+if {[info exists ::env(SPARE_GRID_FLOPS)]} {
+  set core_flops $::env(SPARE_GRID_FLOPS)
+}
 set register_flops {clk 2 axil_clk 3}
 set grid_pitch 18.0           ;# um
 set ::tie_fanout 16

@@ -48,7 +48,7 @@ overrides no parameter):
      - 20,000
    * - 5
      - 15,857
-     - 16,685
+     - 16,684
 
 All three close, so ``NUM_LANES`` stays at 4. The solver measured 184 cycles per hypothesis
 typically and 193 at most, against the budget of 200, and the two lid solves 163 cycles.

@@ -19,3 +19,9 @@ sdc = ["constraints/getxo_ete_shift.sdc"]
 [[goal]]
 figure = "period_ns"
 max = 0.8
+
+# The plan's workload power with 0.5 mW for its error, under the 45 mW that the processor keeps for each
+# instance (specification, section Derivative L5 (1.6))
+[[goal]]
+figure = "power_mw"
+max = 44.97

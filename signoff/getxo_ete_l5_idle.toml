@@ -21,3 +21,8 @@ sdc = ["constraints/getxo_ete_shift.sdc"]
 workload = "test=registers"
 from_ns = 18.4
 to_ns = 684
+
+# The plan's idle power with 0.5 mW for its error (specification, section Derivative L5 (1.6))
+[[goal]]
+figure = "power_mw"
+max = 24.48
