@@ -37,3 +37,5 @@ l5-src: eco-src
 # FLOW
 l5-%: l5-src
 	$(MAKE) --no-print-directory $(L5_LEVEL) $*
+
+include l5/checks.mk

@@ -1,4 +1,4 @@
-# Run by openroad: CHECK_DEF is the placed DEF, CHECK_CHAINS the chain file, CHECK_CONFIG the flow settings.
+# Run by openroad: CHECK_DEF is the placed DEF, CHECK_CHAINS the chain file, CHECK_CONFIG the flow settings files.
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -24,14 +24,17 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
+# A derivative lists the base's settings first and its own after them, which override.
 set settings {}
-set channel [open $::env(CHECK_CONFIG)]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach config $::env(CHECK_CONFIG) {
+  set channel [open $config]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
 proc setting {name} {
   if {![dict exists $::settings $name]} {
     fail "the flow settings lack $name"
@@ -49,8 +52,17 @@ foreach {name box} [list die $die core $core] {
     fail [format "%s is %.1f x %.1f um, not 3:2 with the long edge north" $name [um [$box dx]] [um [$box dy]]]
   }
 }
-# The outline frozen with the RTL, which the flow settings give as DIE_AREA and CORE_AREA.
-foreach {name box expected} [list die $die {0 0 182.278 121.525} core $core {3.024 2.160 179.226 119.340}] {
+# The outline frozen with the RTL, which the flow settings give as DIE_AREA and CORE_AREA. A derivative
+# with an outline of its own gives it as CHECK_FROZEN_DIE and CHECK_FROZEN_CORE (um).
+set frozen_die {0 0 182.278 121.525}
+set frozen_core {3.024 2.160 179.226 119.340}
+if {[info exists ::env(CHECK_FROZEN_DIE)]} {
+  set frozen_die $::env(CHECK_FROZEN_DIE)
+}
+if {[info exists ::env(CHECK_FROZEN_CORE)]} {
+  set frozen_core $::env(CHECK_FROZEN_CORE)
+}
+foreach {name box expected} [list die $die $frozen_die core $core $frozen_core] {
   set setting [setting [string toupper $name]_AREA]
   if {[llength $setting] != 4 || [lmap value $setting { format %.3f $value }] ne [lmap value $expected { format %.3f $value }]} {
     fail "the flow settings give the $name as {$setting}, not the frozen {$expected}"

@@ -14,6 +14,7 @@ BROADCAST_PATH = ["read_valid_q", "read_index_q", "next_index_q", "data_valid_q"
                   "skid_full_q", "drain_q"]
 EXCEPTION = re.compile(r"\b(set_false_path|set_multicycle_path|set_max_delay)\b")
 BASE_BANKS = " ".join(f"u_compact_buffer.u_bank{bank}.u_macro" for bank in range(4))
+LANE = re.compile(r"\bg_lane\[(\d+)\]")
 
 
 def fail(reason):
@@ -34,6 +35,8 @@ def main():
                         help="constraint files (default CHECK_STALL_SDC, else constraints/*.sdc)")
     parser.add_argument("--banks", nargs="+", default=os.environ.get("CHECK_STALL_BANKS", BASE_BANKS).split(),
                         help="compacted-buffer macros (default CHECK_STALL_BANKS, else the base's four)")
+    parser.add_argument("--lanes", type=int, default=int(os.environ.get("CHECK_STALL_LANES", 4)),
+                        help="scoring lanes (default CHECK_STALL_LANES, else the base's 4)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef"))
     args = parser.parse_args()
 
@@ -70,10 +73,12 @@ def main():
 
     # REACH PER REGISTER
     counts = defaultdict(lambda: {"gated": 0, "d_cone": 0, "missed": []})
+    lane_counts = defaultdict(lambda: {"gated": 0, "d_cone": 0, "missed": []})
     for name in registers:
         head, base = register_name(name)
         if name in stall or not head.startswith("u_pass_ctrl"):
             continue
+        lane = LANE.search(head)
         if ".u_lane" in head or head.startswith("u_lane"):
             group = "lane"
         elif head == "u_pass_ctrl" and base in BROADCAST_PATH:
@@ -83,11 +88,16 @@ def main():
         pins = graph.pins[name]
         gates = graph.clock_gates(pins.get("CLK"))
         if any(graph.pins[gate].get("ENA") in reach for gate in gates):
-            counts[group]["gated"] += 1
+            reached = "gated"
         elif pins.get("D") in reach:
-            counts[group]["d_cone"] += 1
+            reached = "d_cone"
         else:
-            counts[group]["missed"].append(name)
+            reached = None
+        for tally in [counts[group]] + ([lane_counts[int(lane.group(1))]] if group == "lane" and lane else []):
+            if reached:
+                tally[reached] += 1
+            else:
+                tally["missed"].append(name)
 
     lanes = counts["lane"]
     broadcast = counts["broadcast"]
@@ -96,6 +106,8 @@ def main():
     for label, group in (("lane", lanes), ("broadcast", broadcast), ("other pass-controller", other)):
         print(f"{label} registers: {group['gated']} behind a gated clock, {group['d_cone']} by the D input, "
               f"{len(group['missed'])} not reached")
+    for lane, group in sorted(lane_counts.items()):
+        print(f"lane {lane}: {group['gated'] + group['d_cone']} registers see the stall, {len(group['missed'])} not reached")
     print(f"FIGURE stall_lane_registers {lanes['gated'] + lanes['d_cone']}")
     print(f"FIGURE stall_broadcast_registers {broadcast['gated'] + broadcast['d_cone']}")
 
@@ -105,6 +117,13 @@ def main():
 
     if lanes["gated"] + lanes["d_cone"] + len(lanes["missed"]) == 0:
         fail("no lane registers under u_pass_ctrl")
+    # Each lane on its own
+    missing_lanes = [lane for lane in range(args.lanes) if lane_counts[lane]["gated"] + lane_counts[lane]["d_cone"] == 0]
+    if missing_lanes:
+        fail(f"no register of lane {', '.join(map(str, missing_lanes))} sees the stall, of {args.lanes} lanes")
+    extra_lanes = sorted(lane for lane in lane_counts if lane >= args.lanes)
+    if extra_lanes:
+        fail(f"lane {', '.join(map(str, extra_lanes))} found, but the design has {args.lanes} lanes")
     found = {register_name(name)[1] for name in registers if register_name(name)[0] == "u_pass_ctrl"}
     absent = [base for base in BROADCAST_PATH if base not in found]
     if absent:

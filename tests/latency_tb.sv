@@ -2,9 +2,9 @@
 
 module latency_tb;
 
-  localparam int NUM_LANES = 4;
+  localparam int NUM_LANES = ete_pkg::NUM_LANES;
   localparam int POINTS = 16;
-  localparam int PROBE = 5;             // the only point on the circle of lane 0
+  localparam int PROBE = 5;             // the only point on the probed lane's circle
   localparam int LIMIT = 9;
   localparam int WATCHDOG = 2000;
 
@@ -67,7 +67,7 @@ module latency_tb;
 
   // HYPOTHESES
   // Lane n scores u^2 + v^2 - r^2 with T = 0, so a point is an inlier only on the circle of radius r.
-  // Lane 0 has r = 3 and lanes 1 and up have radii that no point lies on.
+  // The probed lane has r = 3 and every other lane a radius that no point lies on.
   function automatic logic [127:0] circle(input int radius);
     logic [127:0] word;
     word = '0;
@@ -104,6 +104,7 @@ module latency_tb;
   int                   count_edge = -1;
   int                   changes = 0;
   int                   results = 0;
+  int                   probe_lane = 0;
   logic [NUM_LANES-1:0][10:0] previous_count;
 
   always @(posedge clk) begin
@@ -117,8 +118,8 @@ module latency_tb;
       end
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (lane_count[lane] != previous_count[lane] && results == 0 && read_edge >= 0) begin
-          if (lane != 0) begin
-            $display("LATENCY lane %0d counted a point off its circle", lane);
+          if (lane != probe_lane) begin
+            $display("LATENCY lane %0d counted a point off its circle while lane %0d was probed", lane, probe_lane);
             $fatal(1, "wrong lane counted");
           end
           count_edge = rising_edges;
@@ -133,14 +134,24 @@ module latency_tb;
   end
 
   // STIMULUS
-  initial begin
+  // Each lane is probed in a frame of its own, after a reset, and the slowest lane gives the figure.
+  int worst = -1;
+  int worst_lane = -1;
+
+  task automatic probe_frame();
+    rst = 1'b1;
+    hyp_written = '0;
+    read_edge = -1;
+    count_edge = -1;
+    changes = 0;
+    results = 0;
     repeat (4) @(negedge clk);
     rst = 1'b0;
 
     for (int index = 0; index < NUM_LANES; index++) begin
       hyp_wr_en = 1'b1;
       hyp_wr_index = 6'(index);
-      hyp_wr_data = circle(index == 0 ? 3 : 5 + index);
+      hyp_wr_data = circle(index == probe_lane ? 3 : 5 + index);
       @(negedge clk);
     end
     hyp_wr_en = 1'b0;
@@ -155,15 +166,28 @@ module latency_tb;
     end
 
     if (results < NUM_LANES) begin
-      $fatal(1, "the pass did not finish within %0d cycles", WATCHDOG);
+      $fatal(1, "the pass of lane %0d did not finish within %0d cycles", probe_lane, WATCHDOG);
     end
     if (read_edge < 0 || changes != 1) begin
-      $fatal(1, "expected one count change after the read of point %0d, saw %0d", PROBE, changes);
+      $fatal(1, "lane %0d: expected one count change after the read of point %0d, saw %0d", probe_lane, PROBE, changes);
     end
-    $display("LATENCY point %0d read at edge %0d, lane 0 count changed at edge %0d", PROBE, read_edge, count_edge);
-    $display("FIGURE inlier_latency_cycles %0d", count_edge - read_edge);
-    if (count_edge - read_edge > LIMIT) begin
-      $fatal(1, "point read to inlier count takes %0d cycles, above %0d", count_edge - read_edge, LIMIT);
+    $display("LATENCY lane %0d: point %0d read at edge %0d, count changed at edge %0d, %0d cycles", probe_lane, PROBE,
+             read_edge, count_edge, count_edge - read_edge);
+    if (count_edge - read_edge > worst) begin
+      worst = count_edge - read_edge;
+      worst_lane = probe_lane;
+    end
+  endtask
+
+  initial begin
+    for (probe_lane = 0; probe_lane < NUM_LANES; probe_lane++) begin
+      probe_frame();
+    end
+
+    $display("LATENCY %0d lanes, slowest lane %0d", NUM_LANES, worst_lane);
+    $display("FIGURE inlier_latency_cycles %0d", worst);
+    if (worst > LIMIT) begin
+      $fatal(1, "point read to inlier count takes %0d cycles in lane %0d, above %0d", worst, worst_lane, LIMIT);
     end
     $display("LATENCY PASS");
     $finish;
