@@ -38,6 +38,19 @@ getxo_ete_eco,setup_slack_ns,0.02052
 getxo_ete_eco,synth_cells,50586
 getxo_ete_eco,timed_endpoints,33474
 getxo_ete_eco,wire_length_um,336669
+getxo_ete_l5,bench_latency_cycles,15857
+getxo_ete_l5,cell_area_um2,8829.47
+getxo_ete_l5,core_area_um2,22068
+getxo_ete_l5,die_area_um2,23621.9
+getxo_ete_l5,excepted_endpoints,0
+getxo_ete_l5,exceptions,2
+getxo_ete_l5,hold_slack_ns,0.008934
+getxo_ete_l5,period_ns,0.8
+getxo_ete_l5,power_mw,44.7475
+getxo_ete_l5,setup_slack_ns,0.017349
+getxo_ete_l5,synth_cells,55526
+getxo_ete_l5,timed_endpoints,36240
+getxo_ete_l5,wire_length_um,362782
 getxo_ete_w64,bench_latency_cycles,18763
 getxo_ete_w64,cell_area_um2,8068.73
 getxo_ete_w64,core_area_um2,20647.4

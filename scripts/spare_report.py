@@ -9,7 +9,7 @@ import sys
 from collections import Counter, defaultdict
 
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
-SPARE = re.compile(r"^spare_(g\d{4}|r\d+|i\d+|s\d+)_(\S+?)_(\d+)$")
+SPARE = re.compile(r"^spare_(g\d{4}|r\d+|i\d+|s\d+|l\d+)_(\S+?)_(\d+)$")
 
 
 def fail(reason):
