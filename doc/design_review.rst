@@ -10,7 +10,8 @@ failing cases that the specification closes. Cases 25 to 27 come from the review
 1.0 layout, and cases 28 to 34 from the review of the release 1.1 plan, which
 worked resets, clears at the set edge and enables against pending through it. Cases 52 to 65 come from the
 review of the release 1.3 plan (800 ps and three idle clock gates), and cases 66 to 68 are the
-findings of the review of release 1.2. All fixes are part of *Getxo-ETE
+findings of the review of release 1.2. Cases 118 to 126 come from the review of the release 1.6 plan
+(five lanes). All fixes are part of *Getxo-ETE
 Specification* and *Getxo-ETE Interface*.
 
 The last column names what exercises each case in the built design: a
@@ -1555,3 +1556,118 @@ equivalence check, a gate-level simulation or sign-off.
      - Elaboration of ``w64/rtl/ete_point_buffer.sv`` by the simulator, in
        the four-state runs of ``tb/w64_point_buffer_tb.sv`` and of the
        bench that ``make check-xprop`` runs
+   * - 118
+     - A blink frame at five lanes. The solver raises no ``score_start``, so
+       the pass controller stays idle and no lane gate opens, and the result
+       is loaded from the frame information alone, as at four lanes. Nothing
+       in the frame's path depends on the lane count.
+     - none
+     - None needed.
+     - ``test=ordinary`` on the level (6 blink frames, run l5bench) and
+       ``make l5-check-interrupt-edges`` (11 of 11 runs, 82 blink flags set at
+       V + 1)
+   * - 119
+     - The smallest frame that reaches the passes (5 survivors) and a frame of
+       1,024. The first takes 13 passes of 19 cycles that each wait for the
+       solver, the second 13 passes of 1,038 cycles and more. The plan's
+       1,038 cycles match the RTL (1,025 read cycles, 8 of drain and 5 write
+       cycles). Section Latency budget still asked for five hypotheses
+       "within one pass of about 1,061 cycles", which the plan's own pass
+       with stalls does not give.
+     - low
+     - Section Latency budget gives at least 1,063 cycles while the solver
+       runs.
+     - the monitor of ``make l5-review-solver-lead``
+       (``l5/tests/solver_lead_tb.sv``), run by hand with ``+test=ordinary``:
+       36 frames scored from 5 to 1,024 survivors, each in 13 passes with 64
+       results
+   * - 120
+     - A frame whose 64 hypotheses are all rejected (set extremes, frame 5).
+       Every lane loads ``accepted_q`` = 0, no count moves, the selector
+       takes nothing and found is 0. The solver ends each hypothesis after
+       71 cycles, far ahead of the passes.
+     - none
+     - None needed.
+     - ``test=ordinary`` and ``test=stalls`` on the level (run l5bench),
+       ``make l5-check-solver`` (64 rejected at 71 cycles)
+   * - 121
+     - The last pass's slot 4. The slot is filled with zeros without a read,
+       lane 4 counts nothing, ``slot_exists`` keeps the request off, and
+       hypothesis 0's score word keeps the value of pass 0 in both parities.
+       A directed test reads all 64 score words back through the window port
+       after each of 63 frames, counts exactly one write of each and 64
+       results in index order. The overflow flag still rises at V + 1.
+     - none
+     - None needed.
+     - ``make l5-review-zero-slot``, which fails with
+       ``tests/faults/l5_zero_slot_write.patch`` (hypothesis 0's word
+       overwritten with 0); ``test=window`` (run l5bench) and
+       ``make l5-check-interrupt-edges`` (45 overflow flags at V + 1)
+   * - 122
+     - A stall in each cycle of a pass's drain and swap at five lanes, also
+       held through the whole drain and swap with one free cycle every 2 to
+       16 cycles, and random stalls at 20% to 80%. Counts, score words and
+       the order of results are those without stalls, and no lane gate is
+       enabled in a stall cycle. The zero slot's own write cycle was stalled
+       39 times.
+     - none
+     - None needed.
+     - ``make l5-check-pass-stalls`` (pass) and ``make l5-review-zero-slot``
+   * - 123
+     - The solver at 198 cycles a hypothesis against five-lane passes of
+       1,038 cycles and their sample-read stalls. On the workload the last
+       hypothesis of pass 1 is written 81 cycles before its load and that of
+       pass 11 826 cycles before, and no pass after the first waits. The
+       plan's figures hold.
+     - none
+     - None needed.
+     - ``make l5-review-solver-lead`` (81 and 826 cycles, 0 cycles waited,
+       writes at most 198 cycles apart). ``make l5-review-solver-lead-fault``
+       holds the short frames of ``test=ordinary`` to the same rule, and the
+       monitor fails on passes that wait up to 814 cycles
+   * - 124
+     - Each reset alone in mid-pass. ``test=resets`` places the core reset 50
+       to 450 cycles after a last beat and the register reset 20 to 220
+       cycles after one, which in its set falls before scoring, so no bench
+       run resets the core in a pass. A core reset of eight cycles in the
+       reads, the drain or the score writes of a pass, in a wait for
+       hypotheses or in the zero slot returns the controller to idle, holds
+       every lane gate open and leaves the next frame exact. A score word may
+       still be written at the edge that first sees ``rst``, with the count of
+       the interrupted frame. The register reset reaches the core only
+       through the window handshake, which ``register_in_reset`` returns to
+       idle.
+     - low
+     - Section Derivative L5 (1.6) names the directed test that resets the
+       core in mid-pass.
+     - ``make l5-review-zero-slot``. The register reset alone in mid-pass
+       was checked by reading of ``ete_csr.sv`` only
+   * - 125
+     - Scan shift through the fifth lane's gate. Lane 4's gate takes
+       ``scan_en`` as its test enable in the RTL and in the synthesized
+       netlist, and the 582 flops of lane 4 are in the placed chains. The
+       plan says the chains stay within one flop of each other, but the
+       stitch gives chains 0 to 6 the rounded-up eighth, so the placed level
+       has seven chains of 1,098 flops and one of 1,092.
+     - low
+     - Section Derivative L5 (1.6) gives the chain lengths.
+     - ``make l5-review-zero-slot`` (every lane and slot gate passes 40 of 40
+       edges in shift mode), which fails with
+       ``tests/faults/l5_lane_scan_enable.patch``. ``make l5-check-scan`` needs
+       the clock-tree netlist and was not run
+   * - 126
+     - The outline table and the pins against the new edges. Every figure of
+       the outline follows from 7,717.0 and 4,213.4 um² and matches
+       ``l5/flow/config.mk`` and the floorplan DEF (449 rows, macro row ending
+       at 142.048 um, hypothesis SRAM at 168.338, 2.160 um). The pins are
+       198, 111 and 21 at steps of 0.912, 0.672 and 5.808 um. Two phrases did
+       not match the DEF: "the row of pins spans 180.6 um" is 198 steps,
+       while the pins stand from 2.46 to 182.12 um, and the south range ends
+       4.95 um west of the hypothesis SRAM, not 8 um, because the script
+       subtracts the SRAM width from the die edge.
+     - low
+     - Section Derivative L5 (1.6) gives the first and last pin of the north
+       edge and the south range as the script computes it.
+     - ``scripts/check_pin_order.py`` and ``scripts/check_utilization.py`` on
+       the level's floorplan DEF (north 198 in order, west 111, south 21,
+       start 54.06%)

@@ -947,8 +947,9 @@ the fixed share.
 
 The solver must stay ahead of the passes, so a hypothesis must take 200 cycles
 or fewer at all lane counts. At five lanes the next five hypotheses (1,000
-cycles) must be ready within one pass of about 1,061 cycles including its
-stalls. A lane count is accepted only when the workload run measures a
+cycles) must be ready within one pass, which takes at least 1,063 cycles
+while the solver runs (1,038 cycles and 25 stall cycles, section Derivative L5
+(1.6)). A lane count is accepted only when the workload run measures a
 latency within that lane count's limit. If the budget runs short, compaction
 at two points per cycle is the first fallback.
 
@@ -3074,14 +3075,17 @@ level takes it unchanged, and the LEF is new.
 
 * North: the 198 pins of both wide streams in the recorded front-end order
   (``flow/north_pin_order.txt``), on M5 from 2 um inside each corner. On the
-  wider edge the step grows from 0.864 um (18 tracks) to 0.912 um (19 tracks),
-  and the row of pins spans 180.6 um instead of 171.1 um.
+  wider edge the step grows from 0.864 um (18 tracks) to 0.912 um (19 tracks).
+  The pins stand from x = 2.46 to 182.12 um (base 2.43 to 172.64 um), so the
+  row ends 6.0 um from the north-east corner, because the step is rounded
+  down to whole tracks.
 * West: the 110 AXI4-Lite pins and the interrupt, on M4 from 2 um above the
   south-west corner up to 4 um below the macro row (77.39 um), at a step of
   0.672 um (base 0.624 um).
 * South: the scan ports, the clocks and both resets, on M5 between a quarter
-  of the edge and 8 um west of the hypothesis SRAM (40.85 to 163.39 um), at a
-  step of 5.808 um (base 5.616 um).
+  of the edge and a point one SRAM width and 8 um west of the die's east edge
+  (40.85 to 163.39 um), at a step of 5.808 um (base 5.616 um). The last pin
+  (``scan_out[7]``) stands at 159.90 um, 8.4 um west of the hypothesis SRAM.
 
 Every pin keeps its name, direction, layer and order along its edge, and only
 the positions move with the edges. The integration notes will give the new
@@ -3471,8 +3475,10 @@ Scan
 
 Eight chains, stitched by place and then by leaf, as in the base. The level
 has 8,688 registers at synthesis against 7,981 for release 1.4.1, so the
-chains grow from about 1,010 to about 1,100 flops each, spares included, and
-stay within one flop of each other. The fifth lane's clock gate takes the scan
+chains grow from about 1,010 to about 1,100 flops each, spares included. The
+stitch fills chains 0 to 6 with the rounded-up eighth and gives the rest to
+chain 7, so the placed level has seven chains of 1,098 flops and one of 1,092
+(8,778 in all). The fifth lane's clock gate takes the scan
 enable as its test enable, as every register gate does, so its flops shift
 with the gate forced open.
 
@@ -3816,6 +3822,14 @@ directed test, macro clocks (9 of 9), stall reach to all five lanes, point
 read to inlier count (at most 9 cycles), the solver (at most 200 cycles), the
 four-state run, the eight scan chains, SLVT share (at most 28%), floorplan,
 pin order and utilization.
+
+Two directed tests of the level run with ``make l5-review``. The first drives
+the pass controller alone at five lanes through the last pass's zero slot,
+stalls held through every drain and swap, a core reset in mid-pass and shift
+mode. The second watches the workload run of the bench for passes that wait
+for the solver. ``make l5-review-faults`` shows the first failing on copies
+of the pass controller with known faults and the second on short frames, whose
+passes wait for the solver.
 
 
 Verification plan

@@ -39,3 +39,4 @@ l5-%: l5-src
 	$(MAKE) --no-print-directory $(L5_LEVEL) $*
 
 include l5/checks.mk
+include l5/review.mk
