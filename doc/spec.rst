@@ -3064,8 +3064,13 @@ The die is 5.83 um wider and 4.05 um taller than the base's 182.278 x
 121.525 um (22,151.3 um²), 6.6% more area. Sizing from the synthesis log's
 own area (11,844.9 um² with macros) would have given a core of 21,885.0 um²,
 on which the check counts 54.51%, so the rule takes the LEF areas that the
-check reads. ``l5/flow/config.mk`` gives ``DIE_AREA`` and ``CORE_AREA``, and
-the outline is frozen with the first full pass of the level.
+check reads.
+
+The outline is frozen with the level's first full pass (run rec16). The flow
+settings (``l5/flow/config.mk``) give it as ``DIE_AREA`` = 0 0 188.110
+125.575 and ``CORE_AREA`` = 3.024 2.160 185.058 123.390 (um), a die of
+23,621.9 um², and the level's floorplan check (``make l5-floorplan-check``)
+fails on any other.
 
 Pins
 ----

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow or of the sign-off command on the full design at four lanes.
+Each row is one run of the flow or of the sign-off command on the full design, at four lanes up to run
+ci151 and at five lanes (level ``getxo_ete_l5``) from run synth16 on.
 Slacks are at the SS corner unless noted; hold is the worst over the corners that the run
 timed. Area is the standard-cell area without macros. Records of the runs that decided
 something are linked in the last column.
@@ -882,3 +883,91 @@ The CI test command (``.ci/run``) passed 10 of 10 steps in a fresh clone with an
 ``HOME`` at commit ``01ebf6a``, in 8 minutes 26 seconds. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
 reset run).
+   * - synth16
+     - ``bfe8219``
+     - synthesis of the five-lane level at 889 ps, 55,535 cells with the SRAMs, 8,688 registers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 55,526
+     - 7,717 (LEF areas)
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - full16
+     - ``38d2f99``
+     - GDS of the five-lane level, sign-off 28 passed, ``record`` failed (no row yet)
+     - +17.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 55,526
+     - 8,829
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - rec16
+     - ``38d2f99``
+     - ``--record`` of full16's layout, SIGNOFF PASS 28
+     - +17.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 55,526
+     - 8,829
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - idle16
+     - ``38d2f99``
+     - idle power goal of the five-lane level, 24.07 mW (goal 24.48 mW)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - checks16
+     - ``e44d38c``
+     - ``make l5-checks`` on full16's layout, every check passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - review16
+     - ``e286af3``
+     - ``make l5-review l5-review-faults``, both tests passed and each failed on its fault or bad input
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - rebuild16
+     - ``41c5f8f``
+     - ``make gds``, ``make eco`` and ``make w64-gds`` from a clean clone, 1.4, 1.4.1 and 1.5.1 byte for byte
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - ci16
+     - ``e286af3``
+     - CI test command in a fresh clone with an empty ``HOME``: 30 of 30 steps in 1,314 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_

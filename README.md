@@ -6,7 +6,7 @@ pupil points between them in four parallel lanes, and sends the best ellipse, bo
 flag as two beats on a 128-bit stream. The block is hardened flat in ASAP7 at 1.25 GHz (SS, 0.63 V, 100 C),
 and the headset's eye-tracking processor places one copy per eye camera. The base `getxo_ete` holds nine
 SRAMs. The derivative `getxo_ete_w64` puts each point buffer on two 256x64 macros, five SRAMs in all, in the
-base's outline and pins.
+base's outline and pins. The level `getxo_ete_l5`, in progress, scores with five lanes in an outline of its own.
 
 ![Routed layout of getxo_ete](doc/layout.png)
 
@@ -64,6 +64,25 @@ and pins, with each SRAM clock branch scheduled for hold at FF and setup at SS (
 in the [releases](doc/releases.rst) for a chip that holds its views. The CI test command passed 20 of 20 steps in 17 minutes (run ci151). Tag `v1.5.1` marks the commit that
 lands the 1.5.1 records (clones carry no tags), and `dffca9d` is the commit to rebuild from.
 
+**Release 1.6 of `getxo_ete_l5` is in progress.** It is release 1.4.1 with five scoring lanes (spec section
+Derivative L5 (1.6), [record](runs/r16_l5.rst)), which bring the bench's workload from 18,763 to 15,857 cycles.
+Its first synthesis counts 55,526 cells, and the outline sized from it by the floorplan rule is frozen at
+188.110 x 125.575 um (23,622 um²). The first full pass closed without a fix: run full16 passed every check but
+the record row, and run rec16 (`--record`, same layout, built at `38d2f99`) gave SIGNOFF PASS with 28 passed.
+The base and W64 still rebuild byte for byte (run rebuild16), and the CI test command, now with the level's
+steps, passed 30 of 30 in 22 minutes (run ci16). Its views, `--release` run, DRC draws and release entry are not
+done yet.
+
+| Figure, getxo_ete_l5 | Limit or goal | Value | Run |
+|---|---|---|---|
+| Workload latency | at most 16,684 cycles | 15,857 cycles (12.7 us at 800 ps) | rec16 |
+| Setup and hold slack, both modes, every corner | at least 0 at 800 ps | +17.3 and +8.9 ps | rec16 |
+| Power, workload and idle | own goals 44.97 and 24.48 mW, at most 45 and 30.6 mW | 44.75 and 24.07 mW | rec16, idle16 |
+| Port skew `clk` at SS, IR drop worst rail | at most 40 ps, 3% | 11.2 ps, 1.88% | rec16 |
+| Cells synthesized and placed, SLVT, utilization start and final | at most 100,000, 28%, 54.5% | 55,526 and 60,388, 13.80%, 54.06% and 59.10% | rec16, checks16 |
+| Coverage lines and branches, mutants all and control | 90%, 85% and 70% | 100% and 99.84%, 29/30 and 17/20 | rec16 |
+| Own checks (`make l5-checks`) and review tests (`make l5-review`) | every check | all pass: clock gates 11 of 11 runs with five lane gates, stall reach 2,910 lane registers, 9 cycles in each of five lanes, scan 8 chains and 8,778 flops | checks16, review16 |
+
 Open, and listed here because no check fails on them:
 
 - Of the derivative's 598 hold buffers, 104 drive SRAM inputs through buffers alone and 78 stand one logic
@@ -85,6 +104,10 @@ Open, and listed here because no check fails on them:
 - Mutant 27 of the seed 3 draw on 1.3 (run mut3_13, a solver ready-mask bit inverted) survives the locked
   bench and is caught only by `make check-solver`. Mutant 24, proved equivalent in final14, had no proof in
   eco141 and counts as a survivor there. The others are listed in the [record of the mutant draws](runs/r07_mutants.rst).
+- In the five-lane level the planned power savings were only partly taken (lane trees 0.074 mW over the
+  estimate, spare flops 0.056 of 0.10 mW saved), so the workload is 44.75 mW against the plan's 44.47 mW
+  and the goal of 44.97 mW. Its VSS drop peaks at 1.88% at an SRAM clock feed buffer between compacted
+  banks 2 and 3, a cause not traced, and only the default DRC draw has run on it (rec16).
 - The bench never raises `scan_en`, so the shift of the gates and used spare flops rests on the cell models
   and the scan shift simulation. The rtl check proves most compare points and leaves the rest to its random
   runs. The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
@@ -93,12 +116,13 @@ Open, and listed here because no check fails on them:
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (runs `make ci`) | The test command. Function checks (lock, design, bench, coverage, mutants) of the base, of the ECO configuration on the patched copy and of the derivative, the model's tests, the flow to global placement with its constraint checks, equivalence, the early sign-off run, the floorplan check and the own RTL checks |
+| `.ci/run` (runs `make ci`) | The test command. Function checks (lock, design, bench, coverage, mutants) of the base, of the ECO configuration on the patched copy, of the derivative and of the five-lane level, the model's tests, the flow to global placement with its constraint checks, equivalence, the early sign-off run, the floorplan check and the own RTL checks |
 | `make signoff` | The base's figures. Rebuilds the 1.4 layout and its views, runs the sign-off command, the idle goal, the own checks and the view checks, then makes the 1.4.1 ECO and does the same for it |
 | `make signoff-w64` | The derivative's figures. Rebuilds `getxo_ete_w64` and its views, runs its sign-off and idle configurations, its own checks (`make w64-checks`), the view checks and the hand-off set |
 | `make signoff-889` | Judges the 1.4 layout at the 1.125 GHz grade (889 ps), on the workload and idle |
 | `make gds views`, `make eco views-eco` | The 1.4 layout and its views, and the 1.4.1 ECO on the routed 1.4 database and its views |
 | `make w64-TARGET` | Any target of the base's flow for the derivative, in `build/getxo_ete_w64/` (`make w64-gds`) |
+| `make l5-TARGET`, `make l5-checks`, `make l5-review` | Any target of the base's flow for the five-lane level, in `build/getxo_ete_l5/` (`make l5-gds`), its own checks and its design-review tests |
 | `make drc-windows DRC_DRAWS=...`, `make drc-die DRC_DIE_DRAWS=...` | Which windows the listed DRC draws judged |
 | `make w64-sram-clock-trace RUN=name`, `python3 scripts/sram_hold_buffers.py build/signoff/name` | Each SRAM's clock against its launching registers, and the hold buffers on SRAM inputs, of a sign-off run |
 | `make report`, `make image`, `make floorplan-images RUN=name` | Stage timing reports and the pictures in `doc/` |
@@ -132,9 +156,10 @@ resets, budgets, scan and power that the chip must respect.
 | `tests/` | Generated cases, the latency and four-state benches, the SRAM and clock-gate models, fault patches |
 | `constraints/`, `flow/` | SDC of the `func` and `shift` modes, and the floorplan, pin, grid, scan, clock-tree, ECO and stage scripts |
 | `scripts/` | Own checks, report scripts and CI steps |
-| `signoff/` | Sign-off configurations and locked limits of both levels |
+| `signoff/` | Sign-off configurations and locked limits of every level |
 | `eco/` | The 1.4.1 change as a patch of the RTL and testbench, and its list of changed and new registers |
 | `w64/` | The derivative's RTL, monitors, cases, constraints, flow settings and make rules |
+| `l5/` | The five-lane level's package, bench patch, design JSON, flow settings, checks, review tests and make rules |
 | `tools/` | What depends on the synthesis, layout, simulation and equivalence tools |
 | `doc/` | Specification, interface, design review, integration notes, [releases](doc/releases.rst), pictures |
 | `runs/` | [Table of runs](runs/README.rst) and records of the runs that decided something |
