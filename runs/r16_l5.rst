@@ -999,9 +999,15 @@ survivors, in the solver sequencer and the selector, which the lane count does n
 draws and their survivors, section Open survivors). The idle run idle16 gave 24.066 mW.
 
 The plan expected the drop to stay near 1.4%. VDD gives 1.41%, but VSS peaks at 1.88% (13.1 mV) at
-``sram_clock_buffer_2`` (131.355, 82.62 um), the feed buffer of an SRAM clock gate at the foot of the
-channel between compacted banks 2 and 3. The base's worst VSS point was 1.33% on a compacted macro. We did
-not trace why this rail is weaker there, and the figure stays inside the 3% limit.
+``sram_clock_buffer_2`` (131.355, 82.62 um), at the foot of the channel between compacted banks 2 and 3.
+The base's worst VSS point was 1.33% on a compacted macro. The SRAM branches of compacted banks 2 and 3 and
+of the hypothesis SRAM all tap ``clknet_leaf_4_clk`` (clock-tree stage log), and the stage places each
+branch buffer beside the driver of the net it taps. So four clock drivers that toggle in every cycle stand
+within 1.2 x 0.5 um at the east end of two rows, 2 um from the macro: ``clkbuf_leaf_4_clk`` (BUFx12f) and
+``sram_clock_buffer_2``, ``_3`` and ``_4`` (BUFx4 each). The ten points of the die above 12 mV on VSS are
+these cells and their neighbours. In final14 the branch buffers were BUFx2 and BUFx3 and stood in open
+rows. Spreading the branch buffers along their nets is left to the closure of the level, since the figure
+stays inside the 3% limit.
 
 Own checks
 ----------
@@ -1108,7 +1114,8 @@ Not run and open
   budget holds with it, so no region was set.
 * The broadcast's worst bit lost 70 ps on final14 (+146.6 ps), because lanes 0 and 1 hang on the select
   ahead of its buffer on the ``v`` bits. It stays far inside its budget, so no register copy was added.
-* VSS drop 1.88% at an SRAM clock feed buffer, cause not traced.
+* VSS drop 1.88% where three SRAM branch buffers stand with the leaf buffer that they tap. Not fixed in
+  this part.
 * Only the default DRC draw ran (50 of 247 windows). The views, the ``--release`` run, the integration
   notes for the new pins and the release entry belong to the next part.
 * The scan shift simulation of the views was not run, since no views were written.

@@ -106,8 +106,8 @@ Open, and listed here because no check fails on them:
   eco141 and counts as a survivor there. The others are listed in the [record of the mutant draws](runs/r07_mutants.rst).
 - In the five-lane level the planned power savings were only partly taken (lane trees 0.074 mW over the
   estimate, spare flops 0.056 of 0.10 mW saved), so the workload is 44.75 mW against the plan's 44.47 mW
-  and the goal of 44.97 mW. Its VSS drop peaks at 1.88% at an SRAM clock feed buffer between compacted
-  banks 2 and 3, a cause not traced, and only the default DRC draw has run on it (rec16).
+  and the goal of 44.97 mW. Its VSS drop peaks at 1.88% where three SRAM branch buffers stand beside the leaf
+  buffer that they tap, between compacted banks 2 and 3, and only the default DRC draw has run on it (rec16).
 - The bench never raises `scan_en`, so the shift of the gates and used spare flops rests on the cell models
   and the scan shift simulation. The rtl check proves most compare points and leaves the rest to its random
   runs. The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
