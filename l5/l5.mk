@@ -38,5 +38,20 @@ l5-src: eco-src
 l5-%: l5-src
 	$(MAKE) --no-print-directory $(L5_LEVEL) $*
 
+# SIGN-OFF
+# Rebuilds the level, runs the sign-off command, then its power check and goals on the idle window (with the
+# bench and placement checks, which give the other goals' figures) and the own checks. It fails if any fails.
+signoff-l5: l5-gds
+	@mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/getxo_ete_l5.toml -j $(SIGNOFF_JOBS) > build/signoff-getxo_ete_l5.log 2>&1 || status=1; \
+	tail -n 1 build/signoff-getxo_ete_l5.log; \
+	signoff run signoff/getxo_ete_l5_idle.toml --only bench,placement,power,goals -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/getxo_ete_l5_idle > build/signoff-getxo_ete_l5_idle.log 2>&1 || status=1; \
+	grep -E "^(PASS|FAIL) +(power|goals) " build/signoff-getxo_ete_l5_idle.log; \
+	[ $$(grep -cE "^PASS +(power|goals) " build/signoff-getxo_ete_l5_idle.log) -eq 2 ] || status=1; \
+	$(MAKE) l5-checks || status=1; \
+	exit $$status
+
 include l5/checks.mk
 include l5/review.mk

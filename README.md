@@ -119,6 +119,7 @@ Open, and listed here because no check fails on them:
 | `.ci/run` (runs `make ci`) | The test command. Function checks (lock, design, bench, coverage, mutants) of the base, of the ECO configuration on the patched copy, of the derivative and of the five-lane level, the model's tests, the flow to global placement with its constraint checks, equivalence, the early sign-off run, the floorplan check and the own RTL checks |
 | `make signoff` | The base's figures. Rebuilds the 1.4 layout and its views, runs the sign-off command, the idle goal, the own checks and the view checks, then makes the 1.4.1 ECO and does the same for it |
 | `make signoff-w64` | The derivative's figures. Rebuilds `getxo_ete_w64` and its views, runs its sign-off and idle configurations, its own checks (`make w64-checks`), the view checks and the hand-off set |
+| `make signoff-l5` | The five-lane level's figures so far. Rebuilds `getxo_ete_l5`, runs its sign-off and idle configurations and its own checks (`make l5-checks`) |
 | `make signoff-889` | Judges the 1.4 layout at the 1.125 GHz grade (889 ps), on the workload and idle |
 | `make gds views`, `make eco views-eco` | The 1.4 layout and its views, and the 1.4.1 ECO on the routed 1.4 database and its views |
 | `make w64-TARGET` | Any target of the base's flow for the derivative, in `build/getxo_ete_w64/` (`make w64-gds`) |
