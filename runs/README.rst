@@ -971,3 +971,25 @@ reset run).
      - n/a
      - n/a
      - `release 1.6, part 1 <r16_l5.rst>`_
+   * - fresh16
+     - ``dbeb8a3``
+     - ``make signoff-l5`` from a fresh clone, 103 minutes: the level byte for byte, SIGNOFF PASS 28, idle goal, every own check
+     - +17.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 55,526
+     - 8,829
+     - `release 1.6, part 1 <r16_l5.rst>`_
+   * - d16_N
+     - ``38d2f99``
+     - 23 DRC draws of full16's layout (seeds 1 to 23), all clean, 194 of 247 die windows judged with the default draw
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `release 1.6, part 1 <r16_l5.rst>`_

@@ -37,6 +37,14 @@ Runs
    * - checks16
      - ``e44d38c``
      - ``make l5-checks`` on the same layout
+   * - fresh16
+     - ``dbeb8a3``
+     - ``make signoff-l5`` in a fresh clone: the level rebuilt byte for byte (synthesized netlist ``ca9e79bd…``,
+       placed DEF ``1490b0f0…``, clock-tree DEF ``50d5d925…``, final DEF ``e54469c5…``, final netlist
+       ``d77a6956…``), SIGNOFF PASS 28 with every figure of rec16, idle goal, every own check, 6,200 s
+   * - d16_N
+     - ``38d2f99``
+     - 23 DRC draws of full16's layout (seeds 1 to 23), all clean
    * - rebuild16
      - ``41c5f8f``
      - ``make gds``, ``make eco`` and ``make w64-gds`` from a clean clone: releases 1.4, 1.4.1 and 1.5.1 byte
@@ -1116,6 +1124,13 @@ Not run and open
   ahead of its buffer on the ``v`` bits. It stays far inside its budget, so no register copy was added.
 * VSS drop 1.88% where three SRAM branch buffers stand with the leaf buffer that they tap. Not fixed in
   this part.
-* Only the default DRC draw ran (50 of 247 windows). The views, the ``--release`` run, the integration
+* DRC: the default draw and 23 more (run d16_N, seeds 1 to 23) found no violation and judged 194 of the 247
+  die windows (``make l5-drc-die``). The 53 never judged lie over the macro row (rows 9 to 12), in the
+  east columns beside the hypothesis SRAM (columns 17 and 18) and along the south edge (row 0). Seed 4
+  first failed to start, because two of the draw loops copied the level's sources at the same moment. The
+  copy came out identical, and the seed was drawn again after the loops took turns for that step.
+* In the fresh clone of run fresh16 the ``lock`` check is not applicable, because the locked limits lie
+  outside the clone. rec16 passed it in the working checkout.
+* The views, the ``--release`` run, the integration
   notes for the new pins and the release entry belong to the next part.
 * The scan shift simulation of the views was not run, since no views were written.

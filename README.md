@@ -69,9 +69,10 @@ Derivative L5 (1.6), [record](runs/r16_l5.rst)), which bring the bench's workloa
 Its first synthesis counts 55,526 cells, and the outline sized from it by the floorplan rule is frozen at
 188.110 x 125.575 um (23,622 um²). The first full pass closed without a fix: run full16 passed every check but
 the record row, and run rec16 (`--record`, same layout, built at `38d2f99`) gave SIGNOFF PASS with 28 passed.
-The base and W64 still rebuild byte for byte (run rebuild16), and the CI test command, now with the level's
-steps, passed 30 of 30 in 22 minutes (run ci16). Its views, `--release` run, DRC draws and release entry are not
-done yet.
+`make signoff-l5` in a fresh clone of `dbeb8a3` rebuilt the level byte for byte and passed every check (run
+fresh16), and 23 more DRC draws were clean (d16_N, 194 of 247 windows judged). The base and W64 still rebuild
+byte for byte (run rebuild16), and the CI test command, now with the level's
+steps, passed 30 of 30 in 22 minutes (run ci16). Its views, `--release` run and release entry are not done yet.
 
 | Figure, getxo_ete_l5 | Limit or goal | Value | Run |
 |---|---|---|---|
@@ -107,7 +108,8 @@ Open, and listed here because no check fails on them:
 - In the five-lane level the planned power savings were only partly taken (lane trees 0.074 mW over the
   estimate, spare flops 0.056 of 0.10 mW saved), so the workload is 44.75 mW against the plan's 44.47 mW
   and the goal of 44.97 mW. Its VSS drop peaks at 1.88% where three SRAM branch buffers stand beside the leaf
-  buffer that they tap, between compacted banks 2 and 3, and only the default DRC draw has run on it (rec16).
+  buffer that they tap, between compacted banks 2 and 3, and 53 of its 247 DRC windows
+  are still unjudged after 24 clean draws (rec16, d16_N).
 - The bench never raises `scan_en`, so the shift of the gates and used spare flops rests on the cell models
   and the scan shift simulation. The rtl check proves most compare points and leaves the rest to its random
   runs. The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
