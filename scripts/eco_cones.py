@@ -243,6 +243,19 @@ def leaf_key(graph, net):
 EXACT_LIMIT = 20
 
 
+# Every assignment of the keys, one bit position each
+def exhaustive_words(keys):
+    width = 1 << len(keys)
+    mask = (1 << width) - 1
+    words = {}
+    for index, key in enumerate(keys):
+        period = 1 << index
+        block = ((1 << period) - 1) << period
+        words[key] = (block * (mask // ((1 << (2 * period)) - 1))) & mask
+    words["__draw__"] = lambda: 0
+    return words, mask
+
+
 def exactly_equal(first, first_net, second, second_net, functions):
     supports = []
     for (netlist, graph), net in ((first, first_net), (second, second_net)):
@@ -251,21 +264,38 @@ def exactly_equal(first, first_net, second, second_net, functions):
     keys = sorted(supports[0] | supports[1])
     if len(keys) > EXACT_LIMIT:
         return False
-    width = 1 << len(keys)
-    mask = (1 << width) - 1
-    words = {}
-    for index, key in enumerate(keys):
-        period = 1 << index
-        block = ((1 << period) - 1) << period
-        pattern = 0
-        for start in range(0, width, 2 * period):
-            pattern |= block << start
-        words[key] = pattern & mask
-    words["__draw__"] = lambda: 0
+    words, mask = exhaustive_words(keys)
     values = []
     for (netlist, graph), net in ((first, first_net), (second, second_net)):
         values.append(Simulator(graph, netlist, functions, dict(words), mask).net(net))
     return values[0] == values[1]
+
+
+# A changed next state that is the layout's own next state gated by one net that the layout has, as when
+# a condition is added in front of a register, becomes that single gate, and the layout's cone stays in
+# use. The random patterns propose the gate, and an exhaustive run over the union of the supports
+# proves it.
+GATES = {
+    ("and", False): lambda old, side, mask: old & side,
+    ("and", True): lambda old, side, mask: old & (side ^ mask),
+    ("or", False): lambda old, side, mask: old | side,
+    ("or", True): lambda old, side, mask: old | (side ^ mask),
+}
+GATED_LIMIT = 22
+
+
+def exactly_gated(new, new_net, layout, old_net, side_net, gate, functions):
+    supports = set()
+    for (netlist, graph), net in ((new, new_net), (layout, old_net), (layout, side_net)):
+        _, _, leaves = cone(graph, net)
+        supports |= {leaf_key(graph, leaf) for leaf in leaves} - {None}
+    keys = sorted(supports)
+    if len(keys) > GATED_LIMIT:
+        return False
+    words, mask = exhaustive_words(keys)
+    new_value = Simulator(new[1], new[0], functions, dict(words), mask).net(new_net)
+    layout_simulator = Simulator(layout[1], layout[0], functions, dict(words), mask)
+    return new_value == GATES[gate](layout_simulator.net(old_net), layout_simulator.net(side_net), mask)
 
 
 # CONES
@@ -321,12 +351,20 @@ def layout_name(name):
 # The new cones of the changed and new registers, with every net that the layout already has with the same
 # function taken from the layout.
 def plan(old_path, new_path, layout_path, changes_name, cones, flop_names, directions, functions, rounds,
-         allow_constants=False):
+         allow_constants=False, renames=None):
     # NETLISTS
+    # Synthesis may name a register of the new netlist by another cell kind than the layout does. Such a
+    # register takes its layout name, from the renamed lines of the change list.
     graphs = {}
     for key, path in (("old", old_path), ("new", new_path), ("layout", layout_path)):
         with open(path) as handle:
-            netlist = Netlist(handle.read())
+            text = handle.read()
+        if key == "new":
+            for new_name, old_name in (renames or {}).items():
+                if text.count(f"\\{new_name} ") != 1:
+                    fail(f"renamed register {new_name} is not declared once in {path}")
+                text = text.replace(f"\\{new_name} ", f"\\{old_name} ")
+        netlist = Netlist(text)
         graph = Graph(netlist, directions)
         graph.netlist_outputs = {graph.find(port) for port, kind in netlist.ports.items() if kind == "output"}
         graphs[key] = (netlist, graph)
@@ -389,20 +427,43 @@ def plan(old_path, new_path, layout_path, changes_name, cones, flop_names, direc
                     rejected.append(net)
         return matches[net]
 
+    # GATED NEXT STATES
+    gated = {}
+    for name in cones:
+        new_net = new_graph.pins[name]["D"]
+        old_net = layout_graph.pins[name]["D"]
+        new_value = new_simulator.values.get(new_net)
+        old_value = layout_simulator.values.get(old_net)
+        if new_value is None or old_value is None:
+            continue
+        _, _, cone_leaves = cone(new_graph, new_net, existing)
+        for side in sorted(cone_leaves):
+            side_value = new_simulator.values.get(side)
+            if side_value is None or existing(side) is None:
+                continue
+            found = next((gate for gate, rule in GATES.items() if new_value == rule(old_value, side_value, MASK)), None)
+            if found and exactly_gated(graphs["new"], new_net, graphs["layout"], old_net, existing(side), found,
+                                       functions):
+                gated[name] = {"gate": found[0], "invert": found[1], "side": side, "old": f"layout:{old_net}"}
+                break
+
     # NEW CONES
     gates = []
     nets = set()
     leaves = set()
     for name in targets:
+        if name in gated:
+            continue
         cone_gates, cone_nets, cone_leaves = cone(new_graph, new_graph.pins[name]["D"], existing)
         gates += [gate for gate in cone_gates if gate not in gates]
         nets |= cone_nets
         leaves |= cone_leaves
     leaf_source = {}
     reused = {}
+    # An input port is read through the layout's net of equal function, its port buffer's output.
     for net in sorted(leaves):
-        if existing(net) is not None and new_graph.driver.get(net) is not None and \
-                not SEQUENTIAL.match(new_graph.master[new_graph.driver[net][0]]):
+        source = new_graph.driver.get(net)
+        if existing(net) is not None and (source is None or not SEQUENTIAL.match(new_graph.master[source[0]])):
             reused[net] = existing(net)
             continue
         if net.startswith("'"):
@@ -413,6 +474,10 @@ def plan(old_path, new_path, layout_path, changes_name, cones, flop_names, direc
         if source is None:
             fail(f"a cone reads the input port {net}; the change script joins no port nets")
         leaf_source[net] = source
+    for name, entry in gated.items():
+        leaves |= {entry["side"], entry["old"]}
+        reused[entry["side"]] = existing(entry["side"])
+        reused[entry["old"]] = layout_graph.pins[name]["D"]
 
     # Gates of the old cones that the new cones leave without a load.
     dead = dead_gates(layout_graph, cones, set(reused.values()))
@@ -421,5 +486,5 @@ def plan(old_path, new_path, layout_path, changes_name, cones, flop_names, direc
         "dead": dead, "graphs": graphs, "added": added, "changed": changed, "changed_registers": changed_registers,
         "changed_ports": changed_ports, "unexpected": unexpected, "unseen": unseen, "targets": targets,
         "gates": gates, "nets": nets, "leaves": leaves, "reused": reused, "leaf_source": leaf_source,
-        "rejected": rejected,
+        "rejected": rejected, "gated": gated,
     }

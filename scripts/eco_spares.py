@@ -22,6 +22,7 @@ DOMAINS = {"clk": "flop_core", "axil_clk": "flop_register"}
 def read_changes(path):
     cones = []
     flops = []
+    renames = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split("#")[0].split()
@@ -31,9 +32,11 @@ def read_changes(path):
                 cones.append(words[1])
             elif words[0] == "flop" and len(words) == 3 and words[2] in DOMAINS:
                 flops.append((words[1], words[2]))
+            elif words[0] == "renamed" and len(words) == 3:
+                renames[words[2]] = words[1]
             else:
                 fail(f"{path}:{number}: unparsed line")
-    return cones, flops
+    return cones, flops, renames
 
 
 # VERILOG EXPRESSIONS
@@ -53,9 +56,9 @@ def expression(node, names):
 def write_cone(args):
     directions = pin_directions(args.lef_dir)
     functions = cell_functions(args.lib_dir)
-    cones, flops = read_changes(args.changes)
+    cones, flops, renames = read_changes(args.changes)
     found = plan(args.old, args.new, args.layout, args.changes, cones, [name for name, _ in flops], directions,
-                 functions, args.rounds, allow_constants=True)
+                 functions, args.rounds, allow_constants=True, renames=renames)
     if found["unexpected"] or found["changed_ports"]:
         fail(f"the new netlist changes registers or ports outside the change list: "
              f"{' '.join(found['unexpected'] + found['changed_ports'])}")
@@ -109,9 +112,16 @@ def write_cone(args):
                 names[input_pin] = f"1'b{1 if input_net == chr(39) + '1' else 0}" if input_net.startswith("'") \
                     else wire(input_net)
             lines.append(f"  assign {wire(net)} = {expression(function, names)};")
+    # A gated next state has a wire of its own, since another cone may still copy the new netlist's net.
+    for name, entry in found["gated"].items():
+        side = f"~{wire(entry['side'])}" if entry["invert"] else wire(entry["side"])
+        operator = {"and": "&", "or": "|"}[entry["gate"]]
+        lines.append(f"  assign {wire('gated:' + name)} = {wire(entry['old'])} {operator} {side};")
     for port, entry in outputs.items():
         net = entry["net"]
         source = f"1'b{1 if net == chr(39) + '1' else 0}" if net.startswith("'") else wire(net)
+        if entry["register"] in found["gated"]:
+            source = wire("gated:" + entry["register"])
         lines.append(f"  assign {port} = {source};")
 
     internal = sorted(name for net, name in wires.items() if not name.startswith("in"))
@@ -128,9 +138,12 @@ def write_cone(args):
         json.dump({"inputs": inputs, "outputs": outputs, "gates": len(found["gates"]),
                    "dead": sorted(found["dead"]),
                    "reused": len(found["reused"]), "rejected": len(found["rejected"]),
+                   "gated": {name: entry["gate"] + (" not " if entry["invert"] else " ") + entry["side"]
+                             for name, entry in found["gated"].items()},
                    "changed": sorted(f"{name} {pin}" for name, pin in found["changed"])}, out, indent=1)
     print(f"eco_spares: cone of {len(found['gates'])} gates, {len(inputs)} inputs "
-          f"({len(found['reused'])} layout nets reused), {len(outputs)} register inputs, "
+          f"({len(found['reused'])} layout nets reused), {len(outputs)} register inputs "
+          f"({len(found['gated'])} as their layout next state behind one gate), "
           f"{len(found['dead'])} gates of the old cones left without a load")
     return 0
 
