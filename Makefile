@@ -206,16 +206,18 @@ floorplan-images: gds
 	  --usage-table $(BUILD)/reports/north_edge_usage.rst
 
 # METAL-ONLY ECO
-# A later change to the routed layout comes as a patch of the sources (ECO_PATCH) and a list of the
-# registers whose next state it changes and of its new flops with their clocks (ECO_CHANGES). The patch is
-# applied to a copy of the sources, and synthesis of that copy gives the cones of the changed registers.
-# They are mapped onto the kinds of the spare cells, each cell takes a spare, and only the nets whose pins
-# change are routed again, with every other wire held as it is. Release 1.4.1 is made so on release 1.4.
+# A later change to the routed layout comes as patches of the sources (ECO_PATCH, applied in order) and
+# lists of the registers whose next state they change and of their new flops with their clocks
+# (ECO_CHANGES). The patches are applied to a copy of the sources, and synthesis of that copy gives the
+# cones of the changed registers. They are mapped onto the kinds of the spare cells, each cell takes a
+# spare, and only the nets whose pins change are routed again, with every other wire held as it is.
+# Release 1.4.2 is made so on release 1.4, with the overflow interrupt of release 1.4.1 and the ready
+# outputs that fall at the edge that first samples a reset input low.
 ECO_BUILD := $(BUILD)_eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_WORK := $(ECO_BUILD)/eco
-ECO_PATCH ?= eco/overflow_interrupt.patch
-ECO_CHANGES ?= eco/overflow_interrupt.txt
+ECO_PATCH ?= eco/overflow_interrupt.patch eco/ready_reset.patch
+ECO_CHANGES ?= eco/overflow_interrupt.txt eco/ready_reset.txt
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_SYNTH_NETLIST := $(ECO_BUILD)/synth/$(DESIGN).v
 ECO_THREADS ?= $(FLOW_THREADS)
@@ -240,7 +242,7 @@ $(ECO_SRC)/design.json: $(STAMPS)/eco_src.sha256
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $(ECO_PATCH)
+	for change in $(ECO_PATCH); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$change || exit 1; done
 	python3 -c 'import json, os, sys; path = sys.argv[1]; root = os.path.dirname(path); design = json.load(open(path)); \
 	  local = lambda files: [os.path.join(root, name) if os.path.exists(os.path.join(root, name)) else name for name in files]; \
 	  design["files"] = local(design["files"]); design["bench"]["files"] = local(design["bench"]["files"]); \
@@ -254,8 +256,9 @@ $(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json
 eco-cones: $(ECO_WORK)/mapped.v
 $(ECO_WORK)/mapped.v: $(STAMPS)/eco_cones.sha256
 	@mkdir -p $(@D)
+	cat $(ECO_CHANGES) > $(ECO_WORK)/changes.txt
 	python3 scripts/eco_spares.py cone --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) \
-	  --layout $(BUILD)/final/$(DESIGN).v --changes $(ECO_CHANGES) --lef-dir $(PLATFORM_DIR)/lef \
+	  --layout $(BUILD)/final/$(DESIGN).v --changes $(ECO_WORK)/changes.txt --lef-dir $(PLATFORM_DIR)/lef \
 	  --lib-dir $(PLATFORM_DIR)/lib/NLDM --cone-out $(ECO_WORK)/cone.sv --cone-json $(ECO_WORK)/cone.json
 	PLATFORM_DIR=$(PLATFORM_DIR) ECO_CONE=$(ECO_WORK)/cone.sv ECO_MAPPED=$@ \
 	  ECO_SPARE_CELLS="$(addsuffix _ASAP7_75t_L,$(SPARE_KINDS))" $(map_spares) > $(ECO_WORK)/map.log 2>&1 || \

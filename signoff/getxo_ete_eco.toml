@@ -1,8 +1,8 @@
 include = ["signoff/getxo_ete.limits.toml", "signoff/getxo_ete.common.toml"]
 design = "build/getxo_ete_eco/src/design.json"
 
-# Release 1.4.1: the overflow interrupt as a metal-only change on the routed 1.4 database. Equivalence is
-# judged against the synthesized patched sources.
+# Release 1.4.2: the overflow interrupt of 1.4.1 and the ready outputs that fall at reset entry, as one
+# metal-only change on the routed 1.4 database. Equivalence is judged against the synthesized patched sources.
 [files]
 synth = "build/getxo_ete_eco/synth/getxo_ete.v"
 def = "build/getxo_ete_eco/final/getxo_ete.def"
@@ -31,7 +31,7 @@ figure = "power_mw"
 max = 42.2
 
 # CHANGE SIZE
-# Bounds from the plan of the change in the specification, section Release 1.4.1: overflow interrupt.
+# Bounds from the plan of the change in the specification, section Release 1.4.2: ready outputs at reset entry.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -50,4 +50,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 155
