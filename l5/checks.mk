@@ -40,7 +40,7 @@ l5-checks: l5-own-checks l5-layout-checks
 # checks-eco.
 l5-own-checks: l5-gds
 	status=0; \
-	$(MAKE) --no-print-directory --keep-going checks check-csr-interrupt $(L5_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory --keep-going checks check-csr-interrupt check-reset-ready $(L5_CHECKS) || status=1; \
 	( $(l5_clock_gate_lanes) ) || status=1; \
 	( $(l5_latency_lanes) ) || status=1; \
 	exit $$status

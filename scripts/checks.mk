@@ -222,5 +222,55 @@ check-csr-interrupt:
 	timeout 60 $(CHECK_OUT)/csr_interrupt/obj/Vcsr_interrupt_tb +verilator+quiet < /dev/null | tee $(CHECK_OUT)/csr_interrupt/run.log
 	@grep -q "^CSR INTERRUPT PASS" $(CHECK_OUT)/csr_interrupt/run.log
 
+# READY OUTPUTS AROUND EACH RESET
+# Directed test of both resets with transfers offered in the cycle after E0. Only the patched copy has the
+# readies that fall at E0, so the test joins the checks when make checks-eco passes that copy's design file, and
+# the levels made from that copy add it to their own. The testbench is read from tb/, because no level patches it.
+# The fault target builds the same test on copies of the two changed files with the ready registers made
+# to fall one edge late, and passes only when the test fails on the ready checks named below.
+CHECK_RESET_READY_TIMEOUT ?= 300
+CHECK_RESET_READY_FAULT ?= tests/faults/ready_reset_late.patch
+CHECK_RESET_READY_CAUGHT ?= core_ready_after_e0 register_ready_after_e0 beat_taken_in_reset write_taken_in_reset \
+  read_taken_in_reset
+CHECK_RESET_READY_FILES := %/ete_ingest.sv %/ete_csr.sv
+reset_ready_verilator = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module reset_ready_tb
+checks: $(if $(filter $(ECO_SRC)/design.json,$(CHECK_DESIGN)),check-reset-ready)
+
+.PHONY: check-reset-ready check-reset-ready-fault
+check-reset-ready:
+	@mkdir -p $(CHECK_OUT)/reset_ready
+	$(reset_ready_verilator) --Mdir $(CHECK_OUT)/reset_ready/obj $(CHECK_RTL) $(CHECK_MODELS) tb/reset_ready_tb.sv \
+	  > $(CHECK_OUT)/reset_ready/build.log 2>&1 || (tail -20 $(CHECK_OUT)/reset_ready/build.log; exit 1)
+	timeout $(CHECK_RESET_READY_TIMEOUT) $(CHECK_OUT)/reset_ready/obj/Vreset_ready_tb +verilator+quiet \
+	  < /dev/null > $(CHECK_OUT)/reset_ready/run.log 2>&1; \
+	  status=$$?; grep -E "^RESET READY ERROR|^run " $(CHECK_OUT)/reset_ready/run.log | head -20; \
+	  report=$$(grep -E "^RESET READY (PASS|FAIL)" $(CHECK_OUT)/reset_ready/run.log | tail -1); \
+	  echo "$${report:-RESET READY FAIL no report in $(CHECK_OUT)/reset_ready/run.log}"; \
+	  test $$status -eq 0 && test "$$report" = "RESET READY PASS"
+
+# patch refuses to write through the build link, so the copy is named by its real path.
+check-reset-ready-fault:
+	@rm -rf $(CHECK_OUT)/reset_ready_fault && mkdir -p $(CHECK_OUT)/reset_ready_fault/rtl
+	@test $(words $(filter $(CHECK_RESET_READY_FILES),$(CHECK_RTL))) -eq 2 || \
+	  (echo "RESET READY FAULT FAIL ete_ingest.sv and ete_csr.sv not both in $(CHECK_DESIGN)"; exit 1)
+	cp $(filter $(CHECK_RESET_READY_FILES),$(CHECK_RTL)) $(CHECK_OUT)/reset_ready_fault/rtl/
+	patch -d "$$(realpath $(CHECK_OUT)/reset_ready_fault)" -p1 --no-backup-if-mismatch --quiet < $(CHECK_RESET_READY_FAULT) || \
+	  (echo "RESET READY FAULT FAIL $(CHECK_RESET_READY_FAULT) does not apply"; exit 1)
+	$(reset_ready_verilator) --Mdir $(CHECK_OUT)/reset_ready_fault/obj $(filter-out $(CHECK_RESET_READY_FILES),$(CHECK_RTL)) \
+	  $(CHECK_OUT)/reset_ready_fault/rtl/ete_ingest.sv $(CHECK_OUT)/reset_ready_fault/rtl/ete_csr.sv $(CHECK_MODELS) \
+	  tb/reset_ready_tb.sv > $(CHECK_OUT)/reset_ready_fault/build.log 2>&1 || (tail -20 $(CHECK_OUT)/reset_ready_fault/build.log; exit 1)
+	timeout $(CHECK_RESET_READY_TIMEOUT) $(CHECK_OUT)/reset_ready_fault/obj/Vreset_ready_tb +verilator+quiet \
+	  < /dev/null > $(CHECK_OUT)/reset_ready_fault/run.log 2>&1; \
+	  status=$$?; log=$(CHECK_OUT)/reset_ready_fault/run.log; missed=0; \
+	  grep -E "^RESET READY ERROR" $$log | head -12; \
+	  report=$$(grep -E "^RESET READY (PASS|FAIL)" $$log | tail -1); \
+	  echo "$${report:-RESET READY FAIL no report in $$log}"; \
+	  for check in $(CHECK_RESET_READY_CAUGHT); do \
+	    grep -q "^RESET READY ERROR $$check " $$log || { echo "RESET READY FAULT not caught by $$check"; missed=1; }; \
+	  done; \
+	  if [ $$status -ne 0 ] && [ $$status -ne 124 ] && echo "$$report" | grep -q "^RESET READY FAIL [0-9]* errors$$" && \
+	     [ $$missed -eq 0 ]; then echo "RESET READY FAULT caught by $(CHECK_RESET_READY_CAUGHT)"; \
+	  else echo "RESET READY FAULT not caught"; exit 1; fi
+
 check-xprop:
 	DESIGN_JSON=$(CHECK_DESIGN) tools/hooks/xcheck.sh $(CHECK_OUT)/xprop

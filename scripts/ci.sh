@@ -58,6 +58,16 @@ step eco-sources make eco-src
 step w64-sources make w64-src
 step l5-sources make l5-src
 
+# READY OUTPUTS AROUND EACH RESET
+# The directed test runs on the patched copy, and again with its ready registers made to fall one edge late,
+# which it must catch. Each builds and runs in well under a minute, beside the other steps.
+eco_copy=(CHECK_BUILD=build/getxo_ete_eco CHECK_DESIGN=build/getxo_ete_eco/src/design.json)
+reset_ready_steps() {
+  step reset-ready make check-reset-ready "${eco_copy[@]}"
+  step reset-ready-fault make check-reset-ready-fault "${eco_copy[@]}"
+}
+in_background reset-ready reset_ready_steps
+
 # RELEASE 1.4.1 FUNCTION
 # The patched copy's bench builds for about ten minutes, so it runs beside the other steps.
 eco_function() {

@@ -30,7 +30,7 @@ w64-checks: w64-own-checks w64-layout-checks check-w64-buffer
 # Every check runs even when one fails. The directed test of the register block joins them, as in make
 # checks-eco.
 w64-own-checks: w64-gds
-	$(MAKE) --no-print-directory --keep-going checks check-csr-interrupt $(W64_CHECKS)
+	$(MAKE) --no-print-directory --keep-going checks check-csr-interrupt check-reset-ready $(W64_CHECKS)
 
 # Both layout checks visit the flow's stage stamps, so they run one after the other, beside the bench checks.
 w64-layout-checks: w64-gds
