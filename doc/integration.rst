@@ -255,6 +255,13 @@ clocks shift at 200 MHz with rising edges together.
 The chain file among the views lists each chain's ports, length, the clock of
 each segment, the lockup latch and the flops in shift order.
 
+The chip must time the ``shift`` mode with clock-gate views that have no
+``when`` condition on the CLK to GCLK arc. The kit's ICG cells carry one, and
+with ``scan_en`` held at 1 by case analysis a timer turns the arc off, so every
+register behind a gate is left unclocked and its shift paths, hold included,
+go untimed. The block's own view check and sign-off read the gates without the
+condition.
+
 
 
 Power
