@@ -199,13 +199,14 @@ keep being accepted until ``pt_tlast``.
 capture register. ``pt_tready`` is low after every ``clk`` edge at which one
 of these holds:
 
-* the core is in reset
+* the core is in reset, or the edge samples ``rst_n`` low
 * the raw buffer holds a frame that compaction has not finished reading, or
   the edge accepts a beat with ``pt_tlast``
 
 Otherwise it depends on whether the previous frame's result is still waiting
 outside the result holding register. That is the case from the end of the
-previous frame's lid solves until its result enters the holding register.
+previous frame's lid solves up to and including the edge H at which its result
+enters the holding register.
 
 * With no result waiting, ``pt_tready`` is high after every edge, whether a
   beat is offered or not.
@@ -215,7 +216,7 @@ previous frame's lid solves until its result enters the holding register.
   then falls again. Beats are therefore taken at most every other cycle, and
   with no beat offered ``pt_tready`` stays low. A waiting beat with
   ``pt_tlast`` keeps it low until the result has entered the holding
-  register.
+  register, and it is taken at H + 2.
 
 The source must keep a waiting beat unchanged, as AXI4-Stream requires,
 because the ready is raised for the beat that was seen waiting. The beats of
@@ -314,7 +315,8 @@ The AXI4-Lite slave decodes a 14-bit byte address with 32-bit data. Address
 bits 1:0 are ignored.
 
 * Write address and write data may arrive in either order or together. The
-  write takes place when both have been taken.
+  write takes place when both have been taken, and the register is written
+  at the ``axil_clk`` edge at which ``s_axil_bvalid`` rises.
 * A byte of a register is written only where its ``s_axil_wstrb`` bit is 1.
 * Transactions are served one at a time. From the edge that takes a read
   address until the read response has been taken (and, for a window read,
@@ -327,7 +329,8 @@ bits 1:0 are ignored.
   write data in the same cycle as well, the write takes effect in the next
   ``axil_clk`` cycle, the read samples the register in that same cycle and
   returns the value from before the write, and both responses are raised at
-  the same edge. Without it, the read is served first, and the write data is
+  the same edge when the read is of a plain register. With a window read the
+  write response comes first. Without it, the read is served first, and the write data is
   taken only after the read response has been taken.
 * Responses are OKAY (0b00). The only error is SLVERR (0b10) with
   ``s_axil_rdata`` 0 on a window read that is accepted while the core is in
@@ -337,7 +340,9 @@ bits 1:0 are ignored.
 * Reserved register bits read 0 and ignore writes. Software must write them as
   0, because a later release can give them a function.
 * Window reads take a varying number of cycles because they wait for a free
-  memory cycle.
+  memory cycle. ``s_axil_rvalid`` rises at most 8 ``axil_clk`` cycles after
+  the edge that takes the address, and at most 9 in the five-lane level L5, as
+  derived in *Getxo-ETE Specification*, section Memories.
 
 
 Register map
@@ -405,7 +410,10 @@ the reset values the margin is 4 px, the blink threshold 5, thr_frac 1,024
 (T is abs(M_F) / 4, rounded down) and the seed 0xACE1.
 
 STATUS reflects the core. A core reset sets it to 0x0000_0000, apart from bit
-9, which reads 1 while the core is in reset. Bits 7:0 and 10 to 12 change at
+9, which reads 1 while the core is in reset. A read takes bit 9 at the edge
+that takes its address and the other bits after the next ``clk`` edge, so a
+read taken at the edge that first samples ``rst_n`` low returns 0x0000_0000,
+and one taken at the next ``axil_clk`` edge 0x0000_0200. Bits 7:0 and 10 to 12 change at
 the ``clk`` edge after the one at which a result enters the holding register,
 the edge that also sets pending.
 
@@ -527,9 +535,11 @@ PTS_WINDOW maps compacted point i to offset 0x3000 + 4i, for i from 0 to
    * - 31:27
      - 0
 
-Points 0 to N - 1 of frame f hold their values from the moment frame f's
+A frame's compaction writes its N survivors (the pupil points between the
+valid lid curves) as points 0 to N - 1 in arrival order. Points 0 to N - 1 of frame f hold their values from the moment frame f's
 result enters the holding register until the compaction of frame f + 1 writes
-its first survivor. Points from N on are undefined.
+its first survivor. Points from N on are undefined, except that a frame without
+survivors writes no point and leaves the window as it was.
 
 
 Interrupt
@@ -572,7 +582,8 @@ Resets
 ======
 
 Each reset input is active low and sampled by a register at entry, so it acts
-one cycle after the edge that first samples it low. ``rst_n`` must be sampled
+one cycle after the edge that first samples it low. The ready outputs also take
+the reset input itself, so they fall at that first edge. ``rst_n`` must be sampled
 low at eight consecutive ``clk`` rising edges, and ``axil_rst_n`` at four
 consecutive ``axil_clk`` rising edges. Both lengths are four ``axil_clk``
 cycles, which lets the other domain see the registered reset and clears all
@@ -594,12 +605,14 @@ high.
    * - up to E0
      - Transfers complete normally. A transfer that completes at E0 is then
        cleared by the reset together with the state it went into.
+   * - E0
+     - The domain's ready outputs are low after this edge: ``pt_tready`` in
+       the core, and ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` on the register side. No input transfer completes
+       at E0 + 1.
    * - E0 + 1
-     - The registered reset acts. A beat or AXI transfer presented in the
-       cycle in which the reset input is first seen low, which would complete
-       at this edge, is not accepted, even when its ready output is still
-       high. An output transfer (result beat or AXI response) that completes
-       at this edge delivers the data it presented.
+     - The registered reset acts. An output transfer (result beat or AXI
+       response) that completes at this edge delivers the data it presented.
    * - E0 + 1 to E1
      - The domain's ready and valid outputs are low after each of these
        edges: ``pt_tready`` and ``res_tvalid`` in the core, and
@@ -609,9 +622,11 @@ high.
      - The first edge at which a transfer can complete. Ready and valid
        outputs can rise at E1 + 1 at the earliest.
 
-An input transfer that completes at edge E is therefore accepted only when the
-reset input was sampled high at E - 1. A result whose second beat has not
-completed by E0 + 1 is abandoned, and the receiver must discard a lone beat 0.
+A beat, address or write data that the master offers from the cycle after E0
+on is therefore not taken during the reset. The master keeps it offered, as the
+protocol requires, and it is taken after the reset, at E1 + 2 at the earliest.
+A result whose second beat has not completed by E0 + 1 is abandoned, and the
+receiver must discard a lone beat 0.
 
 Core reset alone
 ----------------
@@ -757,8 +772,10 @@ Conflicts
        from before the write, as described under Register access. Offered in
        different cycles, the one taken first completes before the other is
        taken.
-   * - Transfer in the cycle in which a reset input is first seen low
-     - Not accepted, as given under Resets.
+   * - Beat or AXI request offered in the cycle after a reset input is first
+       seen low
+     - Not taken, because the domain's readies are low after that edge. It is
+       taken after the reset, as given under Resets.
    * - Window read accepted within two ``axil_clk`` cycles after the core
        leaves reset
      - SLVERR up to two ``clk`` edges after the reset ends, then OKAY, exactly
@@ -815,6 +832,12 @@ Releases
      - Overflow interrupt: IRQ_ENABLE[2], IRQ_STATUS[2] and the overflow
        term of ``irq``. ID reads 0x4554_4503. No port, clock, mode, reset
        rule or timing budget changes.
+   * - 1.4.2
+     - The ready outputs fall at the edge that first samples their domain's
+       reset input low, so no beat or AXI request is taken in the cycle after
+       it (Resets). The derivatives W64 (1.5.2) and L5 (1.6) have the same
+       rule. Register map and ID 0x4554_4503 are those of 1.4.1, and no
+       port, clock, mode or timing budget changes.
 
 Software written for 1.0 runs on 1.1 if it wrote 0 to the reserved bits, as
 it should. Bit 1 of IRQ_ENABLE and IRQ_STATUS was reserved in 1.0 and now acts,

@@ -848,6 +848,27 @@ cycle. Window reads come last. The hypothesis SRAM is arbitrated by the pass
 controller with solver writes first, then its own prefetch reads and score
 writes, then window reads.
 
+A window read is bounded by the longest run of cycles in which its memory is
+busy. With the bank free, ``s_axil_rvalid`` rises 6 ``clk`` cycles after the
+``axil_clk`` edge that takes the address: the request is raised at the next
+``axil_clk`` edge, the core side takes it one ``clk`` edge later, the access
+is granted at the next edge, the word is captured one edge after that and the
+acknowledge is seen at the following ``axil_clk`` edge. Each busy cycle adds
+one ``clk`` cycle, rounded up to ``axil_clk`` edges.
+
+* A bank of the compacted buffer takes at most one access a cycle besides the
+  window, because compaction writes and the broadcast advance one point a
+  cycle and a sample read takes a stall cycle from the broadcast. The bank is
+  busy for at most six cycles in a row: a broadcast read and the five sample
+  reads of one hypothesis in the stall after it. A window read of a point
+  therefore ends within 12 ``clk`` cycles (6 ``axil_clk`` cycles).
+* The hypothesis SRAM is busy for at most 2L + 1 cycles in a row with L lanes:
+  the L score writes at the end of a pass, the L prefetch reads for the next
+  pass that follow them, and one solver write, which comes at most once in 198
+  cycles. A hypothesis-window read therefore ends within 6 + 2L + 1 ``clk``
+  cycles, rounded up: 16 ``clk`` cycles (8 ``axil_clk`` cycles) at four lanes
+  and 18 (9) at five.
+
 Ownership by phase
 ------------------
 
@@ -953,26 +974,38 @@ while the solver runs (1,038 cycles and 25 stall cycles, section Derivative L5
 latency within that lane count's limit. If the budget runs short, compaction
 at two points per cycle is the first fallback.
 
-The measured worst latencies on the worst-case frames are below. The four-lane
-figure is the testbench's ``test=workload`` run in sign-off run full1. The
-other two come from run synth1, where a scratch bench set ``NUM_LANES``,
-because the top-level testbench overrides no parameter.
+The workload's measured latencies are below. The four-lane figure is the
+testbench's ``test=workload`` run in sign-off run full1, and the five-lane
+figure that of the level L5 (run rec16). The three-lane figure comes from run
+synth1, where a scratch bench set ``NUM_LANES``, because the top-level
+testbench overrides no parameter.
+
+The workload is not the worst case. A frame whose lids are both valid takes
+longer: 1,018 pupil points that all survive and three points on each lid (x
+300, 512 and 700, upper lid at y 100, 80 and 110, lower lid at y 950, 990 and
+940) took 18,794 cycles at four lanes and 15,907 at five, 31 and 50 cycles
+more than the workload (run lidlat). This frame is the worst case that we
+name, and both figures are within their limits.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 16 24 36 24
 
    * - L
-     - Measured
+     - Workload
+     - Frame with both lids valid
      - Limit
    * - 3
      - 24,770
+     - not measured
      - 25,525
    * - 4
      - 18,763
+     - 18,794
      - 20,000
    * - 5
      - 15,857
+     - 15,907
      - 16,684
 
 
@@ -1009,7 +1042,13 @@ four-phase request and acknowledge.
 
 Each clock has its own active-low synchronous reset, ``rst_n`` for the core
 and ``axil_rst_n`` for the register side. Each is registered at entry, and the
-registered ``rst`` and ``axil_rst`` are active high. There is no asynchronous
+registered ``rst`` and ``axil_rst`` are active high. The registers behind the
+ready outputs (``tready_q`` in ``ete_ingest``, ``s_axil_awready``,
+``s_axil_wready`` and ``s_axil_arready`` in ``ete_csr``) also take the
+inverted reset input, the next state of the registered reset, into their next
+state, so every ready falls at the edge that first samples its reset input
+low and no transfer is taken at the edge at which the registered reset begins
+to act. There is no asynchronous
 reset in the design. Only control registers are reset, and no output depends
 on a datapath register before it has been written. Each side sees the other's
 reset as a registered level, so a reset of one domain alone leaves the other
@@ -2176,6 +2215,87 @@ Sign-off's equivalence check of the ECO configuration compares the ECO
 netlist with the synthesized patched sources, register by register. The check
 handles renamed registers, so the used spare flops keep their spare names. The base layers are compared with the 1.4 DEF by
 the frozen check, which must find no cell added, removed, moved or resized.
+
+Release 1.4.2: ready outputs at reset entry
+-------------------------------------------
+
+Release 1.4.2 makes every ready output fall at the edge that first samples its
+domain's reset input low (*Getxo-ETE Interface*, section Resets). Up to 1.4.1
+the ready registers were cleared only by the registered reset, one edge later,
+so a beat or AXI4-Lite request offered in that cycle was taken and then lost.
+The change is the patch ``eco/ready_reset.patch``, applied after the 1.4.1
+patch. The top passes the inverted reset inputs, the next states of ``rst``
+and ``axil_rst``, to ``ete_ingest`` and ``ete_csr``, where they clear the next
+state of four registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Register
+     - Clock
+     - Next state
+   * - ``tready_q`` (``pt_tready``)
+     - ``clk``
+     - as before, AND ``rst_n``
+   * - ``s_axil_awready``
+     - ``axil_clk``
+     - as before, AND ``axil_rst_n``
+   * - ``s_axil_wready``
+     - ``axil_clk``
+     - as before, AND ``axil_rst_n``
+   * - ``s_axil_arready``
+     - ``axil_clk``
+     - as before, AND ``axil_rst_n``
+
+No register, port, clock, mode, outline or budget is added, and the ID stays
+0x4554_4503, because the register map does not change. The reset inputs now
+also reach these four registers within their clock's cycle, inside the reset
+budgets of half a period (section Speed grade).
+
+The release is a metal-only ECO on the routed database of release 1.4, made
+with both patches, as section Release 1.4.1 describes. The change lists are
+``eco/overflow_interrupt.txt`` and ``eco/ready_reset.txt``. Synthesis names
+the three AXI4-Lite ready registers after another cell kind than in the 1.4
+netlist, and the list gives their layout names. The cone stage tries each
+changed register's next state as the layout's own next state behind one AND
+or OR gate with a net that the layout has, proved by an exhaustive run over
+the union of the supports (at most 22 inputs). All four ready registers pass
+that test, with the buffered reset inputs as the second input, so each takes a
+NAND2 and an INV from the spares and its old cone stays in use. An input port
+is read through the layout's net of equal function, here its port buffer's
+output. The overflow cones are mapped again together with the ready gates, and
+they take 29 of the 45 spares that release 1.4.1 used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Change size (runs eco141, eco142)
+     - 1.4.1
+     - 1.4.2
+   * - gates to build before mapping, overflow cones and ready gates
+     - 25
+     - 25 and 4
+   * - spare gates and flops in use
+     - 41 and 4
+     - 50 and 4
+   * - nets touched: new, existing, tie, scan
+     - 41, 46, 22, 4
+     - 50, 55, 25, 4
+   * - nets touched in all
+     - 113
+     - 134
+
+The table gives the spares of run eco142 and the distance of each from the
+mean place of its connections. The ready gates take grid spares up to 11.6 um
+away, because the register clusters' NAND2 and INV spares go to the overflow
+cones first.
+
+.. include:: ../runs/r142_spares_table.rst
+
+The goals bound the nets touched at 155, the 134 of run eco142 with room for
+another assignment after a router violation.
 
 
 Power grid and clock tree
@@ -3858,7 +3978,7 @@ its plusargs.
    * - Run
      - Content
    * - ``test=workload``
-     - Worst-case frames (1,024 points that all survive) back to back with
+     - The workload: frames of 1,024 pupil points that all survive, without lid points, back to back with
        ``res_tready`` high. The run prints ``FIGURE latency_cycles N`` with the
        largest latency over all frames, and its activity is used for power.
    * - ``test=ordinary``
@@ -3910,4 +4030,10 @@ macro clock pin is driven by anything but its own gate. Since release 1.3,
 engine or frame gate is closed while work of its registers (a point, count or
 load of a lane, a start, result or pulse of the solver) is still in flight, and ``make check-pass-stalls`` drives the pass controller alone
 with a stall at every cycle of a pass and compares each inlier count with the
-count without stalls.
+count without stalls. Since release 1.4.2, ``make check-reset-ready`` begins
+each reset alone while its domain's readies are high, once idle and once with a
+beat, a write or a read offered in the cycle after the edge that first samples
+the reset low, and checks that the readies are low in that cycle, that the
+offered transfer is taken after the reset and that the frame it starts gives the
+model's result. It runs on every level, and ``make check-reset-ready-fault``
+shows it failing on readies that fall one edge late.
