@@ -4,10 +4,11 @@ Getxo-ETE Integration Notes
 
 Getxo-ETE is delivered as one flat hard block in ASAP7, timed at 800 ps
 (1.25 GHz) on ``clk`` at the SS corner (0.63 V, 100 C) from release 1.3, and at
-889 ps up to release 1.2. These notes describe release 1.4.1, the overflow
-interrupt made as a metal-only change on release 1.4, whose base layers carry
-spare cells for such changes. The figures are release 1.4's where 1.4.1 does
-not change them (section Hand-off views, Release 1.4.1). The headset processor places two
+889 ps up to release 1.2. These notes describe release 1.4.2, the overflow
+interrupt of release 1.4.1 and the ready outputs that fall at reset entry, made
+as one metal-only change on release 1.4, whose base layers carry spare cells for
+such changes. The figures are release 1.4's where 1.4.2 does not change them
+(section Hand-off views, Release 1.4.2). The headset processor places two
 instances, one per eye camera. The instances share nothing. Each has separate
 point and result streams, an AXI4-Lite slave with a 16 KB address range and an
 interrupt. Both are built from the same views.
@@ -130,6 +131,11 @@ held low for at least eight ``clk`` cycles and ``axil_rst_n`` for at least four
 of one domain alone leaves the other working, and the outcome of the first
 register reads after each reset is given edge by edge in *Getxo-ETE
 Interface*, section Resets.
+
+From release 1.4.2 (and in W64 1.5.2 and L5) every ready output falls at the
+edge that first samples its reset input low, so a beat or request that the chip
+offers in the next cycle waits and is taken after the reset. The reset inputs
+therefore also reach the four ready registers, within the same budgets.
 
 
 
@@ -526,6 +532,71 @@ via layers only, and ``make views-eco`` writes its views to
   DEF. Pins, outline and power grid do not change. The hand-off constraints
   differ only in the clock arrivals written into them, by up to 0.3 ps.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 is the 1.4 layout with the overflow interrupt of 1.4.1 and the
+ready outputs that fall at reset entry, both added in metal and via layers
+only, and ``make views-eco`` writes its views to ``build/getxo_ete_eco/views/``.
+A chip that holds 1.4.1's views must take 1.4.2's netlist, SPEF, GDS and
+timing models. For the chip it changes:
+
+* the behaviour at reset entry: ``pt_tready``, ``s_axil_awready``,
+  ``s_axil_wready`` and ``s_axil_arready`` are low in the cycle after the edge
+  that first samples their reset input low (*Getxo-ETE Interface*, section
+  Resets). Register map, ID (0x4554_4503) and ``irq`` are those of 1.4.1;
+* the netlist: 54 spare cells now carry logic (50 gates and 4 flops), and no
+  cell is added, removed, moved or resized. The overflow logic was mapped
+  again together with the ready gates, so it does not sit on the same spares
+  as in 1.4.1. The chain file is that of 1.4, and the patterns of the chains
+  that hold the used spare flops must be regenerated, as for 1.4.1;
+* the GDS in M1 to M7 and V1 to V6 only, on 134 nets. Every base layer, M8, M9,
+  V7 and V8 are those of 1.4;
+* the timing models and SPEF, written again from the ECO layout. The block's
+  own slacks are setup +20.5 ps at SS and hold +8.3 ps at FF (run eco142). The
+  port slacks of the hand-off netlist and SPEF under the ``func`` constraints
+  (setup at SS, hold at FF, run views142) are below. The AXI4-Lite inputs lose
+  most, because the new ready gates stand on spares up to 11.6 um from their
+  registers:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 50 25 25
+
+     * - Ports
+       - Setup slack
+       - Hold slack
+     * - ``pt_tdata``, ``pt_tvalid``, ``pt_tlast`` in
+       - +35.8 ps
+       - +30.7 ps
+     * - ``pt_tready`` out
+       - +237.2 ps
+       - +63.5 ps
+     * - ``res_tready`` in
+       - +105.2 ps
+       - +29.0 ps
+     * - ``res_tdata``, ``res_tvalid``, ``res_tlast`` out
+       - +130.1 ps
+       - +68.8 ps
+     * - ``irq`` out
+       - +171.1 ps
+       - +60.6 ps
+     * - ``s_axil_*`` in
+       - +53.3 ps
+       - +8.3 ps
+     * - ``s_axil_*`` out
+       - +316.1 ps
+       - +59.9 ps
+     * - ``rst_n``
+       - +108.9 ps
+       - +29.1 ps
+     * - ``axil_rst_n``
+       - +469.2 ps
+       - +37.4 ps
+
+* not the LEF's pins, shapes or obstructions, the outline or the power grid.
+  The port skew of ``clk`` at SS is 9.0 ps.
+
 Derivative getxo_ete_w64 (1.5 and 1.5.1)
 ----------------------------------------
 
@@ -547,8 +618,27 @@ pins. Only its clock tree differs, with each SRAM branch scheduled for hold
 (*Getxo-ETE Specification*, section SRAM branches (1.5.1)), and with it the
 hold buffers, 598 in place of 760. A chip that holds 1.5's views must take
 1.5.1's Liberty, netlist, SPEF and GDS, because the port timing below moves.
-The LEF pins do not move. Against the base, the derivative changes for the
-chip:
+The LEF pins do not move.
+
+Release 1.5.2 is a new layout of the derivative from the sources of release
+1.4.2, so its readies fall at reset entry as in 1.4.2. Outline, pins, flow and
+clock-tree rule are those of 1.5.1, and ``make w64-lef-pins`` still finds every
+pin at its 1.4 place. A chip that holds 1.5.1's views must take all of 1.5.2's:
+the netlist (415 hold buffers), chain file, SPEF, GDS and timing models are new.
+The block's own slacks are setup +19.6 ps at SS and hold +3.9 ps at FF, on
+``axil_rst_n`` into its entry register (run final152). The mean clock arrivals
+at the port registers are 273.5 ps for ``clk`` and 264.6 ps for ``axil_clk`` at
+SS, 190.5 and 189.8 ps at TT and 143.9 and 146.9 ps at FF, so ``axil_clk`` now
+arrives 9 ps before ``clk`` at SS, and the port skew of ``clk`` at SS is 10.4 ps.
+The port slacks of 1.5.2's hand-off views (setup at SS, hold at FF, run
+final152's ``make w64-views-check``) are +87.3 and +12.0 ps on the point stream
+inputs, +180.1 and +83.4 ps on ``pt_tready``, +55.1 and +44.3 ps on
+``res_tready``, +145.3 and +63.7 ps on the result stream outputs, +174.2 and
++57.8 ps on ``irq``, +230.8 and +9.1 ps on the AXI4-Lite inputs, +311.0 and
++57.8 ps on its outputs, +155.7 and +23.5 ps on ``rst_n`` and +390.1 and +4.5 ps
+on ``axil_rst_n``. The tables below compare 1.5 and 1.5.1.
+
+Against the base, the derivative changes for the chip:
 
 * nothing at the boundary. The outline is 182.28 x 121.53 um, and every pin
   keeps its 1.4 name, direction, layer, shape and position, which ``make
