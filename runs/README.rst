@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow or of the sign-off command on the full design, at four lanes up to run
-ci151 and at five lanes (level ``getxo_ete_l5``) from run synth16 on.
+ci151, at five lanes (level ``getxo_ete_l5``) from run synth16 to d16_N, and on the level that each row
+names from run rr142 on.
 Slacks are at the SS corner unless noted; hold is the worst over the corners that the run
 timed. Area is the standard-cell area without macros. Records of the runs that decided
 something are linked in the last column.
@@ -883,6 +884,23 @@ The CI test command (``.ci/run``) passed 10 of 10 steps in a fresh clone with an
 ``HOME`` at commit ``01ebf6a``, in 8 minutes 26 seconds. Each passed every check
 (SLVT share, pin order, utilization, stall reach, inlier latency, scan shift, four-state
 reset run).
+
+Runs from synth16 on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
    * - synth16
      - ``bfe8219``
      - synthesis of the five-lane level at 889 ps, 55,535 cells with the SRAMs, 8,688 registers
@@ -993,3 +1011,212 @@ reset run).
      - n/a
      - n/a
      - `release 1.6, part 1 <r16_l5.rst>`_
+   * - rr142
+     - ``103b1a2``
+     - ``make check-reset-ready`` on the patched sources of the base, W64 and L5: PASS each; ``make check-reset-ready-fault`` and the 1.4.1 sources: the test fails with 12 errors each
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - try_b
+     - before ``342777d``
+     - first ECO of the ready fix, every changed cone copied: 63 spares, 157 nets; ``--only slack,electrical`` failed (``pt_tvalid`` into ``tready_q``). Not kept
+     - -119.7
+     - -127.9
+     - +8.7
+     - n/a
+     - n/a
+     - 50,586
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - eco142
+     - ``ac85066``
+     - release 1.4.2, metal ECO on final14 (54 spares, 134 nets), ``--record``: SIGNOFF PASS 29
+     - +20.5
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 50,542
+     - 8,029
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - idle142
+     - ``ac85066``
+     - idle configuration of eco142's layout: 23.98 mW, goal passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - views142
+     - ``ac85066``
+     - ``make views-eco``, view record against eco142, ``make views-check-eco``: every view check passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - checks142
+     - ``ac85066``
+     - ``make checks-eco`` on eco142's layout: every own check passes (monitors in 11 of 11 runs, readies at reset entry, scan 8,104 flops, SLVT 11.46%, utilization 54.34% and 59.29%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - release142
+     - ``ac85066``
+     - ``--release`` of the ECO configuration: SIGNOFF PASS, 30 passed (the first attempt was ended by the out-of-memory killer and run again)
+     - +20.5
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 50,542
+     - 8,029
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - d142_N
+     - ``ac85066``
+     - DRC draws of eco142's layout: seeds 1 to 22, all clean; with the default draw, 54 of the 59 changed windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - final152
+     - ``ac85066``
+     - release 1.5.2, new layout of ``getxo_ete_w64``, ``--record``: SIGNOFF PASS 28
+     - +19.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 49,865
+     - 8,023
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - idle152
+     - ``ac85066``
+     - idle configuration of final152's layout: 23.58 mW, goal passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - checks152
+     - ``ac85066``
+     - ``make w64-checks``, view record against final152, ``make w64-views-check`` and the hand-off set: every own check passes (12 of 12 runs, W64 buffer test, LEF pins, readies at reset entry, scan 8,262 flops, SLVT 14.23%, utilization 54.18% and 59.26%), and the view checks and hand-off set
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - release152
+     - ``ac85066``
+     - ``--release`` of the derivative: SIGNOFF PASS, 29 passed
+     - +19.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 49,865
+     - 8,023
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - l5rst
+     - ``ac85066``
+     - the five-lane level laid out again with the ready fix, ``--record``: SIGNOFF PASS 28
+     - +21.1
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 55,385
+     - 8,812
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - idle_l5rst
+     - ``ac85066``
+     - idle configuration of l5rst's layout: 23.98 mW, goal passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - checks_l5rst
+     - ``ac85066``
+     - ``make l5-checks`` on l5rst's layout: every own check passes (clock gates 11 runs with five lane gates, stall reach 2,910, readies at reset entry, scan 8,778 flops, SLVT 10.89%, utilization 53.95% and 59.02%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - lidlat
+     - ``ad84ec5``
+     - the benches of eco142, final152 and l5rst on a frame set with both lids valid: 18,794, 18,794 and 15,907 cycles, BENCH PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - fresh142
+     - ``b2e8d46``
+     - ``make signoff`` from a fresh clone, 179 minutes: 1.4 and 1.4.2 byte for byte, SIGNOFF PASS for both configurations, idle goals, own and view checks
+     - +20.5
+     - 0
+     - +8.3
+     - n/a
+     - 0
+     - 50,542
+     - 8,029
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - fresh152
+     - ``b2e8d46``
+     - ``make signoff-w64`` from a fresh clone, 129 minutes: byte for byte, idle goal, own and view checks and hand-off set; the sign-off run's routing rules were killed by the out-of-memory killer, and the routing check passed alone in the clone
+     - +19.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 49,865
+     - 8,023
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
+   * - ci142
+     - ``b2e8d46``
+     - ``.ci/run`` in a fresh clone with an empty ``HOME``: 32 of 32 steps in 26 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `ready outputs at reset entry <r142_ready_reset.rst>`_
