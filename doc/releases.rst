@@ -2,7 +2,7 @@
 Getxo-ETE Releases
 ==================
 
-Getxo-ETE has had six releases of the base ``getxo_ete`` and two of the derivative ``getxo_ete_w64``.
+Getxo-ETE has had seven releases of the base ``getxo_ete`` and three of the derivative ``getxo_ete_w64``.
 Every release is built from the committed sources, since no layout or view is committed. The tags
 ``v1.0`` to ``v1.5.1`` exist only in the original repository and a clone carries none, so each release
 below names a commit. We rebuild a release by checking that commit out in a fresh clone with an empty
@@ -67,6 +67,18 @@ run rebuilt the signed-off DEF and netlist byte for byte and passed sign-off.
      - ``make signoff-w64``
      - final151, release151
      - fresh151
+   * - 1.4.2
+     - 800 ps
+     - ``b2e8d46``
+     - ``make signoff`` (builds 1.4 and signs it off, then makes the 1.4.2 ECO and runs its configurations)
+     - eco142, release142
+     - fresh142
+   * - 1.5.2 (``getxo_ete_w64``)
+     - 800 ps
+     - ``b2e8d46``
+     - ``make signoff-w64``
+     - final152, release152
+     - fresh152, with its routing check run again alone
 
 Main figures
 ============
@@ -132,6 +144,18 @@ TT on the workload run and on the idle window of the register run.
      - 39.72 mW
      - 23.59 mW
      - final151, idle151
+   * - 1.4.2
+     - +20.5 ps
+     - +8.3 ps
+     - 41.73 mW
+     - 23.98 mW
+     - eco142, idle142
+   * - 1.5.2 (``getxo_ete_w64``)
+     - +19.6 ps
+     - +3.9 ps
+     - 39.52 mW
+     - 23.58 mW
+     - final152, idle152
 
 Rebuild evidence
 ================
@@ -182,6 +206,14 @@ The GDS is not compared, because the merge writes its own time stamp into the fi
      - ``3f163be8…``
      - ``77961b9b…``
      - fresh151 (``dffca9d``)
+   * - 1.4.2
+     - ``e1990c10…``
+     - ``752e6e23…`` (patched sources)
+     - fresh142 (``b2e8d46``)
+   * - 1.5.2 (``getxo_ete_w64``)
+     - ``c7ba31b4…``
+     - ``bf1d094e…``
+     - fresh152 (``b2e8d46``)
 
 Releases 1.3 and 1.4 have the same synthesized netlist (``0c5e5b9b…``), and so have releases 1.5 and
 1.5.1 (``77961b9b…``), whose placed DEF is also the same (``a625af5c…``). Run base151 rebuilt 1.4 and
@@ -318,3 +350,33 @@ against 1.4's, 332 pins), the view checks and the hand-off set. Runs final151
 (``--record``) and release151 (``--release``) judged the same layout in the working build, and the
 later commits change records and documents only.
 
+1.4.2
+-----
+
+Every ready output falls at the edge that first samples its domain's reset input low, so a beat or
+AXI4-Lite request offered in the next cycle is taken after the reset instead of being taken and lost
+(*Getxo-ETE Interface*, section Resets). The change is ``eco/ready_reset.patch``, applied after the 1.4.1
+patch, and ``make eco`` now makes both changes as one metal-only ECO on the routed 1.4 database: 50 spare
+gates and 4 spare flops, 134 nets on M2 to M7, no cell added, removed, moved or resized (run eco142). Each
+ready register keeps its 1.4 cone behind a NAND2 and an INV spare. The overflow logic was mapped again
+with them, so the metal is not 1.4.1's plus a delta. Register map and ID are those of 1.4.1 (record
+`Ready outputs at reset entry <../runs/r142_ready_reset.rst>`__).
+
+Run fresh142 ran ``make signoff`` in a fresh clone of ``b2e8d46`` in 179 minutes and rebuilt 1.4 and
+1.4.2 byte for byte. Both configurations gave SIGNOFF PASS, and the idle goals, own checks and view checks
+of both layouts passed. Runs eco142 (``--record``) and release142 (``--release``, 30 passed) judged the
+same layout in the working build.
+
+1.5.2
+-----
+
+The derivative laid out again from the sources of 1.4.2, with 1.5.1's outline, pins, flow and clock-tree
+rule, so its readies fall at reset entry as in 1.4.2. It has 415 hold buffers (1.5.1: 598), and its worst
+hold is +3.9 ps at FF on ``axil_rst_n`` into its entry register (run final152, record `Ready outputs at
+reset entry <../runs/r142_ready_reset.rst>`__).
+
+Run fresh152 ran ``make signoff-w64`` in a fresh clone of ``b2e8d46`` and rebuilt final152's netlists and
+DEFs byte for byte, and the idle goal, own checks, view checks and hand-off set passed. Its sign-off run
+failed only the routing check's rule item, whose router the kernel's out-of-memory killer ended while
+other runs shared the machine; that check then passed alone in the same clone. Runs final152
+(``--record``) and release152 (``--release``, 29 passed) judged the same layout in the working build.
