@@ -1090,7 +1090,7 @@ Runs from synth16 on:
      - `ready outputs at reset entry <r142_ready_reset.rst>`_
    * - d142_N
      - ``ac85066``
-     - DRC draws of eco142's layout: seeds 1 to 22, all clean; with the default draw, 54 of the 59 changed windows judged
+     - DRC draws of eco142's layout: seeds 1 to 34, all clean; with the default draw, 57 of the 59 changed windows judged
      - n/a
      - n/a
      - n/a

@@ -250,20 +250,16 @@ DRC of the changed layout
 -------------------------
 
 A draw judges 50 of the 247 windows. Sign-off's default draw of eco142 and the draws with seeds 1 to
-22 (run d142_N, each ``signoff run signoff/getxo_ete_eco.toml --only drc --seed N`` with its own
-``--out``) were all clean. ``make drc-windows`` over the 23 draws::
+34 (run d142_N, each ``signoff run signoff/getxo_ete_eco.toml --only drc --seed N`` with its own
+``--out``) were all clean. ``make drc-windows`` over the 35 draws::
 
-    draws: 23
-    distinct windows judged: 187
-    cells added: 0, changed: 0, removed: 0, spares taken into use: 54
-    nets changed: 134 (84 rerouted, 50 added, 0 removed)
-    new or changed routing statements: 3271
-    windows that hold a change: 59, judged: 54
+    draws: 35
+    distinct windows judged: 196
+    windows that hold a change: 59, judged: 57
 
-The loop was stopped at 23 draws for time, with five changed windows never drawn: c05r08 (one used
-spare, 20 wire statements), c06r12 (13 wire statements), and c06r08, c06r11 and c09r01 (one wire
-statement each). Window c06r12 also stayed undrawn on the 1.2 and 1.3 layouts. A 24th draw was
-stopped unfinished and is not counted.
+The loop was stopped at 35 draws for time, with two changed windows never drawn: c06r12 (13 wire
+statements) and c06r08 (one wire statement). Window c06r12 also stayed undrawn on the 1.2 and 1.3
+layouts. Draws that were stopped unfinished are not counted.
 
 Not done or not checked
 -----------------------

@@ -43,7 +43,7 @@ at reset entry added in metal on its spare cells. The derivative's release 1.5.2
 | Scan shift through all 8 chains | every chain | 8,104 flops | 8,262 flops | views142, checks152 |
 | Clock-gate, idle-gate, pass-stall, interrupt-edge and SRAM-read monitors | every bench run | 11 of 11 runs | 12 of 12 runs | checks142, checks152 |
 | SRAM clock pins, each behind its own gate | every SRAM | 9 of 9 | 5 of 5 | checks142, checks152 |
-| DRC, LVS, routing | clean | clean, 0 DRC in 23 draws that judged 54 of the 59 changed windows | clean in sign-off's draw | eco142 and d142_N, final152 |
+| DRC, LVS, routing | clean | clean, 0 DRC in 35 draws that judged 57 of the 59 changed windows | clean in sign-off's draw | eco142 and d142_N, final152 |
 | Equivalence with the synthesized sources | every register | 8,040 of 8,040 (patched sources) | every register | eco142, final152 |
 | Coverage, lines and branches | at least 90% | 100%, 99.84% | 100%, 99.84% | eco142, final152 |
 | Mutants caught, all and control | at least 26/30 and 14/20 | 29/30, 17/20 | 29/30, 16/20 | eco142, final152 |
@@ -106,9 +106,9 @@ Open, and listed here because no check fails on them:
 - Mutants 19, 94, 100 and 102 survive sign-off's draw on every level (eco142, final152, l5rst), and mutant 108
   (the raw buffer's pair register never valid) on the derivative, whose clock-gate monitor fails on it. They
   were open before this change and have no better test yet.
-- 23 clean DRC draws of 1.4.2 (eco142 and d142_N) judged 54 of the 59 windows that its metal change
-  touches. c05r08 (a used spare), c06r08, c06r11, c06r12 and c09r01 were never drawn. Only sign-off's
-  default draw ran on 1.5.2 and on the five-lane level's new layout.
+- 35 clean DRC draws of 1.4.2 (eco142 and d142_N) judged 57 of the 59 windows that its metal change
+  touches. c06r08 and c06r12 (wires only) were never drawn. Only sign-off's default draw ran on 1.5.2 and
+  on the five-lane level's new layout.
 - The bench never raises `scan_en`, so the shift of the gates and used spare flops rests on the cell models
   and the scan shift simulation. The rtl check proves most compare points and leaves the rest to its random
   runs. The IR figure feeds the grid at all nine M9 pins of each rail, because no bump map was given.
